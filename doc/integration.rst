@@ -1,0 +1,196 @@
+=============================
+Rotorua-UDE integration notes
+=============================
+
+The NIC carries four Rotorua-UDE blocks, one behind each 200 Gb/s port. Each
+is a hard block with an L-shaped outline whose notch at the north-east corner
+holds the port's transport and ICRC block. Each has its own register ring
+node. The ports, fields and registers are specified in the interface
+specification. These notes cover what you must provide around the block.
+
+Clocks
+======
+
+``clk`` runs at 850 MHz and ``ring_clk`` at 250 MHz, asynchronous to each
+other. Both must run while a reset is asserted, because the registers are
+reset synchronously. In the ``shift`` mode both run at 10 ns with
+``scan_en`` at 1. The clock and reset pins sit at the middle of the south
+edge.
+
+Port budgets
+------------
+
+Each port group has an external delay, which is the share of the ``clk``
+period (or the ``ring_clk`` period for the ring) that the chip may use
+outside the block. It applies to inputs and outputs alike in the ``func``
+mode, and minimum delays are 0. Delays count from the mean clock arrival at
+the block's port registers, so you must balance the clock at the neighbour's
+registers against the block's insertion delay, which is in the block's
+timing views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 25 25
+
+   * - Ports
+     - Edge
+     - External delay (ps)
+     - Block share (ps)
+   * - ``tx_``, ``rx_``
+     - notch
+     - 470
+     - 671
+   * - ``wr_``, ``fill_``, ``db_``
+     - west
+     - 590
+     - 551
+   * - ``dma_``
+     - west, south half
+     - 640
+     - 501
+   * - ``cq_``
+     - south, west half
+     - 530
+     - 611
+   * - ``ring_in_``, ``ring_out_``
+     - south, east half
+     - 1,600
+     - 2,365
+
+The block's share is the period less the external delay and the 35 ps setup
+uncertainty. No path runs through the block from an input pin to an output
+pin.
+
+Resets
+======
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
+low and may be asserted and released asynchronously, and either may be
+asserted alone. While a domain is in reset its ready, valid and credit
+outputs are low. What each reset clears and keeps is listed in the interface
+specification, section Resets.
+
+The neighbours must accept what a core reset does to their ports:
+
+* The transport block can see a header cut after beat 0. It must drop it
+  when the next beat carries ``tx_tuser[0]``.
+* The DMA engine can see a replica end without ``dma_last``. It must treat
+  each beat as a complete write.
+* The completion engine must follow ``cq_active`` as described under
+  Completion credits. If it is reset alone while the block runs, it must
+  also reset the block's core, because the block would keep credits that
+  the engine no longer counts.
+
+A ring reset alone drops the flits that pass the node during the reset, so
+the ring master must time out a request whose response does not come back.
+
+Bring-up
+========
+
+The macros hold unknown data after power-up, and the RX path is open from
+the end of the core reset. Bring the block up in this order:
+
+#. Run both clocks, then release ``ring_rst_n`` and ``rst_n`` in either
+   order.
+#. Read STATUS until bit 0 is 0.
+#. Write both words of every QP context. Give unused QPs the state RESET.
+#. Write all four words of every group entry, with count 0 for unused
+   entries.
+#. Confirm that the fill source holds no request, then set
+   ``CONTROL.enable``.
+#. Let the transport block pass packets to the block. The chip must keep
+   packets away until step 4 is done, because RX does not wait for
+   ``CONTROL.enable``.
+#. Post receive buffers with doorbells, starting at WQE index 0, because
+   the core reset sets every index to 0. The completion engine grants its
+   credits once ``cq_active`` is high.
+
+After a core reset alone the contexts and group entries are kept, the block
+clears its address-handle cache, and every producer and consumer index is
+set to 0. Replicas in flight are lost, so a WQE may hold part of a packet
+and have no completion. Restart each receive queue at WQE index 0 and post
+its buffers again with doorbells. Then confirm that the fill source has
+drained and set ``CONTROL.enable`` again.
+
+After a ring reset alone the core runs on with its configuration. An access
+that was in flight may or may not have taken effect, so read it back.
+SCRATCH reads 0 after a ring reset, which you can use to detect one.
+
+Register ring
+=============
+
+The ring is slotted and has no back-pressure. The master must leave empty
+slots, because the node puts its response into the first empty slot after
+the access completes. The hop count is 4 bits, so a request reaches at most
+the 16th node. Each node serves one request at a time and answers any other
+request for itself with RETRY, which the master should send again. An
+``AH_INVALIDATE`` holds the node until all older work requests have been
+looked up and any outstanding miss has been filled. If the fill source stops
+answering, all later requests to the node get RETRY until the core is
+reset.
+
+Completion credits
+==================
+
+``cq_valid`` carries one completion per cycle with no ready, and only
+against a credit. The completion engine grants one credit per ``cq_credit``
+pulse and must not have more credits granted and unspent at the block
+than its counter holds (interface specification, section Completions). While
+``cq_active`` is low the engine cancels all unspent credits, and after it
+rises the engine grants its free slots. A completion follows the
+last DMA beat of its replica at the port, but the host must see the data
+before the completion. You must order the completion engine's writes behind
+the DMA engine's.
+
+Work requests and fills
+=======================
+
+``CONTROL.enable`` gates work requests. After a core reset it is 0, and the
+block discards all fills until it is set, so that a fill requested before
+the reset cannot answer a new miss. The driver must set it only after the
+fill source reports that all earlier requests have been answered or dropped.
+Clearing it while the block runs stops new work requests but still takes the
+fill of an outstanding miss.
+
+Before the driver reuses an address handle number for another destination,
+it must update the fill source's entry for that handle and then write
+``AH_INVALIDATE`` for it. Work requests that use the handle must wait for the
+response. Until then the cache can keep hitting the old entry.
+
+Receive queues
+==============
+
+The WQE index on each DMA beat and completion is the 16-bit consumer index.
+The DMA engine maps it to a buffer modulo the queue depth, which must
+therefore be a power of two of at most 32,768 so that the mapping survives
+the index wrap. Doorbells carry the absolute producer index. Write a QP's
+indices over the ring only while the QP is not in RTR or RTS, because a
+consumer index write replaces any claim made in the same window.
+
+Transport block
+===============
+
+The transport block must give the ICRC and link verdict (``rx_tuser[0]``) and
+the loopback flag from the first beat of a packet. It must therefore hold a
+packet until its ICRC has been checked. It strips the ICRC and marks each
+first beat with ``rx_tuser[2]``. On TX it appends the payload, the pad and the
+ICRC to each 62-byte header, using the length and WQE index in
+``tx_tuser``.
+
+Power
+=====
+
+The M7 straps of the grid are the block's supply pins (``VDD`` and ``VSS``),
+and nothing of the block uses a layer above M7. Static IR drop inside the
+block must stay within 2.5% of the supply on each rail, measured from these
+pins with 3 mW for each of the 13 macros. The chip's own drop down to the
+pins adds to this, so the chip's grid needs its own share of the total.
+
+Scan
+====
+
+The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
+stitched after placement. The ``ring_clk`` registers are on chains of their
+own. In the ``shift`` mode both clocks must pulse at 100 MHz. Each macro's
+chip enable is held off while ``scan_en`` is 1, and the block contains no
+memory BIST.

@@ -1,0 +1,551 @@
+=========================
+Rotorua-UDE design plan
+=========================
+
+Rotorua-UDE is the unreliable-datagram (UD) queue engine of one 200 Gb/s port
+of an 800 Gb/s RDMA NIC. The NIC carries four of them. For each send work
+request the engine builds the RoCEv2 UD header (Ethernet, IPv4, UDP, BTH and
+DETH) and hands it to the port's transport block, which appends the payload.
+On receive it checks each UD packet against its queue pair (QP), replicates
+multicast packets to the attached QPs, claims one receive buffer per delivery
+and writes the packet into that buffer through the DMA engine, followed by a
+completion.
+
+The block is one flat level, ``rotorua_ude``, in ASAP7. It closes at 850 MHz
+at the SS corner (0.63 V, 100 C) with about 50,000 standard cells and 13 SRAM
+macros. It serves 256 QPs, IPv4 only. The ports and registers are specified in
+the interface specification. How the block is placed in the chip is in the
+integration notes.
+
+Units
+=====
+
+Each unit is one module in its own file. SRAMs, clock gates and synchronizers
+sit behind wrappers, one per macro type.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Unit
+     - Job
+     - Macros
+   * - ``ude_wr_intake``
+     - Accepts work requests and decodes their fields
+     -
+   * - ``ude_ah_cache``
+     - Direct-mapped address-handle (AH) cache with one outstanding miss,
+       served in order
+     - ``u_ah_tag``, ``u_ah_entry_lo``, ``u_ah_entry_hi``
+   * - ``ude_qp_ctx``
+     - QP context in a send copy and a receive copy, written together from
+       the ring
+     - ``u_ctx_send``, ``u_ctx_recv``
+   * - ``ude_hdr_build``
+     - Header fields, IPv4 header checksum, 256-bit header mux
+     -
+   * - ``ude_rx_parse``
+     - RX input slice, start-of-packet tracking, header parse, payload
+       realignment to 32-byte beats
+     -
+   * - ``ude_key_check``
+     - QP state, P_Key and Q_Key checks, drop reasons
+     -
+   * - ``ude_mcast_table``
+     - Group table indexed by a hash of the IPv4 group address
+     - ``u_mcast_group``
+   * - ``ude_replicator``
+     - ``REPLICA_CONTEXTS`` replica contexts, at most one replica issued per
+       cycle
+     -
+   * - ``ude_claim``
+     - Receive producer and consumer indices, one index operation per cycle
+     - ``u_idx_prod``, ``u_idx_cons``
+   * - ``ude_payload_buf``
+     - Two ping-pong packet buffers of 4 KB
+     - ``u_pbuf0_even``, ``u_pbuf0_odd``, ``u_pbuf1_even``, ``u_pbuf1_odd``
+   * - ``ude_writer``
+     - DMA writes of the GRH and then the payload, one replica at a time
+     -
+   * - ``ude_cmpl``
+     - 32-byte completions, staged and sent on credits
+     - ``u_cq_stage``
+   * - ``ude_ring_node``
+     - Register ring node, configuration, counters and the crossing to
+       ``clk``
+     -
+
+Send path
+=========
+
+A work request names a send QP, an address handle, the destination QPN, the
+Q_Key, the payload length and the WQE index. The intake registers it and
+reads the cache and the send context in the next cycle. The cache index is
+the low byte of the handle and the tag is the upper 16 bits. On a hit the
+header is built from the cache entry, the send context and the request, and
+leaves on the TX stream as two beats (62 bytes). The transport block appends
+the payload, the pad and the ICRC.
+
+After a core reset the cache clears its 256 valid bits, one per cycle,
+because the tag macro powers up with random contents. On a miss the cache
+sends one fill request and holds all later work requests until the fill for
+that handle arrives. The fill writes the tag and both entry halves in one
+cycle, and the waiting requests are then looked up in their order of
+acceptance. A request on a QP whose send context is not in RTS
+is dropped and counted after its lookup, and no header is sent.
+
+The hit path has 7 cycles from accept to the first header beat. The cache
+macros are placed at the north edge and the header mux at the notch edge,
+about 100 um away. The table gives the stages as read from the RTL of
+``ude_wr_intake``, ``ude_ah_cache`` and ``ude_hdr_build``. The testbench's
+latency check has yet to confirm them. Edge 0 is the edge that samples
+``wr_valid`` and ``wr_ready`` high.
+
+.. list-table:: Address-handle hit stages (read from the RTL, to be confirmed by the testbench)
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Edge
+     - Unit
+     - Work in the cycle that ends at this edge
+   * - 0
+     - intake
+     - ``wr_data`` is registered
+   * - 1
+     - cache
+     - Tag, both entry halves and the send context latch the cache index
+       and the QP
+   * - 2
+     - cache
+     - Tag compare, and the entry, the context and the request are
+       registered as one job
+   * - 3
+     - header
+     - Lengths, pad, Q_Key select, RTS check and the IPv4 partial sum are
+       written into one of three header queue slots
+   * - 4
+     - header
+     - Checksum fold, beat 0 laid out, ``tx_tdata`` and ``tx_tvalid``
+       registered
+   * - 5
+     -
+     - First edge at which the sink samples ``tx_tvalid`` high
+
+A hit therefore takes 5 of the 7 cycles. The job and queue registers
+between edge 2 and edge 4 can be placed along the 100 um, and the two spare
+cycles leave room for two more register stages if the distance needs them.
+
+The macro read at edge 1 gives data 240 ps after the edge (218 ps derated by
+10%). After the setup uncertainty, a flop's setup and 5% OCV, the stage that
+ends at edge 2 keeps about 830 ps for the 16-bit compare and the job
+registers. A ring access that takes the send context for a cycle, or an
+invalidation that holds lookups, delays the header, and the interface
+specification states this exception.
+
+Header beats leave at one per cycle, and TX sustains a work request each
+second cycle while requests hit.
+
+Receive path
+============
+
+``ude_rx_parse`` tracks packet starts on ``rx_tuser[2]``, parses the 62-byte
+header from the first two beats and realigns the payload, which starts at
+byte 30 of beat 1, into 32-byte beats. The packet's verdict on its length is
+known only at its last beat.
+
+A unicast packet makes one replica, for the QP named by the low byte of the
+destination QPN. A multicast packet is looked up in the group table at the
+hash of its IPv4 group address and makes one replica for each of the first
+``count`` QP slots of the entry, in slot order. The replicator issues at most
+one replica per cycle. The reference document Research on Two-level Packet
+Split Multicast NoC Router (section 2) splits a replica off only when its
+output is idle. Here the output counts as idle while a replica context is
+free, so a replica is issued every cycle while contexts are free and its
+context is reserved at issue.
+
+Each issued replica reads its QP's receive context once. The QP state, the
+destination QPN (unicast), P_Key and Q_Key checks use that one read. A replica
+that fails a check is skipped without a claim and returns its context. One
+that passes claims its QP's next receive buffer in ``ude_claim``. A replica
+that finds the queue empty is dropped as well.
+
+The writer serves replica contexts in issue order. For each replica it writes
+the 40-byte GRH (2 beats) and then the payload (B beats), and queues one
+completion. A length error found at the last beat gives each replica of the
+packet that claimed a buffer an error completion. Replicas not yet issued at
+that point are skipped without a claim. The writer holds a replica's
+completion until the packet's verdict is known.
+
+Payload buffers
+---------------
+
+Each of the two buffers holds one packet of up to 4 KB in two 64x256
+macros. Beat j of the payload goes to the ``even`` macro when j is even and
+to the ``odd`` macro when j is odd. A packet takes a buffer at its first
+payload beat. The first replica streams through a few beats behind the RX
+writes and always reads the macro that RX is not writing in that cycle, so
+the writer's lag behind RX stays odd. Later replicas read the whole buffer
+while RX fills the other one.
+
+A buffer is freed when the replica list is finished, each claimed replica
+has written its last beat and RX has taken the packet's last beat. When no
+replica claimed a buffer (a bad packet, an unknown group, failed keys, an
+empty queue) it is freed right after the last RX beat.
+
+Claim loop
+----------
+
+The producer and consumer indices of four QPs share one 64-bit word, lane
+``qp[1:0]`` of word ``qp[7:2]``, in the two 64x64 register files. Each cycle
+at most one index operation (a claim, a doorbell, or a ring index read or
+write) reads its word from both files, takes the word written in the
+previous cycle from the forwarding registers by word address, compares for an
+empty queue, increments or replaces one lane, writes that lane back under the
+write mask and keeps the whole word in the forwarding registers. Back-to-back
+claims to one QP take consecutive buffers, and a claim answers
+``CLAIM_LATENCY`` = 3 cycles after it is taken. The design never depends on a read
+of an address that is written in the same cycle, and the register file model
+corrupts such a read so that the testbench catches a dependence.
+
+Doorbells are accepted into a two-entry buffer and take slots from its head.
+Claims win the slot. A doorbell or ring index operation that has waited 4
+cycles takes the next slot and holds the replicator for that cycle. When both
+have waited, the ring operation goes first. A doorbell always reads its word
+before it writes, because the forwarding registers must hold the whole word.
+After a core reset the unit sets every index of both files to 0, one word per
+cycle, and takes no operation for those 64 cycles.
+
+Protocol models
+===============
+
+The buffer-claim protocol (doorbells, claims and ring index operations that
+meet on one QP or one index word) has two Murphi models in ``formal/``.
+``make model`` builds their checkers with Rumur and runs them, outside CI.
+
+The first models the messages, and a message that a state does not expect is
+an error. The second models the claim pipeline cycle by cycle with both
+register files, their read latency, the forwarding by word address, the slot
+arbitration above and two QPs that share one word. They are to check
+ownership (no buffer is claimed twice), data (every index matches a
+sequential reference), order (claims to one QP take consecutive buffers) and
+deadlock (every doorbell and ring operation takes a slot). A model that runs
+longer than five minutes is cut down. The table records what each run
+covered and what its model leaves out.
+
+.. list-table:: Model runs (to be filled from the ``make model`` run)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Model
+     - States
+     - Run time
+     - Left out
+   * - messages
+     - to be filled
+     - to be filled
+     - to be filled
+   * - claim pipeline
+     - to be filled
+     - to be filled
+     - to be filled
+
+Each counterexample that the models produce becomes a testbench run.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 16 20
+
+   * - Instance
+     - Macro
+     - w x h (um)
+     - Area (um2)
+   * - ``u_ah_tag``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - 351.1
+   * - ``u_ah_entry_lo``, ``u_ah_entry_hi``, ``u_ctx_send``, ``u_ctx_recv``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 4 x 1,404.5
+   * - ``u_mcast_group``, ``u_pbuf0_even``, ``u_pbuf0_odd``, ``u_pbuf1_even``,
+       ``u_pbuf1_odd``, ``u_cq_stage``
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - 6 x 1,556.1
+   * - ``u_idx_prod``, ``u_idx_cons``
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 2 x 234.1
+
+The 13 macros cover 351.1 + 5,617.9 + 9,336.6 + 468.2 = 15,774 um2. All
+macros have a typical view only (clock to output 218 ps, setup and hold 50 ps),
+which sign-off derates by 10%. Timing figures that rest on a macro are
+therefore estimates. The pins of all four types are on the left edge in
+M4, so each macro is placed R0 or MY with its pins towards the logic it
+serves. In the ``shift`` mode each wrapper holds its macro's chip enable off.
+
+Sizes and margins
+=================
+
+Outline
+-------
+
+The core is an L, a bounding box of W x H with a notch of W/3 by 0.4H cut
+from its north-east corner. Its area is WH - (W/3)(0.4H) = 0.8667 WH.
+Utilization counts standard cells and macros over that area at global
+placement and starts at 48%. With about 7,500 um2 of cells after scan:
+
+.. math::
+
+   A_{core} = (7{,}500 + 15{,}774) / 0.48 = 48{,}488\ \mathrm{um^2},
+   \qquad WH = 48{,}488 / 0.8667 = 55{,}947\ \mathrm{um^2}
+
+A box of 250 x 224 um gives an L core of 48,533 um2 and 47.96% utilization.
+The notch then spans x from 166.7 to 250 um and y from 134.4 to 224 um, with
+the origin at the south-west corner. The first synthesis fixes the outline.
+Its cell area replaces the 7,500 um2 above, and W and H scale together at the
+ratio 250:224.
+
+Claim loop budget
+-----------------
+
+Back-to-back claims to one QP must close the loop in one cycle. The longest
+path starts at the register file's read data and ends at its write data
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ps
+     - Remaining
+   * - Period at 850 MHz
+     - 1,176
+     - 1,176
+   * - Setup uncertainty
+     - 35
+     - 1,141
+   * - Register file clock to output, 218 ps + 10%
+     - 240
+     - 901
+   * - Register file write setup, 50 ps + 10%
+     - 55
+     - 846
+   * - 5% OCV on the logic and wires (846 / 1.05)
+     - 40
+     - 806
+
+About 806 ps are left for the forwarding compare and mux, the lane select,
+the empty compare, the increment and the wires among the five macros and the
+replicator near the notch. A flop's setup at SS is about 25 ps, below the
+register file's, and the write port sets the limit. The whole path is
+estimated at about 800 ps including the clock to output, which leaves about
+290 ps. Each run records the loop's slack before and after each
+restructuring.
+
+Port budgets
+------------
+
+Each port group has an external delay that the chip uses, and the block's
+share is the period less that delay and the 35 ps setup uncertainty. Both
+are tabled in the integration notes, section Port budgets. The external
+delays of an input and an output of the ``wr_``, ``fill_``, ``db_`` or
+``dma_`` ports add up to more than one period (590 + 590 ps and
+640 + 640 ps against 1,176 ps), so no output may depend combinationally on an
+input. A ready is therefore not a function of its valid in the same cycle.
+
+Throughput
+----------
+
+The header is 14 + 20 + 8 + 12 + 8 = 62 bytes (Ethernet, IPv4, UDP, BTH and
+DETH). It fills beat 0 and 30 bytes of beat 1. A packet with a payload of
+``len`` bytes and ``pad = (4 - len mod 4) mod 4`` occupies
+
+.. math::
+
+   R = \lceil (62 + len + pad) / 32 \rceil
+
+RX beats. One replica holds the write port for B + 2 cycles, where
+B = ceil(len / 32) payload beats and 2 GRH beats. For each length from 0 to
+4,096 bytes R equals B + 2 (256 bytes give R = 10 and B = 8). A unicast
+stream therefore keeps RX and the writer equally busy, and any gap in either
+is lost throughput. A multicast packet to N QPs holds the write port for
+N x (B + 2) cycles, 160 cycles for 256 bytes to 16 QPs.
+
+A buffer is reused two packets later. If packet n's last beat is taken at
+edge e and its first replica's last DMA beat at edge e + L, the first payload
+beat of packet n+2 is complete at edge e + R(n+1) + 3 and needs packet n's
+buffer. One beat per cycle holds when
+
+.. math::
+
+   L \le R_{n+1} + 2
+
+which leaves one cycle to free the buffer. The plan sets L at 12 cycles or
+less, so packets of 10 beats and more (a payload of 225 bytes and up)
+sustain one beat per cycle. Alternating 4 KB and 256 B packets are the tight
+case (130 and 10 beats, 140 beats in 140 cycles). The sustained workload
+(256 B to 4 KB) and the alternating run both measure it.
+
+Replica contexts
+----------------
+
+A context is reserved at issue and freed after the replica's last DMA beat.
+If P cycles pass from issue to the point where the writer can start the
+replica, the writer stays busy over a multicast list when
+
+.. math::
+
+   C \ge 1 + \lceil P / (B + 2) \rceil
+
+The worst case is a zero-length payload (B + 2 = 2). With the planned 8
+contexts the writer stays busy for P up to 14 cycles. Four contexts cover P up
+to 6 and ten cover P up to 18. P is set by the RTL (context read, checks and
+``CLAIM_LATENCY``, which is 3) and must be filled in from the RTL of
+``ude_replicator`` and ``ude_key_check``. If you change ``REPLICA_CONTEXTS`` after trial synthesis,
+keep it between 4 and 10. Each context holds at least the 160 bits of the
+received IPv4 header, so 8 contexts are 1,280 flops or more before their
+control, and this count moves the cell count most. Unicast traffic needs only
+2.
+
+Clocking and resets
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.176 ns
+     - Core, all units except the ring half of the node
+   * - ``ring_clk``
+     - 4.0 ns
+     - Ring half of ``ude_ring_node``, asynchronous to ``clk``
+
+In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` held at 1
+and keep their names. ``clk`` enters at the middle of the south edge and
+reaches all registers and macro clock pins through one tree. Setup
+uncertainty is 35 ps and hold uncertainty 8 ps. Hold is checked at FF as well
+as at SS.
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins.
+Each passes a two-flop synchronizer (``ude_reset_sync``) in its own domain,
+and the registers of the domain are reset synchronously from it, because no
+ASAP7 scan flop has an asynchronous reset. Assertion and release both take
+two edges of the domain's clock, which must run during reset. Ready outputs
+are gated low by the synchronized reset itself, not only by a flop that it
+resets, because a registered ready would still be high at the first edge
+that resets the logic behind it.
+
+Each domain also receives the other's reset through a ``ude_sync`` bit
+synchronizer. The crossing's core half is held in reset by the core reset or
+the synchronized ring reset, and its ring half by the ring reset or the
+synchronized core reset. The crossing carries one access at a time. Its
+request fields are held stable while a toggle crosses through a two-flop
+synchronizer, and the response returns the same way. Paths between the two
+clocks are asynchronous, and the held fields are bounded by a maximum delay
+of one period of the receiving clock so that they settle before the toggle
+arrives.
+
+Floorplan
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - North band, west of the notch
+     - AH tag, both entry halves and the send context along the north edge,
+       work request intake at the west edge, header build at the notch's
+       west-facing edge
+   * - Around the notch's inner corner
+     - Claim unit with both index register files, receive context, group
+       table and replicator
+   * - South-east, under the notch
+     - RX parse behind the RX pins, ring node at the south edge
+   * - Centre and south
+     - The four payload buffer macros, then the writer towards the DMA pins,
+       completion staging near the ``cq_`` pins
+
+The notch holds no cells, rows, wires or grid. Its west-facing edge carries
+the TX stream and its south-facing edge the RX stream. Host-facing ports are
+on the west edge, completions and the ring on the south edge.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 30 30 12 28
+
+   * - Edge (length)
+     - Ports
+     - Pins
+     - Tracks per pin
+   * - West (224 um)
+     - ``wr_``, ``fill_``, ``db_``, ``dma_``
+     - 769
+     - 6.1 on M4 (4,666 tracks)
+   * - Notch, west-facing (89.6 um)
+     - ``tx_``
+     - 332
+     - 5.6 on M4 (1,866 tracks)
+   * - Notch, south-facing (83.3 um)
+     - ``rx_``
+     - 294
+     - 5.9 on M5 (1,736 tracks)
+   * - South (250 um)
+     - ``cq_``, ``ring_``, ``scan_``, clocks and resets
+     - 490
+     - 10.6 on M5 (5,208 tracks)
+
+The north half of the west edge carries 438 pins (``wr_`` and ``fill_``) in
+112 um, one pin in 5.3 M4 tracks at the 48 nm pitch.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that
+are the block's supply pins. Routing and grid stay within M1 to M7. Static IR
+drop must stay at or below 2.5% of the supply on each rail, with 3 mW for
+each macro (39 mW for the 13). SLVT cells stay at or below 28% of the cell
+count and LVT is unrestricted.
+
+Scan and clock gating
+=====================
+
+Scan is full, with 16 chains stitched by placement from ``scan_in[i]`` to
+``scan_out[i]``. No chain mixes ``clk`` and ``ring_clk`` registers, and the
+ring registers have separate chains. Clock gates are ICG cells behind
+``ude_clock_gate`` with their test enable on ``scan_en``.
+
+Functional ECO
+==============
+
+After netlist freeze the block gains one function as a functional ECO. A
+multicast replica is skipped without a claim when its packet came back from
+the neighbour's loopback (``rx_tuser[1]``), its DETH source QPN equals the QPN
+in the replica's receive context, and that context has
+``block_mcast_loopback`` set. The base revision already carries the loopback
+flag, the source QPN and the bit to the replica's check stage and already
+skips replicas that fail the Q_Key check, so the ECO adds one term to that
+skip and counts it at 0x011C. It is an RTL and testbench patch in ``eco/`` and
+a script on the routed base database that adds or moves at most 200 cells. The
+clock tree, macros, pins and all other placement stay frozen, and new flops
+join existing clock leaves and scan chains.
+
+Verification
+============
+
+The testbench is written from the interface specification, with a reference
+model, by someone other than the RTL's author. Each failing case in the design
+review names the run that is to check it. The sustained workload run prints
+``FIGURE rx_beats_per_kcycle N`` and ``FIGURE tx_beats_per_kcycle N``, the
+beats per 1,000 cycles on each stream over a window of at least 5,000 cycles,
+with unicast packets of random length from 256 B to 4 KB on RX, work requests
+that all hit on TX, sources always valid and sinks always ready. Both must be
+at least 990. Any RTL restructuring must keep the port trace of the full
+testbench equal, cycle for cycle, to that of the first freeze candidate.
