@@ -1,0 +1,40 @@
+# Placement
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_stage 2_pdn
+read_constraints
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+global_connect
+
+# Global placement
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+global_placement -timing_driven -routability_driven -density $place_density
+save_stage 3_1_global
+
+# Scan chains
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_connect
+
+# Buffer the ports
+# The scan ports already have their buffers from the stitching, so their
+# nets are held while the others get theirs.
+set scan_port_nets [get_nets -of_objects [get_ports {scan_en scan_in* scan_out*}]]
+set_dont_touch $scan_port_nets
+buffer_ports
+unset_dont_touch $scan_port_nets
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+save_stage 3_place
+# Write the netlist for the equivalence check, without the taps
+write_verilog -remove_cells [list $tap_cell] $results_dir/3_place.v

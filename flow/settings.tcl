@@ -1,0 +1,123 @@
+# Layout settings
+
+# Paths
+set design_name rotorua_ude
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set results_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/flow"}]
+set netlist_file [expr {[info exists ::env(SYNTH_NETLIST_FILES)] ? $::env(SYNTH_NETLIST_FILES) : "build/synth/rotorua_ude.v"}]
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/rotorua_ude.sdc"}]
+
+# Threads
+set_thread_count 8
+
+# Libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_cells {fakeram7_256x32 fakeram_256x128 fakeram7_64x256 fakeregfile_64x64}
+set macro_lefs {}
+foreach cell $macro_cells {
+    lappend macro_lefs $platform_dir/lef/$cell.lef
+}
+
+# Use the slow corner for every timing step
+set liberty_files {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                   SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+foreach cell $macro_cells {
+    lappend liberty_files $platform_dir/lib/NLDM/$cell.lib
+}
+
+# Cells that repairs must not use
+# The kit's fractional drives are bad for routing, DFFHQx4 has no scan twin,
+# and SLVT is left to synthesis, which holds it under its limit.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* *_ASAP7_75t_SL}
+
+# Floorplan
+# The box is sized for 48% utilization of the L-shaped core at global
+# placement. Width is a multiple of three sites and height of five rows, so
+# the notch corner falls on the site and row grid.
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set die_width [expr {1547 * 3 * $site_width}]
+set die_height [expr {166 * 5 * $row_height}]
+set notch_x [expr {$die_width * 2.0 / 3.0}]
+set notch_y [expr {$die_height * 0.6}]
+set macro_grid_x 0.432
+set macro_grid_y 2.160
+set macro_halo 2.0
+set pin_length 0.192
+
+# Power grid
+# M5 straps come in pairs, VSS then VDD, centred at offset + k * pitch and
+# one width and spacing further. M5 pins keep clear of them.
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set notch_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# Placement
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set place_density 0.60
+set scan_chain_count 16
+set ring_scan_chain 15
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_inverter INVx2_ASAP7_75t_R
+
+# Reports
+set claim_unit_pattern u_claim.*
+
+# Read the design
+proc read_design {} {
+    global tech_lef cell_lefs macro_lefs liberty_files netlist_file design_name results_dir
+    file mkdir $results_dir
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach lib $liberty_files {
+        read_liberty $lib
+    }
+    read_verilog $netlist_file
+    link_design $design_name
+    set_dont_use $::dont_use_cells
+}
+
+# Read a saved stage
+proc read_stage {name} {
+    global liberty_files results_dir
+    foreach lib $liberty_files {
+        read_liberty $lib
+    }
+    read_db $results_dir/$name.odb
+    set_dont_use $::dont_use_cells
+}
+
+# Read the constraints for the layout mode
+proc read_constraints {} {
+    global sdc_file platform_dir
+    set ::TIMING_MODE layout
+    read_sdc $sdc_file
+    source $platform_dir/setRC.tcl
+}
+
+# Save a stage
+proc save_stage {name} {
+    global results_dir
+    write_db $results_dir/$name.odb
+    write_def $results_dir/$name.def
+}
