@@ -1,0 +1,57 @@
+# Layout stages in laypnr
+
+LAYOUT_DIR ?= build/flow
+LAYOUT_NETLIST ?= build/synth/rotorua_ude.v
+LAYOUT_SDC ?= constraints/rotorua_ude.sdc
+LAYOUT_ENV = RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
+
+# $(1): stage script, $(2): log name
+define run_layout
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "layout: $(1), log in $(LAYOUT_DIR)/$(2).log"
+	$(LAYOUT_ENV) laypnr -exit $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(2).log; exit 1; }
+endef
+
+$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/settings.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+	$(call run_layout,flow/floorplan.tcl,1_floorplan)
+	@grep -E "^(macro|pins) " $(LAYOUT_DIR)/1_floorplan.log
+
+$(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb
+	$(call run_layout,flow/pdn.tcl,2_pdn)
+	@grep -E "^supply pins" $(LAYOUT_DIR)/2_pdn.log
+
+$(LAYOUT_DIR)/3_place.odb: flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(LAYOUT_DIR)/2_pdn.odb
+	$(call run_layout,flow/place.tcl,3_place)
+	@grep -E "^scan |GPL-1019|GPL-1014" $(LAYOUT_DIR)/3_place.log
+
+$(LAYOUT_DIR)/3_place_timing.rpt: flow/report.tcl $(LAYOUT_DIR)/3_place.odb
+	$(call run_layout,flow/report.tcl,3_place_timing)
+	@grep -E "^timing " $(LAYOUT_DIR)/3_place_timing.log
+
+$(LAYOUT_DIR)/3_place_claim_loop.rpt: flow/claim_loop.tcl $(LAYOUT_DIR)/3_place.odb
+	$(call run_layout,flow/claim_loop.tcl,3_place_claim_loop)
+	@grep -E "^claim loop " $(LAYOUT_DIR)/3_place_claim_loop.log
+
+# Gates on the placed design, and their fault case
+# The case's constraints name a port that the design lacks, so the gates
+# must stop on it.
+.PHONY: layout-gates layout-gates-case
+layout-gates: $(LAYOUT_DIR)/3_place.odb
+	$(call run_layout,flow/gates.tcl,3_place_gates)
+	@grep -E "^gates " $(LAYOUT_DIR)/3_place_gates.log
+
+layout-gates-case: $(LAYOUT_DIR)/3_place.odb
+	@echo "layout: gates on tests/cases/unmatched_constraint.sdc, which must fail"
+	@if $(LAYOUT_ENV) SDC_FILE=tests/cases/unmatched_constraint.sdc laypnr -exit flow/gates.tcl \
+	        > $(LAYOUT_DIR)/gates_case.log 2>&1; then \
+	    echo "gates case: passed a constraint that matches nothing"; exit 1; \
+	fi
+	@grep -q "gate fault: .*wr_request_valid matches nothing" $(LAYOUT_DIR)/gates_case.log || \
+	    { tail -20 $(LAYOUT_DIR)/gates_case.log; echo "gates case: failed for another reason"; exit 1; }
+	@echo "gates case: caught the unmatched constraint"
+
+.PHONY: layout-floorplan layout-pdn layout-place layout-timing
+layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+layout-pdn: $(LAYOUT_DIR)/2_pdn.odb
+layout-place: $(LAYOUT_DIR)/3_place.odb
+layout-timing: $(LAYOUT_DIR)/3_place_timing.rpt $(LAYOUT_DIR)/3_place_claim_loop.rpt
