@@ -410,8 +410,18 @@ module ude_writer #(
       dma_wqe_index <= ctx_wqe[queue_idx[queue_head]];
       dma_offset_q <= queue_offset[queue_head];
       dma_bytes <= queue_bytes[queue_head];
-      dma_last <= queue_last[queue_head];
       out_idx <= queue_idx[queue_head];
+    end
+  end
+
+  // Reset the last flag
+  // dma_last is a control output, so it must be known after reset even
+  // while dma_valid is low.
+  always @(posedge clk) begin
+    if (reset) begin
+      dma_last <= 1'b0;
+    end else if (load) begin
+      dma_last <= queue_last[queue_head];
     end
   end
 
