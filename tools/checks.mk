@@ -1,0 +1,101 @@
+# Project checks in the simulator
+
+PYTHON ?= python3
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 4
+
+# Simulator commands
+# The scripts fill in {files}, {top} and {plusargs}. Both runs are four-state,
+# so registers start unknown. The netlist runs without its timing paths and
+# checks.
+RTL_SIMULATOR = poppy sim --threads $(CHECK_THREADS) --seed 1 -f {files} --top {top} {plusargs}
+GATE_SIMULATOR = poppy sim -nospecify --threads $(CHECK_THREADS) --seed 1 -f {files} --top {top} {plusargs}
+
+# Scan shift through every chain
+SCAN_NETLIST ?= build/flow/3_place.v
+SCAN_CHAINS ?= build/flow/scan_chains.tsv
+SCAN_FAULT_CASES := $(wildcard tests/cases/scan_*.txt)
+
+.PHONY: check-scan-shift check-scan-shift-faults
+check-scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --work $(CHECKS_DIR)/scan_shift --simulator '$(GATE_SIMULATOR)'
+
+check-scan-shift-faults:
+	@mkdir -p $(CHECKS_DIR)
+	@for case in $(SCAN_FAULT_CASES); do \
+	    name=$$(basename $$case .txt); \
+	    echo "scan shift fault: $$case"; \
+	    mkdir -p $(CHECKS_DIR)/$$name; \
+	    $(PYTHON) tests/scan_fault.py $(SCAN_NETLIST) $$case $(CHECKS_DIR)/$$name/netlist.v --chains $(SCAN_CHAINS) \
+	        --chains-output $(CHECKS_DIR)/$$name/scan_chains.tsv || exit 1; \
+	    $(PYTHON) scripts/scan_shift.py $(CHECKS_DIR)/$$name/netlist.v --chains $(CHECKS_DIR)/$$name/scan_chains.tsv \
+	        --work $(CHECKS_DIR)/$$name --simulator '$(GATE_SIMULATOR)' > $(CHECKS_DIR)/$$name.out; status=$$?; \
+	    cat $(CHECKS_DIR)/$$name.out; \
+	    if [ $$status -eq 0 ]; then echo "scan shift fault: $$case passed, expected a failure"; exit 1; fi; \
+	    for chain in $$(awk '!/^#/ && NF { print $$2 }' $$case | sort -u); do \
+	        grep -Eq "^ +$$chain .*FAIL$$" $(CHECKS_DIR)/$$name.out || { echo "scan shift fault: chain $$chain did not fail"; exit 1; }; \
+	    done; \
+	    echo "scan shift fault: $$case failed as expected"; \
+	done
+
+# Unknown control outputs after reset
+# The netlist run sees an unknown where the RTL's if statements hide it.
+XCHECK_NETLIST ?= build/flow/3_place.v
+
+.PHONY: check-xcheck check-xcheck-netlist check-xcheck-fault
+check-xcheck:
+	$(PYTHON) scripts/xcheck.py --work $(CHECKS_DIR)/xcheck --simulator '$(RTL_SIMULATOR)'
+
+check-xcheck-netlist:
+	$(PYTHON) scripts/xcheck.py --netlist $(XCHECK_NETLIST) --work $(CHECKS_DIR)/xcheck_netlist \
+	    --simulator '$(GATE_SIMULATOR)'
+
+# The fault leaves dma_valid without reset, so that output must be the one
+# reported, whatever else the run finds.
+check-xcheck-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/xcheck.py --work $(CHECKS_DIR)/xcheck_fault --patch tests/cases/xcheck_unreset_register.patch \
+	    --simulator '$(RTL_SIMULATOR)' > $(CHECKS_DIR)/xcheck_fault.out; status=$$?; \
+	cat $(CHECKS_DIR)/xcheck_fault.out; \
+	if [ $$status -eq 0 ]; then echo "xcheck fault: passed, expected a failure"; exit 1; fi; \
+	grep -q '^dma_valid .*FAIL$$' $(CHECKS_DIR)/xcheck_fault.out || { echo "xcheck fault: dma_valid was not reported"; exit 1; }; \
+	echo "xcheck fault: failed as expected, dma_valid unknown"
+
+# SLVT share
+SLVT_LAYOUT ?= build/flow/3_place.def
+
+.PHONY: check-slvt check-slvt-fault
+check-slvt:
+	$(PYTHON) scripts/slvt_share.py $(SLVT_LAYOUT) --limit 28
+
+check-slvt-fault:
+	@if $(PYTHON) scripts/slvt_share.py tests/cases/slvt_over_limit.tsv --limit 28; then \
+	    echo "slvt fault: passed, expected a failure"; exit 1; \
+	fi; \
+	echo "slvt fault: failed as expected"
+
+# Port trace against the frozen RTL
+# TRACE_REFERENCE names the commit of the freeze candidate. The fault case
+# compares the current tree with a patched copy of itself.
+TRACE_REFERENCE ?=
+
+.PHONY: check-trace check-trace-fault
+check-trace:
+	@test -n "$(TRACE_REFERENCE)" || { echo "trace_compare: set TRACE_REFERENCE to the frozen commit"; \
+	    echo "trace_compare: FAIL"; exit 1; }
+	$(PYTHON) scripts/trace_compare.py $(TRACE_REFERENCE) --work $(CHECKS_DIR)/trace_compare \
+	    --simulator '$(RTL_SIMULATOR)'
+
+check-trace-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/trace_compare.py . --patch tests/cases/trace_cq_active_late.patch \
+	    --work $(CHECKS_DIR)/trace_fault --simulator '$(RTL_SIMULATOR)' > $(CHECKS_DIR)/trace_fault.out; status=$$?; \
+	cat $(CHECKS_DIR)/trace_fault.out; \
+	if [ $$status -eq 0 ]; then echo "trace fault: passed, expected a failure"; exit 1; fi; \
+	grep -q "cq_active: reference" $(CHECKS_DIR)/trace_fault.out || { echo "trace fault: cq_active was not reported"; exit 1; }; \
+	echo "trace fault: failed as expected, cq_active differs"
+
+.PHONY: checks checks-faults
+checks: check-scan-shift check-xcheck check-xcheck-netlist check-slvt check-trace
+checks-faults: check-scan-shift-faults check-xcheck-fault check-slvt-fault check-trace-fault
