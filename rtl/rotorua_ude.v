@@ -1,7 +1,7 @@
 // Rotorua-UDE top
 
 module rotorua_ude #(
-  parameter REPLICA_CONTEXTS = 8
+  parameter REPLICA_CONTEXTS = 10
 ) (
   input  wire         clk,
   input  wire         rst_n,

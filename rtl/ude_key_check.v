@@ -117,9 +117,13 @@ module ude_key_check (
   reg [23:0] chk_dest_qpn;
   reg [15:0] chk_pkey;
   reg [31:0] chk_qkey;
-  reg        chk_loopback;
-  reg [23:0] chk_src_qpn;
-  reg        chk_block_loopback;
+
+  // Keep the loopback fields
+  // Nothing reads them in this revision. They are kept so that honouring
+  // block_mcast_loopback later adds only a compare to the skip below.
+  (* keep *) reg        chk_loopback;
+  (* keep *) reg [23:0] chk_src_qpn;
+  (* keep *) reg        chk_block_loopback;
 
   always @(posedge clk) begin
     if (reset) begin

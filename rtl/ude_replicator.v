@@ -1,7 +1,7 @@
 // Replica issue
 
 module ude_replicator #(
-  parameter REPLICA_CONTEXTS = 8
+  parameter REPLICA_CONTEXTS = 10
 ) (
   input  wire         clk,
   input  wire         reset,

@@ -1,7 +1,7 @@
 // Replica writer
 
 module ude_writer #(
-  parameter REPLICA_CONTEXTS = 8
+  parameter REPLICA_CONTEXTS = 10
 ) (
   input  wire         clk,
   input  wire         reset,
