@@ -1,0 +1,100 @@
+# Clock tree and timing repair
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+read_stage_corners 3_place
+read_constraints
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock net
+# Left on it, the tree builder gives the 13 macros a subtree of their own
+# that arrives well before the registers around them. They are hung on the
+# register tree after it is built.
+set macro_clock_terms {}
+set clk_registers {}
+foreach term [[$block findNet clk] getITerms] {
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_clock_terms $term
+    } else {
+        lappend clk_registers $inst
+    }
+}
+foreach term $macro_clock_terms {
+    $term disconnect
+}
+puts "clock tree: [llength $macro_clock_terms] macro clock pins taken off clk"
+
+# Set the trunk layers and wire values
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Build the trees
+# CTS_ARGS carries the tree builder's own limits on skew and sink slew.
+# Registers on port paths must stay near the mean arrival, so the skew must
+# be bounded there rather than spent on data paths.
+set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$cts_args
+
+# Hang each SRAM on the register tree
+# The macro gets a buffer of its own, of the same cell as the leaf buffer
+# of the nearest clk register and fed from the same net, so it is clocked
+# at the depth of the registers around it. Its 25 fF pin would slow a
+# shared leaf net.
+proc nearest_register {x y registers} {
+    set best {}
+    set best_distance 1e18
+    foreach inst $registers {
+        lassign [$inst getLocation] left bottom
+        set distance [expr {abs($left - $x) + abs($bottom - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+set leaf_registers {}
+foreach inst $clk_registers {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+        lappend leaf_registers $inst
+    }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach term $macro_clock_terms {
+    set inst [$term getInst]
+    set pin_box [$term getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set register [nearest_register $x $y $leaf_registers]
+    set leaf_net [[$register findITerm CLK] getNet]
+    set leaf_driver [[$leaf_net getFirstOutput] getInst]
+    set parent_net [[$leaf_driver findITerm A] getNet]
+    $term connect $parent_net
+    set pin_name [$inst getName]/[[$term getMTerm] getName]
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins [list $pin_name] \
+        -location $location -buffer_name clkbuf_macro -net_name clknet_macro
+    puts "clock tree: $pin_name beside [$leaf_driver getName] on [$parent_net getName]"
+}
+
+# Read the constraints again for the tree
+read_constraints_after_tree
+estimate_parasitics -placement
+report_clock_tree
+report_slack 4_1_tree
+
+# Repair setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_slack 4_cts
+save_stage 4_cts
