@@ -12,7 +12,7 @@ module ude_cmpl (
   output reg          cq_valid,
   output wire [255:0] cq_data,
   input  wire         cq_credit,
-  output reg          cq_active
+  output wire         cq_active
 );
 
   // Queue pointers
@@ -21,6 +21,11 @@ module ude_cmpl (
   reg [6:0] count;
   reg [9:0] credits;
   reg       read_q;
+  reg       active_q;
+
+  // Gate the credit window with reset
+  // The flop still holds its old value in the first cycle of a reset.
+  assign cq_active = active_q & ~reset;
 
   // Read when the port is free and a credit is held
   // A write has the port whenever it comes, because the writer reserved the
@@ -37,7 +42,7 @@ module ude_cmpl (
       read_q <= 1'b0;
       cq_valid <= 1'b0;
       cmpl_slot_free <= 1'b0;
-      cq_active <= 1'b0;
+      active_q <= 1'b0;
     end else begin
       if (cmpl_valid) begin
         write_ptr <= write_ptr + 6'd1;
@@ -54,7 +59,7 @@ module ude_cmpl (
       read_q <= send;
       cq_valid <= read_q;
       cmpl_slot_free <= read_q;
-      cq_active <= 1'b1;
+      active_q <= 1'b1;
     end
   end
 

@@ -67,10 +67,13 @@ module ude_rx_parse (
   wire take;
   wire main_free;
   wire skid_next;
-  assign accept = rx_tvalid & ready_q;
+  assign accept = rx_tvalid & rx_tready;
   assign main_free = ~main_valid | take;
   assign skid_next = skid_valid ? ~main_free : (accept & ~main_free);
-  assign rx_tready = ready_q;
+
+  // Gate ready with reset
+  // The ready flop still holds its old value in the first cycle of a reset.
+  assign rx_tready = ready_q & ~reset;
 
   always @(posedge clk) begin
     if (reset) begin
