@@ -187,8 +187,8 @@ module ude_key_check (
 
   // Queue claim requests
   reg [QUEUE_DEPTH-1:0]   queue_slot;
-  reg [8*QUEUE_DEPTH-1:0] queue_qp;
-  reg [8*QUEUE_DEPTH-1:0] queue_cqn;
+  reg [7:0]               queue_qp [0:QUEUE_DEPTH-1];
+  reg [7:0]               queue_cqn [0:QUEUE_DEPTH-1];
   reg [QUEUE_DEPTH-1:0]   queue_mcast;
   reg [2:0]               queue_head;
   reg [2:0]               queue_tail;
@@ -196,7 +196,7 @@ module ude_key_check (
 
   wire queue_pop;
   assign claim_req_valid = queue_count != 3'd0;
-  assign claim_req_qp = queue_qp[queue_head * 8 +: 8];
+  assign claim_req_qp = queue_qp[queue_head];
   assign queue_pop = claim_req_valid & claim_req_ready;
 
   always @(posedge clk) begin
@@ -220,8 +220,8 @@ module ude_key_check (
   always @(posedge clk) begin
     if (pass) begin
       queue_slot[queue_tail] <= chk_slot;
-      queue_qp[queue_tail * 8 +: 8] <= chk_qp;
-      queue_cqn[queue_tail * 8 +: 8] <= chk_cqn;
+      queue_qp[queue_tail] <= chk_qp;
+      queue_cqn[queue_tail] <= chk_cqn;
       queue_mcast[queue_tail] <= chk_mcast;
     end
   end
@@ -230,8 +230,8 @@ module ude_key_check (
   // Responses come back in request order, so a small queue pairs each one
   // with its replica whatever the claim unit's latency is.
   reg [WAIT_DEPTH-1:0]   wait_slot;
-  reg [8*WAIT_DEPTH-1:0] wait_qp;
-  reg [8*WAIT_DEPTH-1:0] wait_cqn;
+  reg [7:0]              wait_qp [0:WAIT_DEPTH-1];
+  reg [7:0]              wait_cqn [0:WAIT_DEPTH-1];
   reg [WAIT_DEPTH-1:0]   wait_mcast;
   reg [2:0]              wait_head;
   reg [2:0]              wait_tail;
@@ -253,8 +253,8 @@ module ude_key_check (
   always @(posedge clk) begin
     if (queue_pop) begin
       wait_slot[wait_tail] <= queue_slot[queue_head];
-      wait_qp[wait_tail * 8 +: 8] <= claim_req_qp;
-      wait_cqn[wait_tail * 8 +: 8] <= queue_cqn[queue_head * 8 +: 8];
+      wait_qp[wait_tail] <= claim_req_qp;
+      wait_cqn[wait_tail] <= queue_cqn[queue_head];
       wait_mcast[wait_tail] <= queue_mcast[queue_head];
     end
   end
@@ -274,9 +274,9 @@ module ude_key_check (
 
   always @(posedge clk) begin
     push_slot <= wait_slot[wait_head];
-    push_qp <= wait_qp[wait_head * 8 +: 8];
+    push_qp <= wait_qp[wait_head];
     push_wqe <= claim_rsp_wqe;
-    push_cqn <= wait_cqn[wait_head * 8 +: 8];
+    push_cqn <= wait_cqn[wait_head];
     push_mcast <= wait_mcast[wait_head];
     nobuf_slot <= wait_slot[wait_head];
   end

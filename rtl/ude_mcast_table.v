@@ -53,8 +53,14 @@ module ude_mcast_table (
   assign ring_port = ring_valid & ~ring_stage;
 
   always @(posedge clk) begin
-    if (ring_stage) begin
-      staged[ring_word * 64 +: 64] <= ring_wdata;
+    if (ring_stage & (ring_word == 2'd0)) begin
+      staged[63:0] <= ring_wdata;
+    end
+    if (ring_stage & (ring_word == 2'd1)) begin
+      staged[127:64] <= ring_wdata;
+    end
+    if (ring_stage & (ring_word == 2'd2)) begin
+      staged[191:128] <= ring_wdata;
     end
   end
 

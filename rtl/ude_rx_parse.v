@@ -361,14 +361,24 @@ module ude_rx_parse (
   always @(posedge clk) begin
     if (head_valid) begin
       desc_mcast[head1_slot] <= desc_early_mcast;
-      desc_dest_qpn[head1_slot * 24 +: 24] <= dest_qpn;
-      desc_group[head1_slot * 32 +: 32] <= dest_ip;
-      desc_pkey[head1_slot * 16 +: 16] <= pkey;
-      desc_qkey[head1_slot * 32 +: 32] <= qkey;
-      desc_src_qpn[head1_slot * 24 +: 24] <= src_qpn;
       desc_se[head1_slot] <= bth_flags[7];
       desc_loopback[head1_slot] <= head0_loopback;
-      desc_grh[head1_slot * 160 +: 160] <= ip_header;
+    end
+    if (head_valid & ~head1_slot) begin
+      desc_dest_qpn[23:0] <= dest_qpn;
+      desc_group[31:0] <= dest_ip;
+      desc_pkey[15:0] <= pkey;
+      desc_qkey[31:0] <= qkey;
+      desc_src_qpn[23:0] <= src_qpn;
+      desc_grh[159:0] <= ip_header;
+    end
+    if (head_valid & head1_slot) begin
+      desc_dest_qpn[47:24] <= dest_qpn;
+      desc_group[63:32] <= dest_ip;
+      desc_pkey[31:16] <= pkey;
+      desc_qkey[63:32] <= qkey;
+      desc_src_qpn[47:24] <= src_qpn;
+      desc_grh[319:160] <= ip_header;
     end
   end
 
@@ -401,8 +411,13 @@ module ude_rx_parse (
   always @(posedge clk) begin
     if (check_valid) begin
       desc_bad[check_slot] <= packet_bad;
-      desc_len[check_slot * 13 +: 13] <= len;
-      desc_beats[check_slot * 8 +: 8] <= beats;
+      if (check_slot) begin
+        desc_len[25:13] <= len;
+        desc_beats[15:8] <= beats;
+      end else begin
+        desc_len[12:0] <= len;
+        desc_beats[7:0] <= beats;
+      end
       if (check_slot) begin
         expect_beat_1 <= check_stream_last[12:5];
         expect_byte_1 <= check_stream_last[4:0];
