@@ -28,22 +28,22 @@ define run_backend
 endef
 
 # Clock tree and repair
-$(LAYOUT_DIR)/4_cts.odb: flow/cts.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/3_place.odb
+$(LAYOUT_DIR)/4_cts.odb: $(call content,cts,flow/cts.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/3_place.odb)
 	$(call run_backend,flow/cts.tcl,4_cts,^slack |^clock tree: [0-9]|CTS-0901|CTS-0912|RSZ-0032)
 
 # Global route and repair on the routes
-$(LAYOUT_DIR)/5_1_grt.odb: flow/global_route.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/4_cts.odb
+$(LAYOUT_DIR)/5_1_grt.odb: $(call content,global_route,flow/global_route.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/4_cts.odb)
 	$(call run_backend,flow/global_route.tcl,5_1_grt,^slack |GRT-9010|GRT-0[0-9]*.*overflow|DPL-0001)
 
 # Detailed route
-$(LAYOUT_DIR)/5_2_route.odb: flow/detail_route.tcl tools/route_checks.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/5_1_grt.odb
+$(LAYOUT_DIR)/5_2_route.odb: $(call content,detail_route,flow/detail_route.tcl tools/route_checks.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/5_1_grt.odb)
 	$(call run_backend,flow/detail_route.tcl,5_2_route,DRT-0199|DRT-9910|DRT-9950|^antennas|^route: )
 	@grep -qE "^route: 0 wiring faults" $(LAYOUT_DIR)/5_2_route.log || { echo "layout: the route has wiring faults"; exit 1; }
 
 # Final database, netlist, SDC and SPEF
 # The DEF, netlist, SDC and SPEF come from the same run as the database.
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
-$(LAYOUT_DIR)/6_final.odb: flow/finish.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/5_2_route.odb
+$(LAYOUT_DIR)/6_final.odb: $(call content,final,flow/finish.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/5_2_route.odb)
 	$(call run_backend,flow/finish.tcl,6_final,^finish: |^slack )
 	@grep -qE "^finish: 0 DRC markers" $(LAYOUT_DIR)/6_final.log || { echo "layout: the final layout has DRC markers"; exit 1; }
 
@@ -54,7 +54,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x32.lef fakeram_256x128.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
 GDS_LIBRARIES := $(foreach vt,$(ASAP7_GDS_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(LAYOUT_DIR)/6_final.gds: scripts/merge_gds.py $(LAYOUT_DIR)/6_final.def
+$(LAYOUT_DIR)/6_final.gds: $(call content,gds,scripts/merge_gds.py $(LAYOUT_DIR)/6_final.def)
 	@echo "gds: merging the cell layouts into $@"
 	@$(PYTHON) scripts/merge_gds.py --def $(LAYOUT_DIR)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) \
@@ -66,13 +66,13 @@ $(LAYOUT_DIR)/6_final.gds: scripts/merge_gds.py $(LAYOUT_DIR)/6_final.def
 VIEW_CORNERS := slow typical fast
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/rotorua_ude_$(corner).lib)
 
-$(LAYOUT_DIR)/views/rotorua_ude_%.lib: flow/views.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/6_final.odb
+$(LAYOUT_DIR)/views/rotorua_ude_%.lib: $(call content,views,flow/views.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/6_final.odb)
 	$(call run_backend,flow/views.tcl,views_$*,^views: ,VIEW_CORNER=$*)
 
 $(LAYOUT_DIR)/views/rotorua_ude.lef: $(LAYOUT_DIR)/views/rotorua_ude_slow.lib
 
 # Clock figures at each corner
-$(LAYOUT_DIR)/6_final_clock_%.rpt: flow/clock_report.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/6_final.odb
+$(LAYOUT_DIR)/6_final_clock_%.rpt: $(call content,clock_report,flow/clock_report.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/6_final.odb)
 	$(call run_backend,flow/clock_report.tcl,clock_$*,^clock ,VIEW_CORNER=$*)
 
 .PHONY: layout-cts layout-grt layout-route layout-final layout-gds layout-views layout-clocks

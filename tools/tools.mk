@@ -27,7 +27,7 @@ LEF_FILES := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SDC_FILE) $(RTL_FILES)
+$(SYNTH_NETLIST): $(call content,synth,tools/synth.tcl $(SDC_FILE) $(RTL_FILES) design.json)
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(words $(RTL_FILES)) RTL files, log in $(SYNTH_DIR)/synth.log"
 	@STD_LIBERTY="$(strip $(STD_LIBERTY))" MACRO_LIBERTY="$(MACRO_LIBERTY)" LEF_FILES="$(strip $(LEF_FILES))" \
@@ -35,8 +35,8 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SDC_FILE) $(RTL_FILES)
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 
-$(SYNTH_DIR)/units.rpt: $(SYNTH_NETLIST) scripts/cell_count.py
-	@$(PYTHON) scripts/cell_count.py $< --top $(TOP) --slvt-limit 28 > $@ || { cat $@; exit 1; }
+$(SYNTH_DIR)/units.rpt: $(call content,units,$(SYNTH_NETLIST) scripts/cell_count.py)
+	@$(PYTHON) scripts/cell_count.py $(SYNTH_NETLIST) --top $(TOP) --slvt-limit 28 > $@ || { cat $@; exit 1; }
 	@cat $@
 
 .PHONY: synth synth-report
