@@ -1,0 +1,71 @@
+# Rotorua-UDE build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/rotorua_ude.toml
+
+# Content signatures
+# A stage depends on the signature of its inputs, which is rewritten only
+# when their content changes, so a new date alone redoes nothing.
+SIGNATURE_DIR := build/signatures
+content = $(eval $(call content_rule,$(1),$(2)))$(SIGNATURE_DIR)/$(1).sig
+define content_rule
+$(SIGNATURE_DIR)/$(1).sig: $(2) FORCE
+	@scripts/signature.sh $$@ $(2)
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+include tools/layout.mk
+include tools/checks.mk
+-include tools/backend.mk
+include formal/model.mk
+
+.PHONY: all handoff lint bench place early check-floorplan check-floorplan-faults ci signoff clean
+
+# Build the hand-off views
+all: handoff
+
+handoff: layout-final layout-gds layout-views layout-clocks
+
+# Check the RTL against its portable forms
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	    --top-module $(TOP) $(RTL_FILES) macros/*.v
+
+# Run the testbench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Place the design
+place: layout-place layout-timing layout-gates
+
+# Hold constraints and taps to the limits on the placed design
+early: $(LAYOUT_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(LAYOUT_DIR)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py
+
+check-floorplan-faults:
+	$(PYTHON) scripts/test_check_floorplan.py
+
+# Run what continuous integration runs
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) place
+	$(MAKE) eqcheck-placed
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# Run the whole sign-off and the project's own checks
+signoff: handoff
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) checks
+
+clean:
+	rm -rf build/*
