@@ -1,6 +1,6 @@
-`timescale 1ns/1ps
-
 // Rotorua-UDE top-level testbench
+
+`timescale 1ns/1ps
 
 module rotorua_ude_tb;
   import ude_ref_pkg::*;
@@ -132,7 +132,6 @@ module rotorua_ude_tb;
   int errors;
   int checks;
   longint cycle;
-  longint ring_cycle;
 
   // Stimulus queues, the head of each is on the port
   rx_beat rx_beats[$];
@@ -192,8 +191,6 @@ module rotorua_ude_tb;
   int rx_current_packet;
   longint db_present_cycle;
   int db_max_wait_seen;
-  longint db_accepted;
-  longint fills_accepted;
   longint fills_taken;
   longint fill_requests_seen;
   longint rx_beats_total;
@@ -208,7 +205,6 @@ module rotorua_ude_tb;
   logic [302:0] prev_dma_payload;
   bit prev_fill_req_hold;
   logic [23:0] prev_fill_req_ah;
-  bit rx_ready_low_seen;
   int replicas_per_packet[int];
   bit tx_burst_measure;
   longint tx_burst_first;
@@ -224,6 +220,7 @@ module rotorua_ude_tb;
   bit ring_in_busy;
   bit [95:0] ring_send_queue[$];
   bit [95:0] ring_request_flit[256];
+  ring_client ring;
   bit ring_prev_in_valid;
   logic [95:0] ring_prev_in;
   int ring_retries;
@@ -295,7 +292,6 @@ module rotorua_ude_tb;
     errors = 0;
     checks = 0;
     cycle = 0;
-    ring_cycle = 0;
     rx_gap_percent = 0;
     dma_ready_percent = 100;
     tx_ready_percent = 100;
@@ -335,8 +331,6 @@ module rotorua_ude_tb;
     rx_current_packet = -1;
     db_present_cycle = 0;
     db_max_wait_seen = 0;
-    db_accepted = 0;
-    fills_accepted = 0;
     fills_taken = 0;
     fill_requests_seen = 0;
     rx_beats_total = 0;
@@ -351,7 +345,6 @@ module rotorua_ude_tb;
     prev_dma_payload = '0;
     prev_fill_req_hold = 0;
     prev_fill_req_ah = '0;
-    rx_ready_low_seen = 0;
     tx_burst_measure = 0;
     tx_burst_first = -1;
     tx_burst_last = -1;
@@ -367,6 +360,7 @@ module rotorua_ude_tb;
     ring_prev_in_valid = 0;
     ring_prev_in = '0;
     ring_retries = 0;
+    ring = new();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -452,7 +446,6 @@ module rotorua_ude_tb;
         fail($sformatf("doorbell for QP %0d waited %0d cycles for db_ready, limit %0d", d.qp, waited, d.max_wait));
       if (core_reset_requested) fail("bench: doorbell offered as the core reset began");
       else model.producer[d.qp] = d.producer;
-      db_accepted++;
     end
     if (!(db_valid && !s_db_ready)) begin
       if (db_items.size() != 0) begin
@@ -469,7 +462,6 @@ module rotorua_ude_tb;
     if (fill_valid && s_fill_ready) begin
       fill_item f;
       f = fill_items.pop_front();
-      fills_accepted++;
       if (core_reset_requested) note("fill taken as the core reset began, counted as lost");
       else if (model.accept_fill(f.handle, f.data)) fills_taken++;
     end
@@ -488,11 +480,12 @@ module rotorua_ude_tb;
       void'(cq_release_cycle.pop_front());
       cq_free_slots++;
     end
+    // pulse at random while cq_active is low, the block must ignore those
     if (s_cq_active === 1'b1 && cq_grant_enable && cq_free_slots - cq_credits_unspent > 0) begin
       cq_credit <= 1'b1;
       cq_credits_unspent++;
     end else begin
-      cq_credit <= 1'b0;
+      cq_credit <= s_cq_active !== 1'b1 && core_reset_seen && random.chance(50);
     end
 
     // sink readiness
@@ -529,7 +522,6 @@ module rotorua_ude_tb;
     end else begin
       if ($isunknown({wr_ready, fill_ready, db_ready, rx_tready, cq_active, tx_tvalid, dma_valid, cq_valid, fill_req_valid}))
         fail("a valid, ready or cq_active output is unknown after reset");
-      if (rx_tready !== 1'b1) rx_ready_low_seen = 1;
       monitor_tx();
       monitor_dma();
       monitor_cq();
@@ -734,7 +726,6 @@ module rotorua_ude_tb;
 
   // Ring clock edges
   always @(posedge ring_clk) begin
-    ring_cycle = ring_cycle + 1;
     if (!ring_rst_n) begin
       ring_low_edges++;
       ring_high_edges = 0;
@@ -859,21 +850,36 @@ module rotorua_ude_tb;
 
   task automatic ring_access(bit write, bit [15:0] address, bit [63:0] wdata, output bit [63:0] rdata,
                              output bit [1:0] status);
-    bit [7:0] tag;
-    for (int attempt = 0; attempt < 20; attempt++) begin
-      ring_request(write, address, wdata, tag);
-      ring_wait(tag, status, rdata);
-      if (status == 2'd3) begin
-        ring_waiting[tag] = 0;
-        fail($sformatf("no ring response to the %s of 0x%04h within %0d ring cycles", write ? "write" : "read", address, RING_TIMEOUT));
-        return;
-      end
-      if (status != RING_RETRY) return;
-      ring_retries++;
-      repeat (3) @(posedge ring_clk);
-    end
-    fail($sformatf("ring access to 0x%04h still answered RETRY after 20 attempts", address));
+    ring.access(write, address, wdata, rdata, status);
   endtask
+
+  initial begin : ring_master
+    bit [111:0] command;
+    bit [7:0] tag;
+    bit [1:0] status;
+    bit [63:0] rdata;
+    forever begin
+      while (ring.commands.size() == 0) @(negedge ring_clk);
+      command = ring.commands.pop_front();
+      status = RING_RETRY;
+      for (int attempt = 0; attempt < 20 && status == RING_RETRY; attempt++) begin
+        if (attempt != 0) begin
+          ring_retries++;
+          repeat (3) @(posedge ring_clk);
+        end
+        ring_request(command[80], command[79:64], command[63:0], tag);
+        ring_wait(tag, status, rdata);
+        if (status == 2'd3) begin
+          ring_waiting[tag] = 0;
+          fail($sformatf("no ring response to the %s of 0x%04h within %0d ring cycles", command[80] ? "write" : "read",
+                         command[79:64], RING_TIMEOUT));
+        end
+      end
+      if (status == RING_RETRY) fail($sformatf("ring access to 0x%04h still answered RETRY after 20 attempts", command[79:64]));
+      ring.result_data[int'(command[111:81])] = rdata;
+      ring.result_status[int'(command[111:81])] = status;
+    end
+  end
 
   task automatic ring_write(bit [15:0] address, bit [63:0] data);
     bit [63:0] rdata;
@@ -962,7 +968,6 @@ module rotorua_ude_tb;
     ring_write(16'h0101, 64'h1_0000_0000);
     model.invalidate(24'h0, 1'b1);
     ring_write(16'h0100, 64'h1);
-    model.enabled = 1;
   endtask
 
   task automatic invalidate_handle(bit [23:0] handle);
@@ -1026,32 +1031,11 @@ module rotorua_ude_tb;
   endfunction
 
   function automatic void queue_packet(rx_packet p);
-    int beats;
     p.id = next_packet_id++;
     p.build(random);
     model.receive(p);
-    beats = p.beats();
-    for (int i = 0; i < beats; i++) begin
-      rx_beat b;
-      int bytes;
-      b = new();
-      b.packet_id = p.id;
-      b.index = i;
-      b.data = random.next256();
-      bytes = p.stream.size() - 32 * i;
-      if (bytes > 32) bytes = 32;
-      for (int k = 0; k < bytes; k++) b.data[8*k +: 8] = p.stream[32*i + k];
-      b.keep = bytes == 32 ? 32'hFFFF_FFFF : (32'h1 << bytes) - 1;
-      b.last = (i == beats - 1) && !p.no_last;
-      b.user = {i == 0, p.loopback, p.error_flag};
-      if (b.last) b.finishes = p.id;
-      if (i == 0 && open_truncated_packet >= 0) begin
-        b.finishes_previous = open_truncated_packet;
-        open_truncated_packet = -1;
-      end
-      rx_beats.push_back(b);
-    end
-    if (p.no_last) open_truncated_packet = p.id;
+    p.make_beats(random, open_truncated_packet, rx_beats);
+    open_truncated_packet = p.no_last ? p.id : -1;
   endfunction
 
   function automatic void queue_doorbell(int q, bit [15:0] producer, int max_wait = 0);
@@ -1163,7 +1147,7 @@ module rotorua_ude_tb;
   endtask
 
   // Start-up shared by every run
-  task automatic start_up();
+  task automatic start_run();
     bit [63:0] data;
     repeat (40) @(posedge clk);
     fork
@@ -1429,6 +1413,7 @@ module rotorua_ude_tb;
     bit [23:0] wrong_tag;
     bit [23:0] wrong_index;
     bit [255:0] stale;
+    bit invalidate_done;
     longint headers_before;
     longint burst_span;
 
@@ -1450,7 +1435,9 @@ module rotorua_ude_tb;
 
     // back-to-back hits
     headers_before = headers_seen;
-    for (int i = 0; i < 32; i++) queue_wr(8'(1 + i % 4), handles[i % 8]);
+    queue_wr(8'd1, handles[0], 4097);
+    queue_wr(8'd2, handles[1], 65533);
+    for (int i = 2; i < 32; i++) queue_wr(8'(1 + i % 4), handles[i % 8]);
     tx_burst_first = -1;
     tx_burst_measure = 1;
     wait_quiet();
@@ -1501,10 +1488,50 @@ module rotorua_ude_tb;
     wait_quiet();
     passed("AH_INVALIDATE of all entries: every handle misses");
 
-    // a hit on a QP not in RTS is dropped
+    // a work request on a QP not in RTS is looked up, filled on a miss, then dropped
     queue_wr(8'd5, handles[0]);
-    queue_wr(8'd4, handles[0]);
+    queue_wr(8'd5, handles[5]);
+    queue_wr(8'd4, handles[5]);
     wait_quiet();
+    passed("work requests on a QP in INIT dropped after their lookup, the miss still filled");
+
+    // clearing CONTROL.enable keeps the outstanding miss
+    fill_hold = 1;
+    queue_wr(8'd2, handles[6]);
+    wait_fill_request();
+    ring_write(16'h0100, 64'h0);
+    fill_hold = 0;
+    wait_quiet();
+    ring_expect(16'h0001, 64'h0, '1, "STATUS with enable clear");
+    queue_wr(8'd2, handles[6]);
+    wait_cycles(100);
+    if (wr_items.size() == 0) fail("work request accepted while CONTROL.enable was 0");
+    ring_write(16'h0100, 64'h1);
+    wait_quiet();
+    passed("fill of the outstanding miss taken after CONTROL.enable was cleared, work requests held until it was set");
+
+    // AH_INVALIDATE waits for the outstanding fill
+    fill_hold = 1;
+    queue_wr(8'd3, handles[7]);
+    wait_fill_request();
+    invalidate_done = 0;
+    fork
+      begin
+        invalidate_handle(handles[7]);
+        invalidate_done = 1;
+      end
+    join_none
+    wait_cycles(100);
+    queue_wr(8'd3, handles[2]);
+    wait_cycles(50);
+    if (invalidate_done) fail("AH_INVALIDATE answered while a miss waited for its fill");
+    if (wr_items.size() == 0) fail("work request accepted while AH_INVALIDATE waited");
+    fill_hold = 0;
+    while (!invalidate_done) @(posedge clk);
+    wait_quiet();
+    queue_wr(8'd3, handles[7]);
+    wait_quiet();
+    passed("AH_INVALIDATE answered only after the outstanding fill, and the handle then misses");
     check_counters("before the core reset");
 
     // core reset between a fill request and its fill
@@ -1563,6 +1590,9 @@ module rotorua_ude_tb;
     rx_packet p;
     bit [15:0] planned[256];
     int first;
+    bit [31:0] pairs;
+    bit [63:0] value;
+    bit [15:0] previous;
 
     note("claims: back-to-back claims to QPs 4..7 with doorbells to neighbour lanes");
     pkey = {1'b1, 15'(random.next())};
@@ -1613,30 +1643,82 @@ module rotorua_ude_tb;
     check_indices(9, "after one posted buffer and two packets");
     passed("doorbell then two packets: one delivered, one NO_BUFFER");
 
+    // directed cases from the claim-model counterexamples
+    note("claims: counterexample cases of the claim models");
+    for (int q = 4; q < 8; q++) set_indices(q, q < 6 ? 16'd2 : 16'd0, 16'd0);
+    pairs = group_address(used);
+    used[group_hash(pairs)] = 1;
+    for (int s = 0; s < 16; s++) slots[s] = 8'(4 + s % 2);
+    set_group(group_hash(pairs), make_group(pairs, 4, slots));
+    queue_packet(multicast_packet(pairs, 64, pkey, qkey));
+    wait_quiet();
+    for (int q = 4; q < 8; q++) check_indices(q, "after claims to QPs 4, 5, 4, 5");
+    passed("case 3: back-to-back claims to two lanes of one word took WQE indices 0, 0, 1, 1");
+
+    set_indices(4, 16'd1, 16'd0);
+    set_indices(5, 16'd0, 16'd0);
+    slots[0] = 8'd4;
+    for (int s = 1; s < 16; s++) slots[s] = 8'd5;
+    set_group(group_hash(pairs), make_group(pairs, 5, slots));
+    queue_doorbell(5, 16'd3);
+    while (db_items.size() != 0) @(posedge clk);
+    wait_cycles(10);
+    queue_packet(multicast_packet(pairs, 32, pkey, qkey));
+    wait_quiet();
+    check_indices(4, "after a doorbell on the neighbour lane");
+    check_indices(5, "after a doorbell and four claims");
+    passed("case 4: doorbell on QP 5, then claims to QP 4 and four to QP 5: three buffers taken, one NO_BUFFER");
+
+    set_indices(5, 16'd8, 16'd0);
+    for (int s = 0; s < 16; s++) slots[s] = 8'd5;
+    set_group(group_hash(pairs), make_group(pairs, 16, slots));
+    p = multicast_packet(pairs, 0, pkey, qkey);
+    queue_packet(p);
+    while (!rx_first_cycle.exists(p.id)) @(posedge clk);
+    ring_read(16'h2105, value);
+    if (value > 64'd8) fail($sformatf("consumer index of QP 5 read as %0d while claims ran, outside 0..8", value));
+    wait_quiet();
+    check_indices(5, "after 16 claims against 8 buffers");
+    passed($sformatf("case 5: ring read of the consumer index during claims returned %0d, claims took WQE 0..7", value));
+
     // doorbells for other words enter during a flood of failing claims
     note("claims: 16-QP group with empty queues under back-to-back packets, doorbells to other words");
-    for (int q = 64; q < 80; q++) setup_qp(q, QP_RTR, 0, pkey, qkey);
+    for (int q = 32; q < 48; q++) setup_qp(q, QP_RTR, 0, pkey, qkey);
     for (int q = 100; q < 109; q++) setup_qp(q, QP_RTR, 0, pkey, qkey);
     starving = group_address(used);
     used[group_hash(starving)] = 1;
-    for (int s = 0; s < 16; s++) slots[s] = 8'(64 + s);
+    for (int s = 0; s < 16; s++) slots[s] = 8'(32 + s);
     set_group(group_hash(starving), make_group(starving, 16, slots));
     for (int q = 0; q < 256; q++) planned[q] = model.producer[q];
     db_max_wait_seen = 0;
     first = next_packet_id;
-    for (int i = 0; i < 14; i++) queue_packet(multicast_packet(starving, random.range(0, 40), pkey, qkey));
+    for (int i = 0; i < 14; i++) queue_packet(multicast_packet(starving, random.range(256, 286), pkey, qkey));
     while (!rx_first_cycle.exists(first)) @(posedge clk);
     wait_cycles(20);
-    for (int k = 0; k < 16; k++) begin
+
+    // case 1: a ring read of QP 100's producer index meets its doorbell
+    previous = planned[100];
+    for (int k = 0; k < 24; k++) begin
       int q;
-      q = 100 + k % 8;
-      planned[q] = planned[q] + 2;
+      q = 100 + k % 4;
+      planned[q] = planned[q] + 1;
       queue_doorbell(q, planned[q], DOORBELL_WAIT_LIMIT);
+    end
+    ring_read(16'h2064, value);
+    if (value < previous || value > planned[100]) fail($sformatf("producer index of QP 100 read as %0d during its doorbells, outside %0d..%0d",
+                                                                  value, previous, planned[100]));
+    // keep ring index reads waiting beside the doorbells
+    for (int i = 0; i < 4; i++) begin
+      bit [63:0] other;
+      ring_read(16'h2100 + 16'(101 + i % 3), other);
+      if (other != {48'h0, model.consumer[101 + i % 3]})
+        fail($sformatf("consumer index of QP %0d read as %0d during the flood", 101 + i % 3, other));
     end
     ring_write(16'h2000 + 16'd108, {48'h0, model.consumer[108] + 16'd3});
     model.producer[108] = model.consumer[108] + 16'd3;
     wait_quiet();
-    passed($sformatf("16 doorbells entered during 224 failing claims, longest wait %0d cycles", db_max_wait_seen));
+    passed($sformatf("cases 1 and 2: 24 doorbells entered during 224 failing claims, longest wait %0d cycles, ring read %0d",
+                     db_max_wait_seen, value));
     for (int q = 100; q < 109; q++) check_indices(q, "after doorbells during the flood");
     for (int q = 100; q < 109; q += 2) queue_packet(unicast_packet(q, 96));
     wait_quiet();
@@ -1666,7 +1748,17 @@ module rotorua_ude_tb;
       5: p.opcode = 8'h04;
       6: p.tver = 4'd1;
       7: p.udp_length_adjust = 4;
-      default: p.length = 4100;
+      8: p.length = 4100;
+      11: p.length = 8200;
+      9: begin
+        p.length = 0;
+        p.udp_length_adjust = -4;
+        p.ip_length_adjust = -4;
+      end
+      default: begin
+        p.stream_adjust = -(HEADER_BYTES + 256 - 32);
+        p.no_last = 1;
+      end
     endcase
     return p;
   endfunction
@@ -1710,9 +1802,14 @@ module rotorua_ude_tb;
     three_then_good("BAD_PACKET (error flag, EtherType, IPv4 version)", variant(0), variant(1), variant(2));
     three_then_good("BAD_PACKET (protocol, UDP port, opcode)", variant(3), variant(4), variant(5));
     three_then_good("BAD_PACKET (transport version, UDP length, payload over 4096)", variant(6), variant(7), variant(8));
+    three_then_good("BAD_PACKET (UDP length below 32, header cut by a start beat, error flag)", variant(9), variant(10), variant(0));
+    three_then_good("BAD_PACKET (payload of 8200 bytes in 259 beats)", variant(11), variant(11), variant(1));
 
     three_then_good("UNKNOWN_GROUP", multicast_packet(eight ^ 32'h0000_0041, 200, pkey, qkey),
                     multicast_packet(empty, 200, pkey, qkey), multicast_packet(sixteen ^ 32'h0000_0082, 0, pkey, qkey));
+    set_group(group_hash(empty), make_group(empty, 20, slots));
+    three_then_good("UNKNOWN_GROUP (count above 16)", multicast_packet(empty, 64, pkey, qkey),
+                    multicast_packet(empty, 0, pkey, qkey), multicast_packet(empty, 1000, pkey, qkey));
 
     a = unicast_packet(10, 128);
     a.dest_qpn = a.dest_qpn ^ 24'h01_0000;
@@ -1755,6 +1852,28 @@ module rotorua_ude_tb;
     c.stream_adjust = -(HEADER_BYTES + 2048 - 40 * 32);
     c.no_last = 1;
     three_then_good("LENGTH (long stream, short stream, start of packet mid-packet)", a, b, c);
+    a = unicast_packet(14, 512);
+    a.no_last = 1;
+    queue_packet(a);
+    queue_packet(unicast_packet(10, 100));
+    wait_quiet();
+    passed("LENGTH: every byte received but no tlast before the next start beat");
+
+    // streams ending on byte 31 or 0 of a beat, which a consistent packet never does
+    a = unicast_packet(10, 1024);
+    a.stream_adjust = 1;
+    b = unicast_packet(14, 1024);
+    b.stream_adjust = 2;
+    c = unicast_packet(10, 1024);
+    c.stream_adjust = -30;
+    three_then_good("LENGTH (streams ending on the last byte of a beat and one byte after)", a, b, c);
+    a = unicast_packet(14, 1000);
+    a.stream_adjust = -(HEADER_BYTES + 1000 - 31 * 32 - 31);
+    b = unicast_packet(10, 64);
+    b.stream_adjust = 33;
+    c = unicast_packet(14, 3);
+    c.stream_adjust = 1;
+    three_then_good("LENGTH (short stream ending on byte 31, long streams of short packets)", a, b, c);
 
     // length error on multicast packets
     a = multicast_packet(eight, 2048, pkey, qkey);
@@ -1848,6 +1967,7 @@ module rotorua_ude_tb;
     passed($sformatf("%0d QP contexts written and read back", qps.size()));
 
     // word 0 is staged until word 1 is written
+    set_context(77, {40'h0, 80'(random.next256()), 8'h2});
     old_context = model.context_word[77];
     new_context = {40'h0, 80'(random.next256()), 5'b0, 3'(random.next())};
     ring_write(16'h1000 + 16'd154, new_context[63:0]);
@@ -1872,6 +1992,7 @@ module rotorua_ude_tb;
       for (int w = 0; w < 4; w++)
         ring_expect(16'h3000 + 16'(4 * groups[i] + w), model.group[groups[i]][64*w +: 64], '1,
                     $sformatf("group %0d word %0d", groups[i], w));
+    set_group(5, {88'h0, 128'(random.next256()), 3'b0, 37'(random.next64())});
     old_group = model.group[5];
     new_group = {88'h0, 128'(random.next256()), 3'b0, 37'(random.next64())};
     for (int w = 0; w < 3; w++) ring_write(16'h3000 + 16'(20 + w), new_group[64*w +: 64]);
@@ -1974,6 +2095,10 @@ module rotorua_ude_tb;
   task automatic run_core_reset();
     bit [23:0] handles[8];
     int started;
+    bit [127:0] old_context;
+    bit [127:0] new_context;
+    bit in_flight_done;
+    bit [1:0] in_flight_status;
 
     note("core reset alone in mid-traffic");
     reset_setup(handles);
@@ -1984,6 +2109,24 @@ module rotorua_ude_tb;
     started = next_packet_id;
     while (!(next_packet_id >= started + 3 && rx_beat_in_packet >= 20 && rx_current_packet == next_packet_id - 1)) @(posedge clk);
     traffic_stop = 1;
+
+    // a context write whose second word is in flight when the reset hits
+    old_context = model.context_word[121];
+    new_context = make_context(QP_RTR, 1'b0, {16'(random.next()), 8'd121}, {1'b1, 15'(random.next())}, random.next(), 8'd9);
+    in_flight_done = 0;
+    fork
+      begin
+        bit [63:0] data;
+        bit [1:0] status;
+        ring_write(16'h1000 + 16'd242, new_context[63:0]);
+        ring_access(1'b1, 16'h1000 + 16'd243, new_context[127:64], data, status);
+        in_flight_status = status;
+        in_flight_done = 1;
+      end
+    join_none
+    while (ring.next_id == 0 || ring.commands.size() != 0 || !ring_waiting[ring_next_tag - 8'd1] ||
+           ring_request_flit[ring_next_tag - 8'd1][79:64] != 16'h1000 + 16'd243) @(posedge clk);
+    wait_cycles(3);
     core_reset_assert();
 
     // offer a doorbell, a fill and a work request through the reset
@@ -2018,6 +2161,19 @@ module rotorua_ude_tb;
     if (wr_items.size() == 0) fail("work request accepted before CONTROL.enable");
     ring_expect(16'h0001, 64'h0, '1, "STATUS after the core reset");
     check_counters("after the core reset");
+    while (!in_flight_done) @(posedge clk);
+    begin
+      bit [63:0] low;
+      bit [63:0] high;
+      ring_read(16'h1000 + 16'd242, low);
+      ring_read(16'h1000 + 16'd243, high);
+      if ({high, low} == new_context) model.context_word[121] = new_context;
+      else if ({high, low} != old_context)
+        fail($sformatf("QP 121 context 0x%h after a write cut by the core reset, neither the old nor the new value", {high, low}));
+      if (in_flight_status == RING_OK && {high, low} != new_context) fail("context write answered OK but not applied");
+      passed($sformatf("context write cut by the core reset answered status %0d and applied %s", in_flight_status,
+                       {high, low} == new_context ? "whole" : "not at all"));
+    end
     check_untouched("after the core reset, indices zeroed");
 
     // deliver to the QP whose doorbell waited through the reset
@@ -2179,24 +2335,108 @@ module rotorua_ude_tb;
   endtask
 
   // Run selection
+  // One process per run keeps each compiled process small.
+  initial begin : run_workload_process
+    #1;
+    if (test_name == "workload") begin
+      start_run();
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : run_alternating_process
+    #1;
+    if (test_name == "alternating") begin
+      start_run();
+      run_alternating();
+      finish_run();
+    end
+  end
+
+  initial begin : run_multicast_process
+    #1;
+    if (test_name == "multicast") begin
+      start_run();
+      run_multicast();
+      finish_run();
+    end
+  end
+
+  initial begin : run_cache_process
+    #1;
+    if (test_name == "cache") begin
+      start_run();
+      run_cache();
+      finish_run();
+    end
+  end
+
+  initial begin : run_claims_process
+    #1;
+    if (test_name == "claims") begin
+      start_run();
+      run_claims();
+      finish_run();
+    end
+  end
+
+  initial begin : run_drops_process
+    #1;
+    if (test_name == "drops") begin
+      start_run();
+      run_drops();
+      finish_run();
+    end
+  end
+
+  initial begin : run_ring_process
+    #1;
+    if (test_name == "ring") begin
+      start_run();
+      run_ring();
+      finish_run();
+    end
+  end
+
+  initial begin : run_core_reset_process
+    #1;
+    if (test_name == "core_reset") begin
+      start_run();
+      run_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin : run_ring_reset_process
+    #1;
+    if (test_name == "ring_reset") begin
+      start_run();
+      run_ring_reset();
+      finish_run();
+    end
+  end
+
+  initial begin : run_mixed_process
+    #1;
+    if (test_name == "mixed") begin
+      start_run();
+      run_mixed();
+      finish_run();
+    end
+  end
+
   initial begin
     #1;
     note($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period));
-    start_up();
     case (test_name)
-      "workload": run_workload();
-      "alternating": run_alternating();
-      "multicast": run_multicast();
-      "cache": run_cache();
-      "claims": run_claims();
-      "drops": run_drops();
-      "ring": run_ring();
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      "mixed": run_mixed();
-      default: fail($sformatf("unknown test %s", test_name));
+      "workload", "alternating", "multicast", "cache", "claims", "drops", "ring", "core_reset", "ring_reset", "mixed": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
     endcase
-    finish_run();
   end
 
 endmodule

@@ -1,6 +1,6 @@
-`timescale 1ns/1ps
-
 // Rotorua-UDE reference model
+
+`timescale 1ns/1ps
 
 package ude_ref_pkg;
 
@@ -73,6 +73,7 @@ package ude_ref_pkg;
     endfunction
 
     function bit [31:0] next();
+      /* verilator no_inline_task */
       state = state ^ (state << 13);
       state = state ^ (state >> 7);
       state = state ^ (state << 17);
@@ -80,6 +81,7 @@ package ude_ref_pkg;
     endfunction
 
     function bit [63:0] next64();
+      /* verilator no_inline_task */
       bit [63:0] value;
       value[63:32] = next();
       value[31:0] = next();
@@ -87,18 +89,21 @@ package ude_ref_pkg;
     endfunction
 
     function bit [255:0] next256();
+      /* verilator no_inline_task */
       bit [255:0] value;
       for (int i = 0; i < 8; i++) value[32*i +: 32] = next();
       return value;
     endfunction
 
     function int range(int low, int high);
+      /* verilator no_inline_task */
       bit [31:0] span;
       span = high - low + 1;
       return low + int'(next() % span);
     endfunction
 
     function bit chance(int percent);
+      /* verilator no_inline_task */
       return (next() % 100) < percent;
     endfunction
   endclass
@@ -229,6 +234,18 @@ package ude_ref_pkg;
     return h;
   endfunction
 
+  // Receive beat
+  class rx_beat;
+    bit [255:0] data;
+    bit [31:0] keep;
+    bit last;
+    bit [2:0] user;
+    int packet_id;
+    int index;
+    int finishes = -1;
+    int finishes_previous = -1;
+  endclass
+
   // Received packet
   class rx_packet;
     int id;
@@ -263,19 +280,23 @@ package ude_ref_pkg;
     byte_q_t stream;
 
     function int pad();
+      /* verilator no_inline_task */
       return pad_of(length);
     endfunction
 
     function int ip_total_length();
+      /* verilator no_inline_task */
       return 52 + length + pad() + ip_length_adjust;
     endfunction
 
     function int udp_length();
+      /* verilator no_inline_task */
       return 32 + length + pad() + udp_length_adjust;
     endfunction
 
     // Build the byte stream as it arrives, ICRC already stripped
     function void build(prng random);
+      /* verilator no_inline_task */
       bit [15:0] checksum;
       stream.delete();
       if (payload.size() != length) begin
@@ -322,10 +343,36 @@ package ude_ref_pkg;
     endfunction
 
     function int beats();
+      /* verilator no_inline_task */
       return (stream.size() + 31) / 32;
     endfunction
 
+    // Cut the stream into beats, the unused bytes of the last beat random
+    function void make_beats(prng random, int finishes_previous, ref rx_beat out[$]);
+      /* verilator no_inline_task */
+      int count;
+      count = beats();
+      for (int i = 0; i < count; i++) begin
+        rx_beat b;
+        int bytes;
+        b = new();
+        b.packet_id = id;
+        b.index = i;
+        b.data = random.next256();
+        bytes = stream.size() - 32 * i;
+        if (bytes > 32) bytes = 32;
+        for (int k = 0; k < bytes; k++) b.data[8*k +: 8] = stream[32*i + k];
+        b.keep = bytes == 32 ? 32'hFFFF_FFFF : (32'h1 << bytes) - 1;
+        b.last = (i == count - 1) && !no_last;
+        b.user = {i == 0, loopback, error_flag};
+        if (b.last) b.finishes = id;
+        if (i == 0) b.finishes_previous = finishes_previous;
+        out.push_back(b);
+      end
+    endfunction
+
     function bit is_multicast();
+      /* verilator no_inline_task */
       return is_multicast_ip(dip) && dest_qpn == 24'hFF_FFFF;
     endfunction
   endclass
@@ -365,7 +412,6 @@ package ude_ref_pkg;
     bit [255:0] cached[256];
     bit [255:0] host_entry[bit [23:0]];
     bit [31:0] counter[COUNTERS];
-    bit enabled;
     bit honor_block_loopback;
 
     bit [127:0] pending_wr[$];
@@ -389,7 +435,6 @@ package ude_ref_pkg;
         cached[q] = '0;
       end
       for (int g = 0; g < 64; g++) group[g] = '0;
-      enabled = 0;
       honor_block_loopback = 0;
       model_errors = 0;
       clear_counters();
@@ -397,15 +442,18 @@ package ude_ref_pkg;
     endfunction
 
     function void clear_counters();
+      /* verilator no_inline_task */
       for (int i = 0; i < COUNTERS; i++) counter[i] = 0;
     endfunction
 
     function void count(int index);
+      /* verilator no_inline_task */
       if (counter[index] != 32'hFFFF_FFFF) counter[index]++;
     endfunction
 
     // Forget what a core reset throws away
     function void clear_core_state();
+      /* verilator no_inline_task */
       pending_wr.delete();
       pending_wr_cycle.delete();
       pending_wr_latency.delete();
@@ -418,9 +466,9 @@ package ude_ref_pkg;
 
     // A core reset keeps contexts and groups, and zeroes every index and tag valid bit
     function void core_reset();
+      /* verilator no_inline_task */
       clear_core_state();
       clear_counters();
-      enabled = 0;
       for (int q = 0; q < 256; q++) begin
         producer[q] = 0;
         consumer[q] = 0;
@@ -429,6 +477,7 @@ package ude_ref_pkg;
     endfunction
 
     function void invalidate(bit [23:0] handle, bit all);
+      /* verilator no_inline_task */
       if (all) begin
         for (int i = 0; i < 256; i++) tag_valid[i] = 0;
       end else begin
@@ -437,11 +486,13 @@ package ude_ref_pkg;
     endfunction
 
     function bit hit(bit [23:0] handle);
+      /* verilator no_inline_task */
       return tag_valid[handle[7:0]] && tag[handle[7:0]] == handle[23:8];
     endfunction
 
     // Send side
     function void accept_work_request(bit [127:0] wr, longint cycle, bit check_latency);
+      /* verilator no_inline_task */
       pending_wr.push_back(wr);
       pending_wr_cycle.push_back(cycle);
       pending_wr_latency.push_back(check_latency);
@@ -449,6 +500,7 @@ package ude_ref_pkg;
     endfunction
 
     function void advance_tx();
+      /* verilator no_inline_task */
       while (pending_wr.size() != 0 && !miss_outstanding) begin
         bit [127:0] wr;
         bit [23:0] handle;
@@ -482,6 +534,7 @@ package ude_ref_pkg;
 
     // Return 1 when the fill answers the outstanding miss
     function bit accept_fill(bit [23:0] handle, bit [255:0] data);
+      /* verilator no_inline_task */
       if (miss_outstanding && handle == miss_handle) begin
         tag_valid[handle[7:0]] = 1;
         tag[handle[7:0]] = handle[23:8];
@@ -496,6 +549,7 @@ package ude_ref_pkg;
 
     // Receive side
     function void receive(rx_packet p);
+      /* verilator no_inline_task */
       int stated_stream;
       int udp_payload;
       bit bad;
@@ -579,6 +633,7 @@ package ude_ref_pkg;
 
     // GRH, payload beats and completion of one replica
     function void build_replica(replica r, rx_packet p, bit [127:0] qp_context, bit length_error);
+      /* verilator no_inline_task */
       bit [255:0] beat;
       int payload_beats;
       r.received_payload = p.stream.size() - HEADER_BYTES;
@@ -626,6 +681,7 @@ package ude_ref_pkg;
 
     // Claim a deferred replica when the writer shows it
     function void claim_deferred(replica r);
+      /* verilator no_inline_task */
       if (producer[r.qp] == consumer[r.qp]) begin
         $display("ERROR model: optional replica to QP %0d has no buffer, which the test must avoid", r.qp);
         model_errors++;
@@ -636,18 +692,30 @@ package ude_ref_pkg;
     endfunction
   endclass
 
-  // Stimulus items
-  class rx_beat;
-    bit [255:0] data;
-    bit [31:0] keep;
-    bit last;
-    bit [2:0] user;
-    int packet_id;
-    int index;
-    int finishes = -1;
-    int finishes_previous = -1;
+  // Ring accesses queued for the ring master process
+  // A method call keeps each call site small, where a module task would be
+  // expanded in full at every use.
+  class ring_client;
+    bit [111:0] commands[$];
+    int next_id;
+    bit [1:0] result_status[int];
+    bit [63:0] result_data[int];
+
+    task access(bit write, bit [15:0] address, bit [63:0] wdata, output bit [63:0] rdata, output bit [1:0] status);
+      /* verilator no_inline_task */
+      int id;
+      id = next_id;
+      next_id++;
+      commands.push_back({31'(id), write, address, wdata});
+      while (!result_status.exists(id)) #1;
+      status = result_status[id];
+      rdata = result_data[id];
+      result_status.delete(id);
+      result_data.delete(id);
+    endtask
   endclass
 
+  // Stimulus items
   class wr_item;
     bit [127:0] data;
     bit check_latency;
