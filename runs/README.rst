@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run that reached the stage shown. Setup slack is at the SS
+corner and hold slack at the FF corner, in the ``func`` mode. Figures of the
+placement stage come from the flow's own timer with ideal clocks and
+estimated wires. Figures of routed runs come from sign-off's extraction
+where a sign-off run is named, otherwise from the flow's final report.
+Paths through the SRAMs rest on typical-only macro views, so every slack is
+an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - Placement of the first netlist (``placement_outline.rst``)
+     - flow of ``a9da296``, RTL before ``c34ebc5``
+     - placement
+     - +76.1
+     - 0
+     - not run
+     - 0.099 (placer)
+     - not run
+     - 7,654.7
+   * - First route (``route_first.rst``)
+     - flow of ``a175ef0``, RTL before ``c34ebc5``
+     - routed, GDS
+     - +75.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - not recorded
+   * - Ten replica contexts, placement
+     - ``bf7a702``
+     - placement
+     - -18.9
+     - -18.9
+     - not run
+     - 0.099 (placer)
+     - not run
+     - 7,983.0
+   * - First whole sign-off (``signoff_first.rst``)
+     - ``bf7a702``
+     - routed, GDS, signed off with items open
+     - +96.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,416.5
+
+The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
+Its worst setup slack, before and after each restructuring of the claim
+unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and run
+     - Claim loop slack (ps)
+   * - Lane selected before the compare, synthesized netlist after sizing
+     - +0.9
+   * - Compare and increment on all four lanes, synthesized netlist after sizing
+     - +116.7
+   * - Same claim RTL, first placement (flow of ``a9da296``)
+     - +135.1
+   * - Ten replica contexts, placement (commit ``bf7a702``)
+     - +111.7
