@@ -41,7 +41,7 @@ had nothing left under them, and those rows were removed.
    * - Static IR drop
      - 2.21% (15.5 mV)
    * - Power on the workload run
-     - 98.0 mW (75.2 mW of it the macros' stated 3 mW each... see below)
+     - 98.0 mW, 75.2 mW of it in the macros
    * - Router violations, DRC markers judged
      - 0, 0
    * - Line and branch coverage
