@@ -5,6 +5,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/rotorua_ude.toml
 
+# First RTL freeze candidate, against which every later RTL is traced
+TRACE_REFERENCE := 9c1ae694f62540b131596b230b3b201281468aa2
+
 # Content signatures
 # A stage depends on the signature of its inputs, which is rewritten only
 # when their content changes, so a new date alone redoes nothing.

@@ -97,11 +97,12 @@ is dropped and counted after its lookup, and no header is sent.
 The hit path has 7 cycles from accept to the first header beat. The cache
 macros are placed at the north edge and the header mux at the notch edge,
 about 100 um away. The table gives the stages as read from the RTL of
-``ude_wr_intake``, ``ude_ah_cache`` and ``ude_hdr_build``. The testbench's
-latency check has yet to confirm them. Edge 0 is the edge that samples
-``wr_valid`` and ``wr_ready`` high.
+``ude_wr_intake``, ``ude_ah_cache`` and ``ude_hdr_build``, and the
+testbench's ``cache`` run sees the first header beat at edge 5 on every hit
+and asserts at most 7. Edge 0 is the edge that samples ``wr_valid`` and
+``wr_ready`` high.
 
-.. list-table:: Address-handle hit stages (read from the RTL, to be confirmed by the testbench)
+.. list-table:: Address-handle hit stages
    :header-rows: 1
    :widths: 8 18 74
 
@@ -232,22 +233,45 @@ deadlock (every doorbell and ring operation takes a slot). A model that runs
 longer than five minutes is cut down. The table records what each run
 covered and what its model leaves out.
 
-.. list-table:: Model runs (to be filled from the ``make model`` run)
+.. list-table:: Model runs (``make model``, 4 threads, on commit ``1aff4ed``)
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 18 16 12 54
 
    * - Model
      - States
      - Run time
      - Left out
    * - messages
-     - to be filled
-     - to be filled
-     - to be filled
+     - 8,921,104
+     - 36 s
+     - Cycle timing (slots are atomic, with a response queue of two), reset
+       and the clear after it, scan
    * - claim pipeline
-     - to be filled
-     - to be filled
-     - to be filled
+     - 6,309,888
+     - 154 s
+     - Reset and the index clear, full 16-bit indices (indices count modulo
+       4 with at most two buffers posted per QP), the doorbell port's
+       handshake and the registered outputs. Three QPs in two words, of
+       which one takes no claims, and ring writes only to one consumer index
+       while its QP is idle
+
+Both runs found no error. Earlier versions of the pipeline model found one
+fault of the arbitration as first written: the wait count was compared for
+equality while it kept counting, so a doorbell that expired in the same
+cycle as a ring operation never entered. The count now saturates and is
+compared with at least 4. Variants of the model showed why three other
+choices were rejected: claims that always win starve doorbells, forwarding
+by QP rather than by word corrupts a neighbour lane, and a doorbell that
+writes its lane without reading the word loses the other three lanes. A
+ring read returns the index at its own slot, which can be older than
+claims completed by the time the ring answers.
+
+The model runs also fixed three rules of the interface. ``db_ready`` depends
+on a two-entry doorbell buffer alone, because a path from ``db_valid`` to
+``db_ready`` would need both 590 ps port budgets within one cycle. The slot
+order is an expired ring operation, then an expired doorbell, then a claim,
+then a ring operation, then a doorbell. An empty claim writes the consumer
+index back unchanged.
 
 Each counterexample that the models produce becomes a testbench run.
 
@@ -303,11 +327,29 @@ placement and starts at 48%. With about 7,500 um2 of cells after scan:
    A_{core} = (7{,}500 + 15{,}774) / 0.48 = 48{,}488\ \mathrm{um^2},
    \qquad WH = 48{,}488 / 0.8667 = 55{,}947\ \mathrm{um^2}
 
-A box of 250 x 224 um gives an L core of 48,533 um2 and 47.96% utilization.
-The notch then spans x from 166.7 to 250 um and y from 134.4 to 224 um, with
-the origin at the south-west corner. The first synthesis fixes the outline.
-Its cell area replaces the 7,500 um2 above, and W and H scale together at the
-ratio 250:224.
+The first synthesis and placement fixed the outline (flow of commit
+``a9da296``). Its cells and taps took 7,654.7 um2 at global placement, and the
+box was set on the site and row grid, with the width a multiple of three
+sites and the height a multiple of five rows, so that the notch corner falls
+on the grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bounding box W x H
+     - 250.614 x 224.1 um (56,162.6 um2)
+   * - Notch
+     - x from 167.076 to 250.614 um, y from 134.46 to 224.1 um
+   * - L core
+     - 48,674.3 um2
+   * - Utilization, first netlist
+     - 48.13%
+   * - Utilization, ten replica contexts (commit ``bf7a702``)
+     - 48.81% (7,983.0 um2 of cells and taps)
+
+The floorplan check holds utilization at global placement to 48% +/- 1%.
 
 Claim loop budget
 -----------------
