@@ -47,7 +47,7 @@ installed `signoff` command, configured in `signoff/`.
 | `make handoff` | Clock tree, routing, GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make signoff` | Everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
 | `make checks` | Scan shift through every chain, unknowns after reset, SLVT share, trace comparison |
-| `make model` | The Murphi models of the buffer-claim protocol (outside CI) |
+| `make model` | The Murphi models of the buffer-claim protocol, outside CI (needs the Debian package `rumur`) |
 
 `build/` may be a link to a folder elsewhere; every result in it is rebuilt
 from committed files.
