@@ -65,10 +65,13 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# Run the whole sign-off and the project's own checks
+# Run the whole sign-off and the project's own checks on the final netlist
+FINAL_CHECK_INPUTS = SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v \
+    SLVT_LAYOUT=$(LAYOUT_DIR)/6_final.def
+
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks
+	$(MAKE) checks checks-faults check-floorplan $(FINAL_CHECK_INPUTS)
 
 clean:
 	rm -rf build/*
