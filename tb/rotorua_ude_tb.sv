@@ -1447,6 +1447,21 @@ module rotorua_ude_tb;
     if (burst_span > 64) fail($sformatf("32 hits took %0d cycles on the tx stream, one beat per cycle gives 64", burst_span));
     else passed($sformatf("32 back-to-back hits sent in %0d cycles", burst_span));
 
+    // give QPs that differ only in index bits 6 and 7 their own send contexts
+    for (int q = 0; q < 2; q++) begin
+      setup_qp(65 + q, QP_RTS, 10);
+      setup_qp(129 + q, QP_RTS, 10);
+      setup_qp(193 + q, QP_RTS, 10);
+    end
+    for (int q = 0; q < 2; q++) begin
+      queue_wr(8'(1 + q), handles[4 * q]);
+      queue_wr(8'(65 + q), handles[4 * q + 1]);
+      queue_wr(8'(129 + q), handles[4 * q + 2]);
+      queue_wr(8'(193 + q), handles[4 * q + 3]);
+    end
+    wait_quiet();
+    passed("headers of QPs 1, 65, 129, 193 and 2, 66, 130, 194 carry their own send contexts");
+
     // conflict miss in a direct-mapped entry
     conflict = {handles[0][23:8] ^ 16'h5A5A, handles[0][7:0]};
     model.host_entry[conflict] = model.host_entry[handles[1]] ^ {192'h0, random.next64()};
@@ -1720,6 +1735,20 @@ module rotorua_ude_tb;
     passed($sformatf("cases 1 and 2: 24 doorbells entered during 224 failing claims, longest wait %0d cycles, ring read %0d",
                      db_max_wait_seen, value));
     for (int q = 100; q < 109; q++) check_indices(q, "after doorbells during the flood");
+
+    // read an index while a long flood of claims runs
+    note("claims: ring index read during 60 packets of 16 failing claims");
+    first = next_packet_id;
+    for (int i = 0; i < 60; i++) queue_packet(multicast_packet(starving, random.range(0, 30), pkey, qkey));
+    while (!rx_first_cycle.exists(first + 4)) @(posedge clk);
+    ring_read(16'h2100 + 16'd40, value);
+    if (value != {48'h0, model.consumer[40]})
+      fail($sformatf("consumer index of QP 40 read as %0d during the flood", value));
+    if (rx_current_packet >= first + 40)
+      fail($sformatf("ring index read answered only at packet %0d of 60, after the flood had nearly ended", rx_current_packet - first));
+    else
+      passed($sformatf("ring index read answered at packet %0d of 60 of the flood", rx_current_packet - first));
+    wait_quiet();
     for (int q = 100; q < 109; q += 2) queue_packet(unicast_packet(q, 96));
     wait_quiet();
     passed("packets to the QPs that got doorbells during the flood are delivered");
@@ -1893,6 +1922,48 @@ module rotorua_ude_tb;
     for (int q = 16; q < 32; q++) check_indices(q, "after multicast length errors");
     passed($sformatf("multicast length errors: replicas written %0d, %0d and %0d of 8, 16 and 16, each with error status",
                      replicas_of(a.id), replicas_of(b.id), replicas_of(c.id)));
+
+    // alternate solicited bits and length errors over both buffers
+    note("drops: back-to-back packets in both buffers, solicited bits and length errors alternating");
+    dma_ready_percent = 60;
+    for (int i = 0; i < 16; i++) begin
+      int length;
+      length = random.range(40, 900);
+      a = i % 4 == 0 ? multicast_packet(eight, length, pkey, qkey) : unicast_packet(i % 2 ? 10 : 14, length);
+      a.solicited = i % 2 == 0;
+      case (i % 8)
+        2, 3: a.stream_adjust = -random.range(1, length - 1);
+        6: a.stream_adjust = random.range(1, 64);
+        default: ;
+      endcase
+      queue_packet(a);
+    end
+    wait_quiet();
+    dma_ready_percent = 100;
+    passed("16 back-to-back packets with alternating solicited bits and length errors in both buffers");
+
+    // send short packets to alternating buffers
+    for (int i = 0; i < 12; i++) begin
+      a = unicast_packet(i % 2 ? 10 : 14, i % 3);
+      a.solicited = i % 4 < 2;
+      if (i % 6 == 4) a.stream_adjust = -1;
+      queue_packet(a);
+    end
+    wait_quiet();
+    passed("12 packets of 0 to 2 bytes in alternating buffers, two of them a byte short");
+
+    // start pairs of two-beat packets from idle in either buffer order
+    // The second packet of each pair ends a byte or two early, so the two end points differ.
+    for (int round = 0; round < 4; round++) begin
+      queue_packet(unicast_packet(10, 0));
+      a = unicast_packet(14, 0);
+      a.stream_adjust = round < 2 ? -1 : -2;
+      queue_packet(a);
+      wait_quiet();
+      queue_packet(unicast_packet(10, 2));
+      wait_quiet();
+    end
+    passed("pairs of two-beat packets from idle, the first good and the second short, in both buffer orders");
 
     // completion credits run out, then return
     note("completion credits: hold every slot of the completion engine");
