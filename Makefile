@@ -61,9 +61,11 @@ check-floorplan-faults:
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) place
+	$(MAKE) layout-gates-case
 	$(MAKE) eqcheck-placed
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-faults
 
 # Run the whole sign-off and the project's own checks on the final netlist
 FINAL_CHECK_INPUTS = SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v \
