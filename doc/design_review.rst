@@ -10,7 +10,9 @@ address-handle hit stages, the IR drop through the M7 supply pins and the
 SLVT share all closed. The first seven faults below came from that review and
 the last six from a second reading of the corrected plan. Each is fixed in
 the plan and the interface specification. The last column names the model
-or testbench run that is to check the fix.
+or testbench run that checks the fix. Both models pass, and every named run
+passes on the RTL and on the routed netlist (the whole sign-off of commit
+``90f23c1``).
 
 .. list-table::
    :header-rows: 1

@@ -57,6 +57,15 @@ an estimate.
      - 0
      - 0
      - 8,416.5
+   * - Whole sign-off of the base revision (``signoff_final.rst``)
+     - ``90f23c1``
+     - routed, GDS, SIGNOFF PASS
+     - +96.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,416.5
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim
@@ -75,3 +84,5 @@ unit:
      - +135.1
    * - Ten replica contexts, placement (commit ``bf7a702``)
      - +111.7
+   * - Ten replica contexts, routed layout, ideal clocks and wires estimated from placement (commit ``90f23c1``)
+     - +142.1

@@ -9,27 +9,27 @@ outline whose north-east notch belongs to the port's transport block.
 
 ![Placed and routed layout](runs/layout.png)
 
-**Status: not signed off.** The base revision is routed to GDS, and one whole
-sign-off run on the layout of commit `bf7a702` ended with every check passed
-but three, which stand in `signoff/pending` (run record
-`runs/signoff_first.rst`; the figures below come from it). The RTL is frozen
-at commit `9c1ae69`, the first freeze candidate. The functional ECO is not
-started.
+**Status: base revision signed off.** One whole sign-off run on the layout and
+testbench of commit `90f23c1` gave SIGNOFF PASS (run record
+`runs/signoff_final.rst`; the figures below come from it), and the project's
+own checks pass on the routed netlist. The RTL is frozen at commit `9c1ae69`,
+the first freeze candidate. The functional ECO is not started, so the work
+as a whole is not complete.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns), SS, 5% OCV, 35 ps uncertainty | setup slack +96.6 ps (func), +784.5 ps (shift) | sign-off, `bf7a702` |
-| Hold, FF and SS | >= 0 with 8 ps uncertainty | +5.9 ps at FF, +26.0 ps at SS | sign-off, `bf7a702` |
+| Core clock | 850 MHz (1.176 ns), SS, 5% OCV, 35 ps uncertainty | setup slack +96.6 ps (func), +784.5 ps (shift) | sign-off, `90f23c1` |
+| Hold, FF and SS | >= 0 with 8 ps uncertainty | +5.9 ps at FF, +26.0 ps at SS | sign-off, `90f23c1` |
 | RX throughput | >= 990 beats per 1000 cycles | 1000 | testbench run `test=workload` |
 | TX throughput | >= 990 beats per 1000 cycles | 1000 | testbench run `test=workload` |
 | Address-handle hit | <= 7 cycles accept to first header beat | 5 (asserted on every hit) | testbench run `test=cache` |
-| Starting utilization | 48% of the L core | 48.81% at global placement | floorplan check, `bf7a702` |
+| Starting utilization | 48% of the L core | 48.81% at global placement | floorplan check, `90f23c1` |
 | SLVT share | <= 28% of cells | 0% | synthesis cell report and SLVT check |
-| Routing layers | M1 to M7 | M1 to M7, no router violation, no DRC marker judged | sign-off, `bf7a702` |
-| Static IR drop | <= 2.5% per rail, 3 mW per macro | 2.21% (estimate: typical-only macro views) | sign-off, `bf7a702` |
-| Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,834 placed with taps, fill, scan, tree and repair | synthesis and sign-off, `bf7a702` |
+| Routing layers | M1 to M7 | M1 to M7, no router violation, no DRC marker in the judged rules | sign-off, `90f23c1` |
+| Static IR drop | <= 2.5% per rail, 3 mW per macro | 2.21% (estimate: typical-only macro views) | sign-off, `90f23c1` |
+| Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,834 placed with taps, fill, scan, tree and repair | synthesis and sign-off, `90f23c1` |
 | Functional ECO | signed off | not started | |
 
 ## Using the repository
@@ -79,23 +79,30 @@ core of 48,674.3 um2 (flow of commit `a9da296`).
 
 Closed in this revision: the specification, interface and review table;
 the Murphi models of the claim protocol; the full-size RTL with ten replica
-contexts; the testbench (ten runs, 99.6% of lines and 98.9% of branches);
-synthesis, floorplan, power grid, scan (16 chains), placement, clock tree,
-routing, GDS and hand-off views; equivalence; crossings; timing in both
-modes at SS, TT and FF; clocks; electrical limits; IR drop; DRC and LVS as
-far as the kit allows.
+contexts; the testbench (ten runs, 99.6% of lines and 98.9% of branches,
+28 of 30 and 17 of 20 mutants); synthesis, floorplan, power grid, scan (16
+chains), placement, clock tree, routing, GDS and hand-off views;
+equivalence; crossings; timing in both modes at SS, TT and FF; clocks;
+electrical limits; IR drop; DRC and LVS as far as the kit allows. The
+pending list is empty.
 
-Open, each in `signoff/pending`:
+Not done: the functional ECO (block-multicast-loopback) and the second
+sign-off configuration that it needs.
 
-- Mutants: 25 of 30 caught in the main draw, 85% needed. The survivors need
-  directed tests.
-- Gate-level simulation: the ring run failed from random macro contents; the
-  testbench fault is fixed and the run is to be repeated.
-- The sign-off record `runs/signoff.csv` is written by the next whole run.
+Weaknesses, listed and left alone:
 
-Not done: the functional ECO (block-multicast-loopback), and the second
-sign-off configuration that it needs. Noted and left alone: the LEF abstract
-covers the notch with obstructions, so a parent that places the transport
-block there needs an abstract without them; sign-off's area figures read the
-bounding box, not the L, so its `utilisation_pct` (43.6%) is not the
-specification's figure.
+- Five mutants survive that no port-level test grounded in the
+  specification sees (`runs/mutants.rst`); two of them are taken as
+  equivalent by reading of the RTL, not by proof.
+- SRAM timing and power rest on typical-only views, so slack, power and IR
+  drop through the macros are estimates.
+- The DRC deck runs on a fifth of the die's windows, and markers in the 13
+  rules that stock blocks also break are not judged. LVS traces metal only,
+  with the SRAMs as black boxes.
+- The LEF abstract covers the notch with obstructions, so a parent that
+  places the transport block there needs an abstract without them.
+- Sign-off's area figures read the bounding box, not the L, so its
+  `utilisation_pct` (43.6%) is not the specification's figure; the floorplan
+  check measures the L.
+- The limits state no port driver or load; the configuration sets
+  `BUFx2_ASAP7_75t_R` and 10 fF.
