@@ -79,11 +79,11 @@ EQ_SYNTH_DIR = $(BUILD_REAL)/synth/eq
 PLACED_NETLIST ?= build/flow/3_place.v
 EQ_PLACED_DIR = $(BUILD_REAL)/flow/eq
 
-.PHONY: eqcheck-synth eqcheck-placed
-eqcheck-synth: $(SYNTH_NETLIST)
+.PHONY: equivalence-synth equivalence-placed
+equivalence-synth: $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(abspath $(SYNTH_NETLIST)),$(EQ_SYNTH_DIR))
 
 # The stages of the last synthesis only guide the search, so a placed
 # netlist is checked without synthesizing again
-eqcheck-placed: $(PLACED_NETLIST)
+equivalence-placed: $(PLACED_NETLIST)
 	$(call run_eqcheck,$(abspath $(PLACED_NETLIST)),$(EQ_PLACED_DIR))
