@@ -62,7 +62,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) layout-gates-case
-	$(MAKE) eqcheck-placed
+	$(MAKE) equivalence-placed
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-faults
