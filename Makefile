@@ -59,7 +59,7 @@ check-floorplan-faults:
 
 # Run what continuous integration runs
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) layout-gates-case
 	$(MAKE) equivalence-placed
@@ -71,8 +71,10 @@ ci:
 FINAL_CHECK_INPUTS = SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v \
     SLVT_LAYOUT=$(LAYOUT_DIR)/6_final.def
 
+# SIGNOFF_FLAGS=--release runs the release bars
+SIGNOFF_FLAGS ?=
 signoff: handoff
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks checks-faults check-floorplan $(FINAL_CHECK_INPUTS)
 
 clean:

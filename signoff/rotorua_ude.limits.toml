@@ -105,3 +105,8 @@ min = 990
 [[goal]]
 figure = "bench_tx_beats_per_kcycle"
 min = 990
+
+# fixed outline from 48% starting utilization, 250.614 x 224.1 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 56163
