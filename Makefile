@@ -77,5 +77,23 @@ signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks checks-faults check-floorplan $(FINAL_CHECK_INPUTS)
 
+# ECO revision sources
+# The patches in eco/ apply to a copy, so the base revision's tracked files
+# stay as they were signed off. ECO_DESIGN names the copy's files.
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_DIR)/design.json
+
+$(ECO_DESIGN): $(call content,eco_source,$(ECO_PATCHES) design.json $(wildcard rtl/*.v tb/*.sv macros/*.v) scripts/eco_design.py)
+	@echo "eco: applying $(words $(ECO_PATCHES)) patches to a copy in $(ECO_SOURCE)"
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb macros design.json $(ECO_SOURCE)/
+	@for p in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_SOURCE) < $$p || { echo "eco: $$p does not apply"; exit 1; }; done
+	@$(PYTHON) scripts/eco_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
+
+.PHONY: eco-source
+eco-source: $(ECO_DESIGN)
+
 clean:
 	rm -rf build/*
