@@ -25,6 +25,7 @@ include tools/tools.mk
 include tools/layout.mk
 include tools/checks.mk
 -include tools/backend.mk
+include tools/closure.mk
 include formal/model.mk
 
 .PHONY: all handoff lint bench place early check-floorplan check-floorplan-faults ci signoff clean
@@ -56,6 +57,33 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 
 check-floorplan-faults:
 	$(PYTHON) scripts/test_check_floorplan.py
+
+.PHONY: check-abstract check-abstract-fault picture
+
+# Hold the LEF abstract to the L outline
+check-abstract: $(LAYOUT_DIR)/views/rotorua_ude_lef.rpt
+
+# The case obstructs the notch on M4 and leaves the west column open on M6,
+# so the check must report both.
+ABSTRACT_CASE := tests/cases/abstract_notch_obstructed.lef
+check-abstract-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "abstract fault: $(ABSTRACT_CASE), which must fail"
+	@$(PYTHON) scripts/check_abstract.py $(ABSTRACT_CASE) --def tests/cases/abstract_outline_def.txt \
+	    --layers $(ABSTRACT_LAYERS) > $(CHECKS_DIR)/abstract_fault.out; status=$$?; \
+	cat $(CHECKS_DIR)/abstract_fault.out; \
+	if [ $$status -eq 0 ]; then echo "abstract fault: passed, expected a failure"; exit 1; fi; \
+	grep -q "^notch: M4 obstructs .*FAIL$$" $(CHECKS_DIR)/abstract_fault.out || { echo "abstract fault: the notch on M4 was not reported"; exit 1; }; \
+	grep -q "^cover: M6 leaves .*FAIL$$" $(CHECKS_DIR)/abstract_fault.out || { echo "abstract fault: the open column on M6 was not reported"; exit 1; }; \
+	echo "abstract fault: failed as expected, the notch obstructed on M4 and the west column open on M6"
+
+# Draw the routed block without its routing
+FLOORPLAN_IMAGE = $(LAYOUT_DIR)/layout_floorplan.png
+$(FLOORPLAN_IMAGE): $(LAYOUT_DIR)/6_final.def scripts/floorplan_image.py
+	$(PYTHON) scripts/floorplan_image.py --def $(LAYOUT_DIR)/6_final.def $(addprefix --lef ,$(GDS_LEFS)) --out $@
+
+picture: $(FLOORPLAN_IMAGE)
+	cp $(FLOORPLAN_IMAGE) runs/floorplan.png
 
 # Run what continuous integration runs
 ci:

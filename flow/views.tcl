@@ -40,7 +40,61 @@ write_timing_model -library_name rotorua_ude_$corner $results_dir/views/rotorua_
 puts "views: wrote rotorua_ude_$corner.lib"
 
 # Abstract, once
+# The writer blocks the bounding box on every layer, the notch too, which
+# would keep the transport block out of it. Its obstructions are replaced by
+# the south band and the west column of the L on the routing layers up to
+# M7. The layers above stay free for the chip's grid, and the pins stay as
+# written.
 if {$corner eq "slow"} {
-    write_abstract_lef $results_dir/views/rotorua_ude.lef
-    puts "views: wrote rotorua_ude.lef"
+    set lef_file $results_dir/views/rotorua_ude.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    # Check that the die is the floorplan's L
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set width [expr {round($die_width * $dbu)}]
+    set height [expr {round($die_height * $dbu)}]
+    set inner_x [expr {round($notch_x * $dbu)}]
+    set inner_y [expr {round($notch_y * $dbu)}]
+    set outline [list {0 0} [list 0 $height] [list $inner_x $height] [list $inner_x $inner_y] \
+                     [list $width $inner_y] [list $width 0]]
+    set die_outline [[$block getDieAreaPolygon] getPoints]
+    if {$die_outline ne $outline} {
+        error "views: the die outline $die_outline is not the floorplan's L $outline"
+    }
+
+    # Obstruct the L on each routing layer
+    set rectangles [list [list 0 0 $width $inner_y] [list 0 $inner_y $inner_x $height]]
+    set tech [ord::get_db_tech]
+    set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
+    set obstruction "  OBS\n"
+    set obstructed {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} {
+            continue
+        }
+        append obstruction "    LAYER [$layer getName] ;\n"
+        foreach rectangle $rectangles {
+            set corners [lmap value $rectangle {format %.3f [expr {$value / double($dbu)}]}]
+            append obstruction "      RECT [join $corners] ;\n"
+        }
+        lappend obstructed [$layer getName]
+    }
+    set macro_end "  END\nEND $design_name\n"
+    append obstruction $macro_end
+
+    # Replace the writer's section
+    set lef_in [open $lef_file]
+    set lef_text [read $lef_in]
+    close $lef_in
+    set first [string first "\n  OBS\n" $lef_text]
+    set last [string first "\n$macro_end" $lef_text]
+    if {$first < 0 || $last < $first} {
+        error "views: no obstruction section in $lef_file"
+    }
+    set lef_text [string replace $lef_text [expr {$first + 1}] [expr {$last + [string length $macro_end]}] $obstruction]
+    set lef_out [open $lef_file w]
+    puts -nonewline $lef_out $lef_text
+    close $lef_out
+    puts "views: wrote rotorua_ude.lef, the L obstructed on [join $obstructed {, }]"
 }
