@@ -42,10 +42,21 @@ $(LAYOUT_DIR)/5_2_route.odb: $(call content,detail_route,flow/detail_route.tcl t
 
 # Final database, netlist, SDC and SPEF
 # The DEF, netlist, SDC and SPEF come from the same run as the database.
+# Only the base revision's folder is built here. Any other LAYOUT_DIR, such as
+# the ECO revision's build/eco/flow, brings its own final database, so the
+# hand-off rules below never start the flow or touch the base signatures there.
+BASE_LAYOUT_DIR := build/flow
+ifeq ($(LAYOUT_DIR),$(BASE_LAYOUT_DIR))
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
 $(LAYOUT_DIR)/6_final.odb: $(call content,final,flow/finish.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/5_2_route.odb)
 	$(call run_backend,flow/finish.tcl,6_final,^finish: |^slack )
 	@grep -qE "^finish: 0 DRC markers" $(LAYOUT_DIR)/6_final.log || { echo "layout: the final layout has DRC markers"; exit 1; }
+endif
+
+# Signatures of the hand-off stages
+# Each layout folder keeps its own (views_eco_flow for build/eco/flow), so two
+# revisions build side by side. The base folder keeps the plain names.
+layout_signature = $(if $(filter $(BASE_LAYOUT_DIR),$(LAYOUT_DIR)),$(1),$(1)_$(subst /,_,$(patsubst build/%,%,$(patsubst %/,%,$(LAYOUT_DIR)))))
 
 # GDS
 ASAP7_GDS_VT := R L SL
@@ -54,7 +65,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x32.lef fakeram_256x128.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
 GDS_LIBRARIES := $(foreach vt,$(ASAP7_GDS_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(LAYOUT_DIR)/6_final.gds: $(call content,gds,scripts/merge_gds.py $(LAYOUT_DIR)/6_final.def)
+$(LAYOUT_DIR)/6_final.gds: $(call content,$(call layout_signature,gds),scripts/merge_gds.py $(LAYOUT_DIR)/6_final.def)
 	@echo "gds: merging the cell layouts into $@"
 	@$(PYTHON) scripts/merge_gds.py --def $(LAYOUT_DIR)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) \
@@ -66,13 +77,23 @@ $(LAYOUT_DIR)/6_final.gds: $(call content,gds,scripts/merge_gds.py $(LAYOUT_DIR)
 VIEW_CORNERS := slow typical fast
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/rotorua_ude_$(corner).lib)
 
-$(LAYOUT_DIR)/views/rotorua_ude_%.lib: $(call content,views,flow/views.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/6_final.odb)
+$(LAYOUT_DIR)/views/rotorua_ude_%.lib: $(call content,$(call layout_signature,views),flow/views.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/6_final.odb)
 	$(call run_backend,flow/views.tcl,views_$*,^views: ,VIEW_CORNER=$*)
 
 $(LAYOUT_DIR)/views/rotorua_ude.lef: $(LAYOUT_DIR)/views/rotorua_ude_slow.lib
 
+# Abstract against the die outline
+# The obstructions must cover the L on each routing layer and leave the notch
+# free on every layer, with every pin of the layout kept.
+ABSTRACT_LAYERS := M1 M2 M3 M4 M5 M6 M7
+$(LAYOUT_DIR)/views/rotorua_ude_lef.rpt: $(LAYOUT_DIR)/views/rotorua_ude.lef $(LAYOUT_DIR)/6_final.def scripts/check_abstract.py
+	@echo "abstract: checking $< against $(LAYOUT_DIR)/6_final.def"
+	@$(PYTHON) scripts/check_abstract.py $< --def $(LAYOUT_DIR)/6_final.def --layers $(ABSTRACT_LAYERS) > $@.tmp \
+	    || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@ && cat $@
+
 # Clock figures at each corner
-$(LAYOUT_DIR)/6_final_clock_%.rpt: $(call content,clock_report,flow/clock_report.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/6_final.odb)
+$(LAYOUT_DIR)/6_final_clock_%.rpt: $(call content,$(call layout_signature,clock_report),flow/clock_report.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/6_final.odb)
 	$(call run_backend,flow/clock_report.tcl,clock_$*,^clock ,VIEW_CORNER=$*)
 
 .PHONY: layout-cts layout-grt layout-route layout-final layout-gds layout-views layout-clocks
@@ -81,7 +102,7 @@ layout-grt: $(LAYOUT_DIR)/5_1_grt.odb
 layout-route: $(LAYOUT_DIR)/5_2_route.odb
 layout-final: $(LAYOUT_DIR)/6_final.odb
 layout-gds: $(LAYOUT_DIR)/6_final.gds
-layout-views: $(VIEW_LIBS) $(LAYOUT_DIR)/views/rotorua_ude.lef
+layout-views: $(VIEW_LIBS) $(LAYOUT_DIR)/views/rotorua_ude.lef $(LAYOUT_DIR)/views/rotorua_ude_lef.rpt
 layout-clocks: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_final_clock_$(corner).rpt)
 
 # GDS merge fault case
