@@ -1,0 +1,121 @@
+Claim loop closure
+==================
+
+The claim loop is the one path in Rotorua-UDE that must close in a single
+cycle with a memory at both ends. Back-to-back claims to one QP take
+consecutive receive buffers, so the consumer index that a claim writes must
+be the one the next claim reads. The unit (``ude_claim``) takes at most one
+index operation per cycle (a claim, a doorbell, or a ring index read or
+write) and runs it through three stages.
+
+.. list-table:: Loop registers and memories
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Register or memory
+     - Role in the loop
+   * - ``u_idx_prod.u_macro``, ``u_idx_cons.u_macro`` (fakeregfile_64x64)
+     - Producer and consumer indices, four QPs to a 64-bit word. The loop
+       starts at their read data and ends at their write data.
+   * - ``s1_*``
+     - Operation, QP and value of the slot, with the word address sent to
+       both register files
+   * - ``s2_*``, ``s2_forward``
+     - The operation whose word is being read, and whether the previous
+       operation wrote the same word
+   * - ``forward_producer``, ``forward_consumer``
+     - The whole words written in the previous cycle, which a read of the
+       same word takes instead of the register files' data
+
+In the second stage the word comes from the register file or the forwarding
+registers, each of the four lanes compares its producer and consumer index
+and increments its consumer index in parallel, and the lane of the
+operation is then merged into the word. The merged lane goes to the write
+port under the lane's write mask, and the whole word to the forwarding
+registers. The claim is answered from the same compare.
+
+Place in the floorplan
+----------------------
+
+The loop sits in the region that the notch squeezes, south-west of the
+notch's inner corner (167.076, 134.46 um). Both register files stand in one
+column at x = 148.2 um, the producer file at y = 103.7 um and the consumer
+file at y = 71.3 um, 8.4 um wide and 28 um tall each. The receive context
+(``u_ctx_recv``, 16.7 x 84 um) stands 11 um to their west and the group
+table (``u_mcast_group``, 33.3 x 46.8 um) 16 um to their east, with the send
+context (``u_ctx_send``) north-west of the column under the north band. The
+claim unit's 1,595 cells are centred at (147.3, 97.7 um), between the two
+files, and the replicator's 192 cells at (166.7, 63.2 um), beside the group
+table that feeds it. Every pin of the register files is on their west edge,
+so the read data leaves and the write data arrives on the side that faces
+the claim logic. The picture of the floorplan is ``runs/floorplan.png``.
+
+Restructuring and slack
+-----------------------
+
+The loop's slack was measured at each step by ``flow/claim_loop.tcl`` on
+the flow's own timing (ideal clocks, and wires estimated from placement
+until routing), and on the routed layouts by ``flow/closure_report.tcl`` on
+sign-off's extraction with propagated clocks. Setup slack is at the slow
+corner in mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 20 16
+
+   * - RTL and run
+     - Timing
+     - Slack (ps)
+   * - Lane selected before the compare and the increment, synthesized
+       netlist after sizing
+     - synthesis
+     - +0.9
+   * - Compare and increment on all four lanes in parallel, the lane
+       selected after them, synthesized netlist after sizing
+     - synthesis
+     - +116.7
+   * - Same claim RTL, first placement (flow of ``a9da296``)
+     - placement
+     - +135.1
+   * - Ten replica contexts, placement (``bf7a702``)
+     - placement
+     - +111.7
+   * - Ten replica contexts, routed (``90f23c1``)
+     - routed, ideal clocks
+     - +142.1
+   * - Base revision, routed (``90f23c1``)
+     - sign-off's extraction
+     - +126.0
+
+The one restructuring moved the lane select behind the compare and the
+increment. Selecting the lane first put a 4:1 mux of 16 bits ahead of a
+16-bit compare and a 16-bit increment. With all four lanes computed at once,
+the read data goes straight into the compares, and the select and merge
+come last, where only one AND-OR level is left.
+
+Worst path at sign-off
+----------------------
+
+On the base revision's layout, the worst loop path starts at the producer
+file's read clock and ends at the consumer file's write data. The file's
+clock-to-output takes 240 ps (the typical view with the SRAMs' 10% derate),
+the forwarding mux, lane compare and empty test 205 ps, the increment's
+carry chain 353 ps, and the merge and the write-data gate 126 ps. The
+consumer file's write setup is 50 ps. Its clock arrives 53 ps before the
+producer file's, which costs the loop that much. The loop's margin of
+126 ps is 30 ps more than the block's worst path (+96.6 ps, a counter in the
+ring node), so the loop does not set the block's speed.
+
+Margin left
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Revision
+     - Layout
+     - Claim loop slack (ps)
+   * - Base
+     - ``90f23c1``
+     - +126.0
