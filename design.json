@@ -67,7 +67,9 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=ring_flood",
+      "+test=send_limits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -242,9 +242,15 @@ Only UD SEND is supported.
    * - [127:121]
      - Reserved
 
-The supported payload length is 0 to 4,096 bytes. A larger length is sent as
-given, and above 65,480 bytes the IPv4 and UDP length fields wrap modulo
-2^16.
+The payload length must be 0 to 4,096 bytes, the MTU of the port, and you must
+not post a longer work request. The block does not check the length. A longer
+request is sent like any other and is not counted. Its length goes out
+unchanged in ``tx_tuser``, and the IPv4 total length and the UDP length of the
+header are taken modulo 2^16. Up to 65,480 bytes both fields are correct, but
+a receiver of this design drops the packet as BAD_PACKET because its length is
+above 4,096 bytes. Above 65,480 bytes the IPv4 total length wraps (65,481
+bytes gives 0), and above 65,500 bytes the UDP length wraps as well (65,501
+bytes gives 0). The header checksum is computed over the wrapped total length.
 
 A work request whose send context is not in RTS is dropped and counted in
 0x011A, and it sends no header. Its handle is looked up first, so a miss
@@ -777,6 +783,15 @@ whatever tag the entry holds, so another handle that shares the index is
 fetched again on its next use. A work request accepted after the response
 misses on the invalidated handle.
 
+The wait has no time-out. A miss that is outstanding when the write arrives
+must be answered by its fill first, and so must a miss of the one request
+that may wait behind it at the intake. Until then the node holds the write,
+answers every other request for this node with RETRY (ID, STATUS and SCRATCH
+included) and keeps ``wr_ready`` low. You must therefore answer every fill
+request, because the node serves no other ring access until you do. A fill
+with another handle is discarded and does not end the wait. A core reset
+ends it, and the write is then answered ERROR.
+
 After a core reset the cache clears the valid bits of all 256 entries, one
 per cycle, and holds work requests meanwhile. An ``AH_INVALIDATE`` written
 during that clear is answered when the clear ends.
@@ -814,6 +829,46 @@ order before starting another. The staging registers have no reset, so after
 a reset of either domain you must start again at word 0. Reads return the
 stored entry, not the staged words, and a context is read from the receive
 copy.
+
+Index access latency
+--------------------
+
+A read or write of a producer or consumer index (0x2000 to 0x21FF) has a
+latency set by the two clocks and by the claims that compete with it. Take
+the ``ring_clk`` edge at which the node takes the request as ring edge 0, and
+number the ``clk`` edges from the first one after it (core edge 1). The claim
+loop answers at core edge 10 + W, where W is the number of cycles that the
+access waits for its slot. W is 0 when no claim competes, which is always the
+case while no received packet is being replicated, and never more than 4.
+The response then leaves on ``ring_out`` at the fourth ``ring_clk`` edge
+after the first ``ring_clk`` edge that follows core edge 10 + W, or in the
+first empty slot after that edge. The rule does not hold during the index
+clear that follows a core reset, where the access waits for the clear to
+end.
+
+At 850 MHz and 250 MHz this gives the following ring edges, counted from the
+edge that takes the request to the edge from which ``ring_out_valid`` carries
+the response (testbench run ``test=ring_flood``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - W
+     - Response at ring edge
+   * - 0
+     - 7
+   * - 1
+     - 7 or 8, by the phase of the clocks
+   * - 2 or 3
+     - 8
+   * - 4
+     - 8 or 9, by the phase of the clocks
+
+The rule assumes that each synchronizer flop resolves at the edge that
+samples a change. In silicon a change close to a sampling edge can resolve
+one edge later in each of the two crossings, which gives up to ring edge 9
+with W = 0 and ring edge 10 with W = 4.
 
 Where requests meet
 ===================

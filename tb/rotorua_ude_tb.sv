@@ -2405,6 +2405,361 @@ module rotorua_ude_tb;
     check_counters("end of the mixed run");
   endtask
 
+  // Ring index latency
+  // The claim unit answers at core edge 10 + W, counted from the first clk
+  // edge after the take, where W (0 to 4) is the wait for a claim-loop slot.
+  // The response leaves 4 ring edges after the first ring edge that follows.
+  localparam int INDEX_ANSWER_EDGES = 10;
+  localparam int INDEX_SLOT_WAIT_LIMIT = 4;
+  localparam int INDEX_INSERT_EDGES = 4;
+
+  realtime ring_rise_time;
+  bit flood_running;
+  int index_fastest;
+  int index_slowest;
+  int index_misses;
+
+  always @(posedge ring_clk) ring_rise_time = $realtime;
+
+  // Time one request from its take to its response
+  task automatic watch_index_access(bit write, bit [15:0] address, bit claims_busy, string what);
+    realtime taken;
+    realtime earliest;
+    realtime latest;
+    realtime answered;
+    int waited;
+    int cycles;
+
+    answered = -1.0;
+    waited = 0;
+    do begin
+      @(negedge ring_clk);
+      waited++;
+    end while (!(ring_in_valid && ring_in_data[95:94] == (write ? FLIT_WRITE : FLIT_READ) && ring_in_data[93:90] == 4'd0 &&
+                 ring_in_data[79:64] == address) && waited < RING_TIMEOUT);
+    if (waited >= RING_TIMEOUT) begin
+      fail($sformatf("%s: request never reached ring_in", what));
+      return;
+    end
+
+    // the node samples the request at the next rising edge
+    @(posedge ring_clk);
+    taken = $realtime;
+    fork
+      begin
+        repeat (INDEX_ANSWER_EDGES) @(posedge clk);
+        @(posedge ring_clk);
+        repeat (INDEX_INSERT_EDGES) @(posedge ring_clk);
+        earliest = $realtime;
+      end
+      begin
+        repeat (INDEX_ANSWER_EDGES + INDEX_SLOT_WAIT_LIMIT) @(posedge clk);
+        @(posedge ring_clk);
+        repeat (INDEX_INSERT_EDGES) @(posedge ring_clk);
+        latest = $realtime;
+      end
+      begin
+        int watched;
+        watched = 0;
+        while (answered < 0.0 && watched < RING_TIMEOUT) begin
+          @(negedge ring_clk);
+          watched++;
+          if (ring_out_valid === 1'b1 && ring_out_data[95:94] == FLIT_RESPONSE && ring_out_data[79:64] == address)
+            answered = ring_rise_time;
+        end
+      end
+    join
+
+    if (answered < 0.0) begin
+      fail($sformatf("%s: no response within %0d ring cycles", what, RING_TIMEOUT));
+      return;
+    end
+    cycles = int'((answered - taken) / RING_PERIOD_NS);
+    if (!claims_busy) latest = earliest;
+    if (answered < earliest - 0.001 || answered > latest + 0.001) begin
+      index_misses++;
+      fail($sformatf("%s: response after %0d ring cycles, bound %0d..%0d", what, cycles,
+                     int'((earliest - taken) / RING_PERIOD_NS), int'((latest - taken) / RING_PERIOD_NS)));
+    end else begin
+      if (cycles < index_fastest) index_fastest = cycles;
+      if (cycles > index_slowest) index_slowest = cycles;
+      passed($sformatf("%s: response after %0d ring cycles, bound %0d..%0d", what, cycles,
+                       int'((earliest - taken) / RING_PERIOD_NS), int'((latest - taken) / RING_PERIOD_NS)));
+    end
+  endtask
+
+  // Read or write an index through the ring and time the response
+  task automatic timed_index_access(bit write, bit [15:0] address, bit [15:0] value, bit claims_busy);
+    bit [63:0] rdata;
+    bit [1:0] status;
+    string what;
+
+    if (write) what = $sformatf("index write of 0x%04h", address);
+    else what = $sformatf("index read of 0x%04h", address);
+    if (claims_busy) what = {what, " in the flood"};
+    fork
+      ring_access(write, address, {48'h0, value}, rdata, status);
+      watch_index_access(write, address, claims_busy, what);
+    join
+    if (status != RING_OK) fail($sformatf("%s answered status %0d", what, status));
+    else if (!write && rdata !== {48'h0, value}) fail($sformatf("%s returned %0d, expected %0d", what, rdata, value));
+  endtask
+
+  // One access of four kinds, on lane 3 of the flood's words or on a member
+  task automatic index_round(int round, int spare[$], int members[$], bit claims_busy);
+    int q;
+    bit [15:0] value;
+    q = spare[round % spare.size()];
+    value = 16'(random.next());
+    case (round % 4)
+      0: begin
+        timed_index_access(1'b1, 16'h2000 + 16'(q), value, claims_busy);
+        model.producer[q] = value;
+      end
+      1: begin
+        timed_index_access(1'b1, 16'h2100 + 16'(q), value, claims_busy);
+        model.consumer[q] = value;
+      end
+      2: timed_index_access(1'b0, 16'h2000 + 16'(q), model.producer[q], claims_busy);
+      default: begin
+        q = members[random.range(0, members.size() - 1)];
+        timed_index_access(1'b0, 16'h2100 + 16'(q), model.consumer[q], claims_busy);
+      end
+    endcase
+  endtask
+
+  task automatic flood_feed(bit [31:0] address, bit [15:0] pkey, bit [31:0] qkey);
+    while (flood_running) begin
+      if (rx_beats.size() < 8) queue_packet(multicast_packet(address, random.range(0, 40), pkey, qkey));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic run_ring_flood();
+    bit [15:0] pkey;
+    bit [31:0] qkey;
+    bit used[64];
+    bit [7:0] slots[16];
+    bit [31:0] flood_group;
+    int members[$];
+    int spare[$];
+    int first;
+    int packets;
+
+    note("ring flood: index access latency with the claim loop idle, then under back-to-back 16-QP packets");
+    pkey = {1'b1, 15'(random.next())};
+    qkey = {1'b0, 31'(random.next())};
+    for (int g = 0; g < 64; g++) used[g] = 0;
+
+    // members take lanes 0..2 of words 24..29, and the ring works on lane 3
+    for (int q = 96; q < 120; q++) begin
+      if (q % 4 == 3) spare.push_back(q);
+      else if (members.size() < 16) members.push_back(q);
+    end
+    foreach (members[i]) setup_qp(members[i], QP_RTR, 0, pkey, qkey);
+    foreach (spare[i]) setup_qp(spare[i], QP_RTR, 0, pkey, qkey);
+    flood_group = group_address(used);
+    foreach (members[i]) slots[i] = 8'(members[i]);
+    set_group(group_hash(flood_group), make_group(flood_group, 16, slots));
+
+    index_fastest = 1000;
+    index_slowest = 0;
+    index_misses = 0;
+    for (int round = 0; round < 8; round++) begin
+      wait_cycles(random.range(0, 7));
+      index_round(round, spare, members, 1'b0);
+    end
+    $display("FIGURE ring_index_idle_cycles %0d", index_slowest);
+    if (index_misses == 0)
+      passed($sformatf("8 index accesses with the claim loop idle answered after %0d..%0d ring cycles", index_fastest,
+                       index_slowest));
+
+    // keep 16 failing claims per packet going while the ring works
+    flood_running = 1;
+    first = next_packet_id;
+    fork
+      flood_feed(flood_group, pkey, qkey);
+    join_none
+    while (!rx_first_cycle.exists(first + 1)) @(posedge clk);
+    wait_cycles(20);
+    index_fastest = 1000;
+    index_slowest = 0;
+    index_misses = 0;
+    for (int round = 0; round < 32; round++) begin
+      wait_cycles(random.range(0, 11));
+      index_round(round, spare, members, 1'b1);
+    end
+    flood_running = 0;
+    packets = next_packet_id - first;
+    wait_quiet();
+    $display("FIGURE ring_index_flood_cycles %0d", index_slowest);
+    if (index_misses == 0)
+      passed($sformatf("32 index accesses during %0d packets of 16 failing claims answered after %0d..%0d ring cycles",
+                       packets, index_fastest, index_slowest));
+
+    foreach (spare[i]) check_indices(spare[i], "after the flood");
+    for (int i = 0; i < 16; i += 5) check_indices(members[i], "after the flood");
+    check_counters("end of the ring flood run");
+  endtask
+
+  // Header lengths seen on the tx stream
+  bit length_watch;
+  bit [15:0] watched_ip_field;
+  int watched_length[$];
+  int watched_ip_length[$];
+  int watched_udp_length[$];
+
+  always @(negedge clk) begin
+    if (length_watch && core_monitors_active() && tx_tvalid === 1'b1 && tx_tready === 1'b1) begin
+      if (tx_tuser[0] === 1'b1) begin
+        watched_ip_field = {tx_tdata[8*16 +: 8], tx_tdata[8*17 +: 8]};
+      end else if (tx_tlast === 1'b1) begin
+        watched_length.push_back(int'(tx_tuser[40:25]));
+        watched_ip_length.push_back(int'(watched_ip_field));
+        watched_udp_length.push_back(int'({tx_tdata[8*6 +: 8], tx_tdata[8*7 +: 8]}));
+      end
+    end
+  end
+
+  // Poll a ring request sent outside the ring master
+  task automatic wait_answer(bit [7:0] tag, int limit, output bit [1:0] status, output int waited);
+    waited = 0;
+    while (!ring_answered[tag] && waited < limit) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    status = ring_answered[tag] ? ring_answer_status[tag] : 2'd3;
+  endtask
+
+  task automatic run_send_limits();
+    int lengths[$];
+    bit [23:0] handles[4];
+    bit [7:0] tag;
+    bit [7:0] other_tag;
+    bit [1:0] status;
+    int waited;
+    int ready_cycles;
+    longint headers_before;
+    longint fills_before;
+    longint released;
+
+    note("send limits: lengths above the 4 KB MTU, AH_INVALIDATE behind a withheld fill");
+    setup_qp(12, QP_RTS, 10);
+    for (int i = 0; i < 4; i++) handles[i] = new_handle(16 * i + 7);
+    queue_wr(8'd12, handles[0]);
+    wait_quiet();
+
+    // lengths over the MTU go out as given, the length fields wrap modulo 2^16
+    lengths = '{4096, 4097, 8191, 65480, 65481, 65500, 65501, 65535};
+    watched_length.delete();
+    watched_ip_length.delete();
+    watched_udp_length.delete();
+    length_watch = 1;
+    foreach (lengths[i]) queue_wr(8'd12, handles[0], lengths[i]);
+    wait_quiet();
+    length_watch = 0;
+    if (watched_length.size() != lengths.size()) begin
+      fail($sformatf("%0d headers seen for %0d long work requests", watched_length.size(), lengths.size()));
+    end else begin
+      int bad;
+      bad = 0;
+      foreach (lengths[i]) begin
+        int padded;
+        padded = lengths[i] + pad_of(lengths[i]);
+        if (watched_length[i] != lengths[i] || watched_ip_length[i] != (52 + padded) % 65536 ||
+            watched_udp_length[i] != (32 + padded) % 65536) begin
+          bad++;
+          fail($sformatf("length %0d: tx_tuser length %0d, IPv4 total length %0d, UDP length %0d, expected %0d, %0d, %0d",
+                         lengths[i], watched_length[i], watched_ip_length[i], watched_udp_length[i], lengths[i],
+                         (52 + padded) % 65536, (32 + padded) % 65536));
+        end else begin
+          note($sformatf("length %0d: IPv4 total length %0d, UDP length %0d", lengths[i], watched_ip_length[i],
+                         watched_udp_length[i]));
+        end
+      end
+      if (bad == 0) passed("8 lengths from 4,096 to 65,535 bytes sent as given, IPv4 length wraps above 65,480 and UDP above 65,500");
+    end
+
+    // the invalidate waits on the outstanding miss and on the request behind it
+    fill_hold = 1;
+    queue_wr(8'd12, handles[1]);
+    queue_wr(8'd12, handles[2]);
+    for (int i = 0; i < 200 && wr_items.size() != 0; i++) @(posedge clk);
+    if (wr_items.size() != 0) fail("second work request not taken behind the miss");
+    wait_fill_request();
+    headers_before = headers_seen;
+    fills_before = fills_taken;
+    ring_request(1'b1, 16'h0101, {40'h0, handles[1]}, tag);
+    note("AH_INVALIDATE sent with the fill withheld");
+    ready_cycles = 0;
+    for (int i = 0; i < 2000; i++) begin
+      @(posedge clk);
+      if (wr_ready !== 1'b0) ready_cycles++;
+      if (i == 1000) begin
+        ring_request(1'b0, 16'h0002, 64'h0, other_tag);
+        wait_answer(other_tag, 20, status, waited);
+        if (status != RING_RETRY) fail($sformatf("SCRATCH read while AH_INVALIDATE waited answered status %0d, expected RETRY", status));
+        else passed("SCRATCH read while AH_INVALIDATE waited answered RETRY");
+      end
+    end
+    if (ring_answered[tag]) fail("AH_INVALIDATE answered while its miss had no fill");
+    if (ready_cycles != 0) fail($sformatf("wr_ready high in %0d cycles while AH_INVALIDATE waited", ready_cycles));
+    if (headers_seen != headers_before) fail("header sent while its fill was withheld");
+    if (!ring_answered[tag] && ready_cycles == 0)
+      passed("AH_INVALIDATE still pending after 2000 cycles without the fill, wr_ready low throughout");
+
+    released = cycle;
+    fill_hold = 0;
+    wait_answer(tag, 200, status, waited);
+    if (status != RING_OK) fail($sformatf("AH_INVALIDATE answered status %0d after the fill arrived", status));
+    else if (fills_taken - fills_before != 2)
+      fail($sformatf("AH_INVALIDATE answered after %0d fills, expected the miss and the request behind it", fills_taken - fills_before));
+    else
+      passed($sformatf("AH_INVALIDATE answered %0d cycles after the fills were released, behind both misses", cycle - released));
+    model.invalidate(handles[1], 1'b0);
+    wait_quiet();
+    queue_wr(8'd12, handles[1]);
+    queue_wr(8'd12, handles[2]);
+    wait_quiet();
+    passed("the invalidated handle misses again, the handle filled behind it still hits");
+    check_counters("after the withheld fill");
+
+    // a core reset ends the wait with ERROR
+    fill_hold = 1;
+    queue_wr(8'd12, handles[3]);
+    wait_fill_request();
+    ring_request(1'b1, 16'h0101, {40'h0, handles[3]}, tag);
+    wait_cycles(300);
+    if (ring_answered[tag]) fail("AH_INVALIDATE answered while its miss had no fill");
+    fill_items.delete();
+    fill_hold = 0;
+    core_reset_assert();
+    wait_answer(tag, 30, status, waited);
+    if (status != RING_ERROR) fail($sformatf("AH_INVALIDATE cut by a core reset answered status %0d, expected ERROR", status));
+    else passed($sformatf("AH_INVALIDATE cut by a core reset answered ERROR %0d ring cycles after rst_n fell", waited));
+    wait_cycles(20);
+    core_reset_release();
+    wait_core_reset_end();
+    released = cycle;
+    wait_core_served();
+
+    // an index read right after the reset waits for the index clear
+    begin
+      longint asked;
+      asked = cycle;
+      ring_expect(16'h2000 + 16'd12, 64'h0, '1, "producer index of QP 12 read during the index clear");
+      passed($sformatf("index read issued %0d cycles after the reset ended answered 0 after %0d cycles", asked - released,
+                       cycle - asked));
+    end
+    check_counters("after the core reset");
+    enable_core();
+    queue_wr(8'd12, handles[3]);
+    queue_wr(8'd12, handles[1]);
+    wait_quiet();
+    passed("after the core reset both handles miss and are filled");
+    check_counters("end of the send limits run");
+  endtask
+
   // Run selection
   // One process per run keeps each compiled process small.
   initial begin : run_workload_process
@@ -2497,11 +2852,30 @@ module rotorua_ude_tb;
     end
   end
 
+  initial begin : run_ring_flood_process
+    #1;
+    if (test_name == "ring_flood") begin
+      start_run();
+      run_ring_flood();
+      finish_run();
+    end
+  end
+
+  initial begin : run_send_limits_process
+    #1;
+    if (test_name == "send_limits") begin
+      start_run();
+      run_send_limits();
+      finish_run();
+    end
+  end
+
   initial begin
     #1;
     note($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period));
     case (test_name)
-      "workload", "alternating", "multicast", "cache", "claims", "drops", "ring", "core_reset", "ring_reset", "mixed": ;
+      "workload", "alternating", "multicast", "cache", "claims", "drops", "ring", "core_reset", "ring_reset", "mixed",
+      "ring_flood", "send_limits": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
