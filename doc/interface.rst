@@ -197,7 +197,9 @@ receive copy with the same layout and writes both in the same cycle.
      - State: 0 RESET, 1 INIT, 2 RTR (may receive), 3 RTS (may receive and
        send)
    * - [2]
-     - ``block_mcast_loopback``, read but unused in the base revision
+     - ``block_mcast_loopback``. In the ECO revision a multicast replica
+       that returns to this QP is skipped (Multicast loopback). The base
+       revision reads the bit and ignores it.
    * - [31:8]
      - QPN of this QP
    * - [47:32]
@@ -500,6 +502,11 @@ claim.
      - 0x0112
      - Multicast, and the group entry does not hold the group address, or
        its count is 0 or above 16
+   * - LOOPBACK
+     - replica
+     - 0x011C
+     - ECO revision only. Multicast, ``rx_tuser[1]`` set, the context has
+       ``block_mcast_loopback`` set and its QPN equals the DETH source QPN
    * - BAD_QP
      - replica
      - 0x0113
@@ -818,7 +825,8 @@ on a core reset, not on a read.
    * - 0x011B
      - Fills discarded
    * - 0x011C
-     - Replicas skipped for multicast loopback (0 in the base revision)
+     - Replicas skipped for multicast loopback (ECO revision, 0 in the base
+       revision)
 
 A QP context write to word 0 is held in a staging register. A write to word 1
 writes word 1 and the staged word 0 into both copies in one cycle. A group
@@ -895,6 +903,11 @@ finishes at its beat 0.
 
    * - Case
      - Outcome
+   * - Ring write of ``block_mcast_loopback`` and replicas of that QP in
+       flight (ECO revision)
+     - Replicas follow the old value up to one point of the issue order and
+       the new value after it. A skipped replica finishes at the first DMA
+       beat of the next replica that claims. The window applies.
    * - Doorbell and claim, one QP, same cycle
      - Slot arbitration (last row but one) decides. The second sees the first
        through forwarding, and neither index is lost.
@@ -1020,3 +1033,138 @@ reset.
 Each domain sees the other's reset through a two-flop synchronizer. The node
 starts answering ERROR within 3 ``ring_clk`` edges of the core entering
 reset, and serves the core again once STATUS[0] reads 0.
+
+Multicast loopback (ECO revision)
+=================================
+
+This section applies to the ECO revision. The base revision reads
+``block_mcast_loopback`` and ignores it, and its counter 0x011C always reads 0.
+
+The transport block can return a multicast packet that this port sent to the
+receive stream, with ``rx_tuser[1]`` set, and the block takes that flag and the
+DETH source QPN as received. Without the ECO such a packet is
+also delivered to the QP that sent it, when that QP is attached to the group.
+You stop this by setting ``block_mcast_loopback`` (bit [2]) in the QP's
+context. A replica is then skipped when all of these hold:
+
+- the packet is multicast,
+- ``rx_tuser[1]`` is set on the packet,
+- the receive context of the replica's QP has ``block_mcast_loopback`` set,
+- the DETH source QPN equals the context QPN (bits [31:8]) in all 24 bits.
+
+A skipped replica claims no buffer, makes no DMA write and no completion, and
+is counted in 0x011C and in no other counter. The other replicas of the
+packet are delivered as usual. Each replica is compared with the context of
+its own QP, so a member that has the bit set but another QPN is not skipped.
+Unicast packets are never skipped by this rule, whatever their loopback flag
+and source QPN.
+
+Order of the checks
+-------------------
+
+The loopback rule is the first replica check. A returned replica is therefore
+counted as a loopback skip even when its QP is in RESET or INIT, its P_Key or
+Q_Key differs, or its receive queue is empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 14 56
+
+   * - Order
+     - Reason
+     - Counter
+     - Condition
+   * - 1
+     - LOOPBACK
+     - 0x011C
+     - The four conditions above
+   * - 2
+     - BAD_QP
+     - 0x0113
+     - As in Checks and drop reasons
+   * - 3
+     - PKEY
+     - 0x0114
+     - As in Checks and drop reasons
+   * - 4
+     - QKEY
+     - 0x0115
+     - As in Checks and drop reasons
+   * - 5
+     - NO_BUFFER
+     - 0x0116
+     - As in Checks and drop reasons
+
+The packet checks come before any replica. A packet that fails BAD_PACKET
+(for example with ``rx_tuser[0]`` set) or UNKNOWN_GROUP is counted there only,
+and not in 0x011C.
+
+Buffers and claims
+------------------
+
+A skipped replica leaves the consumer index of its QP unchanged, so the next
+claim of that QP takes the buffer that the skipped replica would have taken.
+This holds at every slot, from slot 0 to slot 15, and also when the claim
+follows in the next cycle, as it does for a unicast packet to the sender right
+behind a returned packet whose last slot is the sender. A QP that appears in
+two slots is skipped in both.
+
+When no replica of a packet claims a buffer, the payload buffer is freed at
+once. A returned packet to a group whose only member is the sender is taken
+from the receive stream and shows only in 0x0110 and 0x011C.
+
+Replicas that are not yet issued when a length error is found are skipped
+without a count (Length errors). A returned replica of a packet with a length
+error is therefore counted in 0x011C only when it was issued before the error
+was found.
+
+Changing the bit with packets in flight
+---------------------------------------
+
+Each replica reads the receive context of its QP once, one cycle after it is
+issued, or later while a ring access holds ``u_ctx_recv``. Replicas are issued
+at most one per cycle, in packet order and then in slot order, and they read
+their contexts in that same order. The write of context word 1 writes all 128
+bits in one cycle, in which no replica reads. A change of
+``block_mcast_loopback`` therefore splits the issue order in two: the replicas
+that read before the write follow the old value, and all later replicas follow
+the new value. Once a replica of a QP has followed the new value, no later
+replica of that QP follows the old one.
+
+At the ports, the window of Where requests meet applies. A skipped replica
+counts as finished at the first DMA beat of the next replica, in issue order,
+that claims a buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Packet
+     - Replicas to the QP whose bit changed
+   * - Second beat transferred after the response to the word 1 write has
+       left on ``ring_out``
+     - Follow the new value
+   * - Every replica finished before the word 1 write was taken at
+       ``ring_in``
+     - Follow the old value
+   * - Any other packet
+     - Either value, in the order stated above
+
+Core reset
+----------
+
+A core reset clears 0x011C with the other counters. It keeps the contexts, so
+``block_mcast_loopback`` stays as it was written. Returned packets that
+arrive after the reset are skipped as before, also while every receive queue
+is still empty.
+
+What you must guarantee
+-----------------------
+
+- Write both words of the context, word 0 first. The bit takes effect with the
+  write of word 1, like every other context field.
+- Wait for the response to the word 1 write before you rely on the new value.
+  Packets that arrive earlier may follow either value, as stated above.
+- Give every QP that is attached to a group its own QPN. A returned packet is
+  skipped for each member whose context holds its source QPN and has the bit
+  set.

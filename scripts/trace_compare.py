@@ -64,12 +64,13 @@ def top_ports(tree, design):
     fail(f"module {top} not found in the files of {tree / 'design.json'}")
 
 
-def write_recorder(path, bench_top, ports):
+def write_recorder(path, bench_top, ports, forced):
     # Record the ports of the bench's dut at every rising edge of clk, with
     # the values that stand at the end of that time step.
     names = [name for name, _, _ in ports]
     values = ", ".join(f"bench.dut.{name}" for name in names)
     header = " ".join(f"{name}:{direction}{width}" for name, direction, width in ports)
+    forces = "".join(f"    force bench.dut.{name} = '0;\n" for name in forced)
     path.write_text(f"""`timescale 1ns/1ps
 
 // Port recorder around the testbench, written by scripts/trace_compare.py
@@ -83,7 +84,7 @@ module trace_top;
   string trace_path;
 
   initial begin
-    cycle = 0;
+{forces}    cycle = 0;
     if (!$value$plusargs("trace=%s", trace_path)) begin
       $display("TRACE no +trace=FILE given");
       $finish;
@@ -156,10 +157,15 @@ def compare(reference_path, candidate_path, ports):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the full testbench on the current RTL and on the RTL of a "
-                                                 "commit, and compare the ports of the design cycle by cycle.")
+    parser = argparse.ArgumentParser(description="Run the current tree's full testbench on a candidate RTL (the "
+                                                 "current tree unless --candidate names another) and on the RTL of "
+                                                 "a commit or folder, and compare the ports of the design cycle by "
+                                                 "cycle.")
     parser.add_argument("reference", help="commit of the frozen RTL, or a folder holding a copy of that tree")
-    parser.add_argument("--patch", help="patch applied to a copy of the current RTL before the run")
+    parser.add_argument("--candidate", help="folder with a design.json and its RTL, in place of the current tree")
+    parser.add_argument("--patch", help="patch applied to a copy of the candidate RTL before the run")
+    parser.add_argument("--force-low", action="append", default=[], metavar="NAME",
+                        help="signal below the design top held at 0 from time zero in both trees")
     parser.add_argument("--work", default="build/checks/trace_compare", help="folder for the trees, traces and logs")
     parser.add_argument("--simulator", required=True,
                         help="simulator command with {files}, {top} and {plusargs} in place of its arguments")
@@ -191,8 +197,17 @@ def main():
         commit = unpack_commit(args.reference, reference_tree)
         print(f"trace_compare: reference is commit {commit}")
     candidate_tree = work / "candidate"
-    copy_design(ROOT, candidate_tree, design)
-    print("trace_compare: candidate is the current tree")
+    if args.candidate:
+        candidate_source = Path(args.candidate).resolve()
+        candidate_file = candidate_source / "design.json"
+        if not candidate_file.is_file():
+            fail(f"{candidate_file} not found")
+        copy_design(candidate_source, candidate_tree, json.loads(candidate_file.read_text()))
+        print(f"trace_compare: candidate is the folder {args.candidate}")
+    else:
+        copy_design(ROOT, candidate_tree, design)
+        print("trace_compare: candidate is the current tree")
+    print(f"trace_compare: both trees run the current tree's testbench, {len(runs)} runs")
     if args.patch:
         result = subprocess.run(["patch", "-p1", "-d", str(candidate_tree), "-i", str(Path(args.patch).resolve())],
                                 capture_output=True, text=True)
@@ -220,7 +235,7 @@ def main():
         models = sorted((tree / "macros").glob("*.v"))
         ports = top_ports(tree, tree_design)
         recorder = work / f"{side}_recorder.sv"
-        write_recorder(recorder, bench["top"], ports)
+        write_recorder(recorder, bench["top"], ports, args.force_low)
         file_list = work / f"{side}_files.f"
         file_list.write_text("\n".join(str(path) for path in models + sources + bench_files + [recorder]) + "\n")
         sides[side] = (file_list, ports)
@@ -228,6 +243,8 @@ def main():
     if sides["reference"][1] != sides["candidate"][1]:
         fail("the two trees give the top different ports")
     ports = sides["candidate"][1]
+    for name in args.force_low:
+        print(f"trace_compare: {design['top']}.{name} is held at 0 in both trees")
 
     # Run every bench run on both trees and compare
     print(f"{'run':<24} {'reference':>10} {'candidate':>10} {'cycles':>8}  result")
