@@ -80,8 +80,10 @@ check-slvt-fault:
 # compares the current tree with a patched copy of itself.
 TRACE_REFERENCE ?=
 
-.PHONY: check-trace check-trace-fault
-check-trace:
+.PHONY: check-trace check-trace-base check-trace-fault
+check-trace: check-trace-base check-trace-eco
+
+check-trace-base:
 	@test -n "$(TRACE_REFERENCE)" || { echo "trace_compare: set TRACE_REFERENCE to the frozen commit"; \
 	    echo "trace_compare: FAIL"; exit 1; }
 	$(PYTHON) scripts/trace_compare.py $(TRACE_REFERENCE) --work $(CHECKS_DIR)/trace_compare \
@@ -96,6 +98,32 @@ check-trace-fault:
 	grep -q "cq_active: reference" $(CHECKS_DIR)/trace_fault.out || { echo "trace fault: cq_active was not reported"; exit 1; }; \
 	echo "trace fault: failed as expected, cq_active differs"
 
+# Port trace of the ECO revision against the base
+# With block_mcast_loopback clear in every context, the patched copy must
+# drive every port as the tracked RTL does, under the base testbench. That
+# testbench sets the bit (QP 50 in the multicast run, random contexts in the
+# ring and ring_reset runs), so the key check's copy of the bit is held at 0
+# in both trees.
+# The fault case lets the copy skip without the bit, which the multicast
+# run's returned packet to QP 50 must show.
+ECO_TRACE_HOLD := u_key_check.chk_block_loopback
+
+.PHONY: check-trace-eco check-trace-eco-fault
+check-trace-eco: eco-source
+	$(PYTHON) scripts/trace_compare.py . --candidate $(ECO_SOURCE) --force-low $(ECO_TRACE_HOLD) \
+	    --work $(CHECKS_DIR)/trace_eco --simulator '$(RTL_SIMULATOR)'
+
+check-trace-eco-fault: eco-source
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/trace_compare.py . --candidate $(ECO_SOURCE) --force-low $(ECO_TRACE_HOLD) \
+	    --patch tests/cases/trace_eco_skip_without_bit.patch --work $(CHECKS_DIR)/trace_eco_fault \
+	    --simulator '$(RTL_SIMULATOR)' > $(CHECKS_DIR)/trace_eco_fault.out; status=$$?; \
+	cat $(CHECKS_DIR)/trace_eco_fault.out; \
+	if [ $$status -eq 0 ]; then echo "trace eco fault: passed, expected a failure"; exit 1; fi; \
+	grep -Eq '^\+test=multicast .*MISMATCH$$' $(CHECKS_DIR)/trace_eco_fault.out || \
+	    { echo "trace eco fault: the multicast run did not differ"; exit 1; }; \
+	echo "trace eco fault: failed as expected, the multicast run differs"
+
 .PHONY: checks checks-faults
 checks: check-scan-shift check-xcheck check-xcheck-netlist check-slvt check-trace
-checks-faults: check-scan-shift-faults check-xcheck-fault check-slvt-fault check-trace-fault
+checks-faults: check-scan-shift-faults check-xcheck-fault check-slvt-fault check-trace-fault check-trace-eco-fault
