@@ -88,6 +88,14 @@ estimate_parasitics -placement
 report_clock_tree
 report_slack 4_1_tree
 
+# Keep the scan enable tree as stitched
+# The layout mode leaves scan_en free, so setup repair would take buffers
+# out of the tree and move enables onto the functional logic's copies of
+# scan_en. Both sign-off modes hold scan_en constant, so the tree needs no
+# repair.
+set_dont_touch [get_cells scan_en_buffer_*]
+set_dont_touch [get_nets scan_en_tree_*]
+
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -15,6 +15,8 @@ report_slack 5_1_routed
 
 # Repair on the routed wires
 global_route -start_incremental
+set_dont_touch [get_cells scan_en_buffer_*]
+set_dont_touch [get_nets scan_en_tree_*]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
