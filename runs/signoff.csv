@@ -8,19 +8,21 @@ rotorua_ude,bench_mcast16_cycles,182
 rotorua_ude,bench_mcast16_port_bound,160
 rotorua_ude,bench_mcast16_write_port_cycles,160
 rotorua_ude,bench_mcast1_cycles,32
+rotorua_ude,bench_ring_index_flood_cycles,9
+rotorua_ude,bench_ring_index_idle_cycles,7
 rotorua_ude,bench_rx_beats_per_kcycle,1000
 rotorua_ude,bench_tx_beats_per_kcycle,1000
 rotorua_ude,bench_tx_burst_cycles_32_headers,64
-rotorua_ude,cell_area_um2,8416.51
+rotorua_ude,cell_area_um2,8431.73
 rotorua_ude,core_area_um2,56094.9
 rotorua_ude,die_area_um2,56162.6
 rotorua_ude,excepted_endpoints,616
 rotorua_ude,exceptions,10
-rotorua_ude,hold_slack_ns,0.005879
+rotorua_ude,hold_slack_ns,0.005803
 rotorua_ude,max_delays_ns,1.176
 rotorua_ude,period_ns,1.176
-rotorua_ude,power_mw,98.0345
-rotorua_ude,setup_slack_ns,0.09658
+rotorua_ude,power_mw,98.0517
+rotorua_ude,setup_slack_ns,0.117632
 rotorua_ude,synth_cells,41718
 rotorua_ude,timed_endpoints,56313
-rotorua_ude,wire_length_um,575990
+rotorua_ude,wire_length_um,575497
