@@ -86,6 +86,9 @@ corner in mode ``func``.
    * - Base revision, routed (``90f23c1``)
      - sign-off's extraction
      - +126.0
+   * - Base revision, scan enable tree held out of repair (``1f4fb14``)
+     - sign-off's extraction
+     - +132.2
 
 The one restructuring moved the lane select behind the compare and the
 increment. Selecting the lane first put a 4:1 mux of 16 bits ahead of a
@@ -96,15 +99,17 @@ come last, where only one AND-OR level is left.
 Worst path at sign-off
 ----------------------
 
-On the base revision's layout, the worst loop path starts at the producer
+On the base revision's layout of ``90f23c1``, the worst loop path starts at the producer
 file's read clock and ends at the consumer file's write data. The file's
 clock-to-output takes 240 ps (the typical view with the SRAMs' 10% derate),
 the forwarding mux, lane compare and empty test 205 ps, the increment's
 carry chain 353 ps, and the merge and the write-data gate 126 ps. The
 consumer file's write setup is 50 ps. Its clock arrives 53 ps before the
 producer file's, which costs the loop that much. The loop's margin of
-126 ps is 30 ps more than the block's worst path (+96.6 ps, a counter in the
-ring node), so the loop does not set the block's speed.
+126 ps was 30 ps more than the block's worst path (+96.6 ps, a counter in
+the ring node). On the layout of ``1f4fb14`` the same path has +132.2 ps,
+15 ps more than the block's worst (+117.6 ps, a port path), so the loop
+does not set the block's speed.
 
 Margin left
 -----------
@@ -117,5 +122,5 @@ Margin left
      - Layout
      - Claim loop slack (ps)
    * - Base
-     - ``90f23c1``
-     - +126.0
+     - ``1f4fb14``
+     - +132.2
