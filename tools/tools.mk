@@ -5,7 +5,8 @@ PYTHON ?= python3
 
 TOP := rotorua_ude
 SDC_FILE := constraints/rotorua_ude.sdc
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_DESIGN ?= design.json
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SYNTH_DESIGN)"))["files"]))')
 
 # Libraries of the slow corner
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -24,10 +25,12 @@ LEF_FILES := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
     $(foreach vt,$(SYNTH_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
 # Synthesis
-SYNTH_DIR := build/synth
+# The ECO revision passes its own design description, folder and signature.
+SYNTH_DIR ?= build/synth
+SYNTH_SIGNATURE ?= synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_NETLIST): $(call content,synth,tools/synth.tcl $(SDC_FILE) $(RTL_FILES) design.json)
+$(SYNTH_NETLIST): $(call content,$(SYNTH_SIGNATURE),tools/synth.tcl $(SDC_FILE) $(RTL_FILES) $(SYNTH_DESIGN))
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(words $(RTL_FILES)) RTL files, log in $(SYNTH_DIR)/synth.log"
 	@STD_LIBERTY="$(strip $(STD_LIBERTY))" MACRO_LIBERTY="$(MACRO_LIBERTY)" LEF_FILES="$(strip $(LEF_FILES))" \
@@ -55,14 +58,15 @@ space := $(empty) $(empty)
 EQ_STD_LIBERTY := $(call slow_liberty,LVT RVT SLVT)
 EQ_LIBERTY := $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(EQ_STD_LIBERTY) $(MACRO_LIBERTY))))
 
-# $(1): netlist, $(2): job folder
+# $(1): netlist, $(2): job folder, $(3): reference sources, the RTL unless
+# given, $(4): folder of hints, the last synthesis's stages unless given
 define run_eqcheck
 	@echo "equivalence: reference and inputs in $(2)"
 	@rm -rf $(2) && mkdir -p $(2)/in
 	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(STD_LIBERTY) $(MACRO_LIBERTY)) --remove-port scan_out \
-	    --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 || { cat $(2)/ref.log; exit 1; }
+	    --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(or $(3),$(RTL_FILES)) > $(2)/ref.log 2>&1 || { cat $(2)/ref.log; exit 1; }
 	@$(PYTHON) scripts/strip_ports.py $(1) $(2)/in/net.v --top $(TOP) --port scan_out
-	@if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(2)/in/stages; else mkdir $(2)/in/stages; fi
+	@if [ -d $(or $(4),$(SYNTH_DIR)/stages) ]; then cp -r $(or $(4),$(SYNTH_DIR)/stages) $(2)/in/stages; else mkdir $(2)/in/stages; fi
 	@golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.findings; then \
 	    golden_x=dont_care; echo "equivalence: the RTL leaves values open (ref.findings), so its x is a don't-care"; \
