@@ -52,8 +52,9 @@ early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def
 
 # Hold the placed design to the floorplan and scan targets
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/3_place.def
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --placed-def $(FLOORPLAN_DEF)
 
 check-floorplan-faults:
 	$(PYTHON) scripts/test_check_floorplan.py
@@ -94,16 +95,29 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-faults
+	$(MAKE) check-abstract-fault
 
-# Run the whole sign-off and the project's own checks on the final netlist
-FINAL_CHECK_INPUTS = SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v \
-    SLVT_LAYOUT=$(LAYOUT_DIR)/6_final.def
-
-# SIGNOFF_FLAGS=--release runs the release bars
+# Run the whole sign-off and the project's own checks on both revisions
+# The base revision is signed off first, and the ECO revision is then built
+# on its routed database. SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
-signoff: handoff
+ECO_SIGNOFF_CONFIG := signoff/rotorua_ude_eco.toml
+FINAL_CHECK_INPUTS = SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v \
+    SLVT_LAYOUT=$(LAYOUT_DIR)/6_final.def FLOORPLAN_DEF=$(LAYOUT_DIR)/6_final.def
+ECO_CHECK_INPUTS = SCAN_NETLIST=build/eco/flow/6_final.v XCHECK_NETLIST=build/eco/flow/6_final.v \
+    SLVT_LAYOUT=build/eco/flow/6_final.def FLOORPLAN_DEF=build/eco/flow/6_final.def
+
+.PHONY: signoff signoff-base signoff-eco
+signoff: signoff-base signoff-eco
+
+signoff-base: handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks checks-faults check-floorplan $(FINAL_CHECK_INPUTS)
+
+signoff-eco: signoff-base handoff-eco
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) equivalence-eco
+	$(MAKE) check-scan-shift check-xcheck-netlist check-slvt check-floorplan $(ECO_CHECK_INPUTS)
 
 # ECO revision sources
 # The patches in eco/ apply to a copy, so the base revision's tracked files
@@ -122,6 +136,8 @@ $(ECO_DESIGN): $(call content,eco_source,$(ECO_PATCHES) design.json $(wildcard r
 
 .PHONY: eco-source
 eco-source: $(ECO_DESIGN)
+
+include tools/eco.mk
 
 clean:
 	rm -rf build/*
