@@ -34,7 +34,7 @@ except = [
     "u_ring_node._5650_", "u_ring_node._5651_", "u_ring_node._5652_", "u_ring_node._5653_", "u_ring_node._5654_", "u_ring_node._5655_",
     "u_ring_node._5656_", "u_ring_node._5657_", "u_ring_node._5658_", "u_ring_node._5659_", "u_ring_node._5660_", "u_ring_node._5661_",
     "u_ring_node._5662_", "u_ring_node._5663_", "u_ring_node._5664_", "u_ring_node._5665_", "u_ring_node._5666_", "u_ring_node._5667_",
-    "u_ring_node._5668_", "u_ring_node._5669_", "u_ring_node._5670_", "rebuffer7364", 'u_ring_node.event_bits\[13\]$_DFF_P__7010'
+    "u_ring_node._5668_", "u_ring_node._5669_", "u_ring_node._5670_", "rebuffer7361", 'u_ring_node.event_bits\[13\]$_DFF_P__7010'
 ]
 reason = "base gates that the ECO's rewiring leaves without a reader, removed by the ECO's sweep"
 
