@@ -96,6 +96,8 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-faults
 	$(MAKE) check-abstract-fault
+	$(MAKE) eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
 
 # Run the whole sign-off and the project's own checks on both revisions
 # The base revision is signed off first, and the ECO revision is then built
