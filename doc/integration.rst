@@ -194,3 +194,65 @@ stitched after placement. The ``ring_clk`` registers are on chains of their
 own. In the ``shift`` mode both clocks must pulse at 100 MHz. Each macro's
 chip enable is held off while ``scan_en`` is 1, and the block contains no
 memory BIST.
+
+Revisions
+=========
+
+Two revisions are delivered. They have the same outline, pins, macros, clock
+tree and placement, and differ only in the multicast loopback rule (see
+Multicast loopback (ECO revision) in the interface specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Revision
+     - Function
+     - Built by
+   * - Base
+     - ``block_mcast_loopback`` is read and ignored, and counter 0x011C
+       reads 0
+     - ``make handoff`` into ``build/flow/``
+   * - ECO
+     - A multicast replica that returns to its sender is skipped when the
+       QP's ``block_mcast_loopback`` bit is set, and counted in 0x011C
+     - ``make handoff-eco`` into ``build/eco/flow/``, from the routed base
+       database
+
+Use the ECO revision only with a driver that writes the bit as the
+interface specification states. With the bit clear in every context, both
+revisions behave the same at every port in every cycle.
+
+Hand-off views
+==============
+
+Each revision's folder holds the same set of views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``6_final.gds``
+     - Layout with the standard cells merged, the SRAMs as abstracts
+   * - ``views/rotorua_ude.lef``
+     - Abstract with the bounding box as its size, every pin, and
+       obstructions on M1 to M7 over the L only
+   * - ``views/rotorua_ude_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing models at SS, TT and FF, each written in a session of its
+       own, from the SDC without the input driving cells
+   * - ``6_final.v``
+     - Netlist without fill and tap cells
+   * - ``6_final.spef``
+     - Parasitics of the routed layout
+   * - ``6_final.sdc``, ``constraints/rotorua_ude.sdc``
+     - Constraints as written by the layout, and the block's SDC with its
+       ``func``, ``shift`` and ``layout`` modes (``TIMING_MODE``)
+
+The abstract leaves the notch free on every layer, so you can place the
+transport block there. The pins on the notch's edges stay in the abstract.
+The kit's technology LEF defines no overlap layer, so a placer that reads
+only the abstract's size still sees the bounding box as the block's
+footprint, and you must allow the transport block's overlap with it. Layers
+M8 and M9 are free over the whole block for the chip's grid.
