@@ -128,8 +128,8 @@ Margin left
      - ECO stage on the base of ``1f4fb14``
      - +132.3
 
-The ECO changes none of the loop's cells or wires. Its new cells sit in
-the ring node and the key check, and the 0.1 ps between the two revisions
-comes from the extraction of the rerouted nets nearby. With 132 ps left,
+The ECO adds no cell to the loop and moves none of its cells. Its new
+cells sit in the ring node and the key check, and the 0.1 ps between the
+two revisions comes from the extraction after the incremental route. With 132 ps left,
 the loop still holds more margin than the block's worst path, and about 11%
 of the period.
