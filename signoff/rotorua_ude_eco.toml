@@ -8,35 +8,14 @@ def = "build/eco/flow/6_final.def"
 gds = "build/eco/flow/6_final.gds"
 
 # Layout of the base revision as routed
-# The ECO adds its cells in free sites and removes the base gates that it
-# leaves without a reader. Those are the old next-state logic of counter 12
-# with the reset inverters and the repair buffer that served only it, and the
-# tie cell that held event_bits[13] low. They are listed by name, so any other
-# removed or moved cell still fails.
+# The ECO adds its cells in free sites and removes the one base cell that it
+# leaves without a reader, the tie cell that held event_bits[13] low. It is
+# listed by name, so any other removed or moved cell still fails.
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
-except = [
-    "u_ring_node._5566_", "u_ring_node._5567_", "u_ring_node._5568_", "u_ring_node._5569_", "u_ring_node._5570_", "u_ring_node._5571_",
-    "u_ring_node._5572_", "u_ring_node._5573_", "u_ring_node._5574_", "u_ring_node._5575_", "u_ring_node._5576_", "u_ring_node._5577_",
-    "u_ring_node._5578_", "u_ring_node._5579_", "u_ring_node._5580_", "u_ring_node._5581_", "u_ring_node._5582_", "u_ring_node._5583_",
-    "u_ring_node._5584_", "u_ring_node._5585_", "u_ring_node._5586_", "u_ring_node._5587_", "u_ring_node._5588_", "u_ring_node._5589_",
-    "u_ring_node._5590_", "u_ring_node._5591_", "u_ring_node._5592_", "u_ring_node._5593_", "u_ring_node._5594_", "u_ring_node._5595_",
-    "u_ring_node._5596_", "u_ring_node._5597_", "u_ring_node._5598_", "u_ring_node._5599_", "u_ring_node._5600_", "u_ring_node._5601_",
-    "u_ring_node._5602_", "u_ring_node._5603_", "u_ring_node._5604_", "u_ring_node._5605_", "u_ring_node._5606_", "u_ring_node._5607_",
-    "u_ring_node._5608_", "u_ring_node._5609_", "u_ring_node._5610_", "u_ring_node._5611_", "u_ring_node._5612_", "u_ring_node._5613_",
-    "u_ring_node._5614_", "u_ring_node._5615_", "u_ring_node._5616_", "u_ring_node._5617_", "u_ring_node._5618_", "u_ring_node._5619_",
-    "u_ring_node._5620_", "u_ring_node._5621_", "u_ring_node._5622_", "u_ring_node._5623_", "u_ring_node._5624_", "u_ring_node._5625_",
-    "u_ring_node._5626_", "u_ring_node._5627_", "u_ring_node._5628_", "u_ring_node._5629_", "u_ring_node._5630_", "u_ring_node._5631_",
-    "u_ring_node._5632_", "u_ring_node._5633_", "u_ring_node._5634_", "u_ring_node._5635_", "u_ring_node._5636_", "u_ring_node._5637_",
-    "u_ring_node._5638_", "u_ring_node._5639_", "u_ring_node._5640_", "u_ring_node._5641_", "u_ring_node._5642_", "u_ring_node._5643_",
-    "u_ring_node._5644_", "u_ring_node._5645_", "u_ring_node._5646_", "u_ring_node._5647_", "u_ring_node._5648_", "u_ring_node._5649_",
-    "u_ring_node._5650_", "u_ring_node._5651_", "u_ring_node._5652_", "u_ring_node._5653_", "u_ring_node._5654_", "u_ring_node._5655_",
-    "u_ring_node._5656_", "u_ring_node._5657_", "u_ring_node._5658_", "u_ring_node._5659_", "u_ring_node._5660_", "u_ring_node._5661_",
-    "u_ring_node._5662_", "u_ring_node._5663_", "u_ring_node._5664_", "u_ring_node._5665_", "u_ring_node._5666_", "u_ring_node._5667_",
-    "u_ring_node._5668_", "u_ring_node._5669_", "u_ring_node._5670_", "rebuffer7361", 'u_ring_node.event_bits\[13\]$_DFF_P__7010'
-]
-reason = "base gates that the ECO's rewiring leaves without a reader, removed by the ECO's sweep"
+except = ['u_ring_node.event_bits\[13\]$_DFF_P__7010']
+reason = "the tie cell that held event_bits[13] low, which the ECO's new input logic replaces"
 
 # Disturbance allowed by the specification
 [[goal]]
