@@ -40,17 +40,17 @@ rotorua_ude_eco,bench_ring_index_idle_cycles,7
 rotorua_ude_eco,bench_rx_beats_per_kcycle,1000
 rotorua_ude_eco,bench_tx_beats_per_kcycle,1000
 rotorua_ude_eco,bench_tx_burst_cycles_32_headers,64
-rotorua_ude_eco,cell_area_um2,8438.06
+rotorua_ude_eco,cell_area_um2,8436.75
 rotorua_ude_eco,core_area_um2,56094.9
 rotorua_ude_eco,die_area_um2,56162.6
-rotorua_ude_eco,eco_cells_added_or_moved,161
+rotorua_ude_eco,eco_cells_added_or_moved,39
 rotorua_ude_eco,excepted_endpoints,616
 rotorua_ude_eco,exceptions,10
 rotorua_ude_eco,hold_slack_ns,0.005803
 rotorua_ude_eco,max_delays_ns,1.176
 rotorua_ude_eco,period_ns,1.176
-rotorua_ude_eco,power_mw,98.0542
-rotorua_ude_eco,setup_slack_ns,0.117198
+rotorua_ude_eco,power_mw,98.0539
+rotorua_ude_eco,setup_slack_ns,0.117773
 rotorua_ude_eco,synth_cells,40898
 rotorua_ude_eco,timed_endpoints,56315
-rotorua_ude_eco,wire_length_um,578408
+rotorua_ude_eco,wire_length_um,577638
