@@ -66,6 +66,43 @@ an estimate.
      - 0
      - 0
      - 8,416.5
+   * - Release run from a clean checkout (``signoff_clean.rst``)
+     - ``a29912a``
+     - routed, GDS, SIGNOFF PASS at the release bars
+     - +96.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,416.5
+   * - Base, scan enable tree held out of repair, with ``--record``
+       (``closure_timing.rst``)
+     - ``1f4fb14``
+     - routed, GDS, SIGNOFF PASS
+     - +117.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 8,431.7
+   * - ECO, first version with counter 12's cones, with ``--record``
+     - ``0875f31``
+     - ECO routed, GDS, SIGNOFF PASS
+     - +117.2
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 8,438.1
+   * - ECO, two cones, with ``--record`` (``eco.rst``)
+     - ``74069cd``
+     - ECO routed, GDS, SIGNOFF PASS
+     - +117.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 8,436.7
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim
@@ -86,3 +123,9 @@ unit:
      - +111.7
    * - Ten replica contexts, routed layout, ideal clocks and wires estimated from placement (commit ``90f23c1``)
      - +142.1
+   * - Base revision, sign-off's extraction (commit ``90f23c1``)
+     - +126.0
+   * - Base revision with the scan enable tree held, sign-off's extraction (commit ``1f4fb14``)
+     - +132.2
+   * - ECO revision, sign-off's extraction (commit ``74069cd``)
+     - +132.3
