@@ -1,6 +1,7 @@
 # Tool commands for synthesis and equivalence
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PYTHON ?= python3
 
 TOP := rotorua_ude
