@@ -103,6 +103,16 @@ an estimate.
      - 0
      - 0
      - 8,436.7
+   * - Release run of both revisions from a clean checkout
+       (``signoff_release.rst``)
+     - ``8e549ff``
+     - both revisions routed, GDS, SIGNOFF PASS at the release bars
+     - +117.6 base, +117.8 ECO
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 8,431.7 base, 8,436.7 ECO
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim
