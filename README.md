@@ -15,7 +15,9 @@ One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
 `8e549ff` built both and gave SIGNOFF PASS at the release bars for each,
 with the project's own checks passing on both final layouts
 (`runs/signoff_release.rst`). The figures below come from that run. Release
-1.0 is tagged `v1.0`.
+1.0 is tagged `v1.0`. The commits after `8e549ff` up to the tag change
+documents, the CI script and the export of `FLOW_HOME` to synthesis, which
+the run's environment already set, so they change no built result.
 
 ## Targets and results
 
