@@ -42,11 +42,12 @@ $(LAYOUT_DIR)/5_2_route.odb: $(call content,detail_route,flow/detail_route.tcl t
 
 # Final database, netlist, SDC and SPEF
 # The DEF, netlist, SDC and SPEF come from the same run as the database.
-# Only the base revision's folder is built here. Any other LAYOUT_DIR, such as
-# the ECO revision's build/eco/flow, brings its own final database, so the
-# hand-off rules below never start the flow or touch the base signatures there.
+# Only the folders of full layouts (the base revision's and the 1 GHz grade's)
+# are built here. The ECO revision's build/eco/flow brings its own final
+# database, so the hand-off rules below never start the flow there.
 BASE_LAYOUT_DIR := build/flow
-ifeq ($(LAYOUT_DIR),$(BASE_LAYOUT_DIR))
+FLOW_LAYOUT_DIRS := $(BASE_LAYOUT_DIR) build/g1000/flow
+ifneq ($(filter $(LAYOUT_DIR),$(FLOW_LAYOUT_DIRS)),)
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
 $(LAYOUT_DIR)/6_final.odb: $(call content,final,flow/finish.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/5_2_route.odb)
 	$(call run_backend,flow/finish.tcl,6_final,^finish: |^slack )
