@@ -5,6 +5,11 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/rotorua_ude.toml
 
+# Speed grade that the constraints and the layout settings follow: 850 for
+# the released revisions, 1000 for the 1 GHz grade, whose make sets it
+SPEED_GRADE ?= 850
+export SPEED_GRADE
+
 # First RTL freeze candidate, against which every later RTL is traced
 TRACE_REFERENCE := 9c1ae694f62540b131596b230b3b201281468aa2
 
@@ -54,7 +59,7 @@ early: $(LAYOUT_DIR)/3_place.odb
 # Hold the placed design to the floorplan and scan targets
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/3_place.def
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py --placed-def $(FLOORPLAN_DEF)
+	$(PYTHON) scripts/check_floorplan.py --global-def $(LAYOUT_DIR)/3_1_global.def --placed-def $(FLOORPLAN_DEF)
 
 check-floorplan-faults:
 	$(PYTHON) scripts/test_check_floorplan.py
@@ -140,6 +145,38 @@ $(ECO_DESIGN): $(call content,eco_source,$(ECO_PATCHES) design.json $(wildcard r
 eco-source: $(ECO_DESIGN)
 
 include tools/eco.mk
+
+# 1 GHz speed grade
+# The grade implements the ECO revision's function, synthesized and laid out
+# afresh at 1.000 ns. Its copy of the sources takes the patches in eco/ and
+# then those in grade/, which only the grade needs. It is built by this
+# Makefile in a make of its own, with its own folders and signatures, so that
+# the base and ECO builds are not touched: make grade-TARGET runs TARGET there.
+GRADE_DIR := build/g1000
+GRADE_SOURCE := $(GRADE_DIR)/source
+GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+GRADE_SIGNOFF_CONFIG := signoff/rotorua_ude_1000.toml
+
+$(GRADE_DESIGN): $(call content,grade_source,$(GRADE_PATCHES) design.json $(wildcard rtl/*.v tb/*.sv macros/*.v) scripts/eco_design.py)
+	@echo "grade: applying $(words $(GRADE_PATCHES)) patches to a copy in $(GRADE_SOURCE)"
+	@rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)
+	@cp -r rtl tb macros design.json $(GRADE_SOURCE)/
+	@for p in $(GRADE_PATCHES); do patch -p1 -s -N -d $(GRADE_SOURCE) < $$p || { echo "grade: $$p does not apply"; exit 1; }; done
+	@$(PYTHON) scripts/eco_design.py $(GRADE_SOURCE)/design.json $(GRADE_SOURCE) $@ --period clk=1.0
+
+GRADE_MAKE = $(MAKE) --no-print-directory SPEED_GRADE=1000 SIGNATURE_DIR=$(GRADE_DIR)/signatures \
+    SYNTH_DESIGN=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth LAYOUT_DIR=$(GRADE_DIR)/flow \
+    LAYOUT_NETLIST=$(GRADE_DIR)/synth/$(TOP).v PLACED_NETLIST=$(GRADE_DIR)/flow/3_place.v \
+    EQ_SYNTH_DIR=$(BUILD_REAL)/g1000/synth/eq EQ_PLACED_DIR=$(BUILD_REAL)/g1000/flow/eq \
+    CHECKS_DIR=$(GRADE_DIR)/checks SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
+    CLOSURE_SIGNOFF=build/signoff/rotorua_ude_1000
+
+.PHONY: grade-source
+grade-source: $(GRADE_DESIGN)
+
+grade-%: $(GRADE_DESIGN) FORCE
+	@$(GRADE_MAKE) $*
 
 clean:
 	rm -rf build/*

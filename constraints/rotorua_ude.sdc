@@ -13,12 +13,40 @@ if {$timing_mode ni {func shift layout}} {
     error "TIMING_MODE must be func, shift or layout, not $timing_mode"
 }
 
+# Speed grade
+# SPEED_GRADE is 850 for the released revisions or 1000 for the 1 GHz grade.
+# It sets the functional clk period. The 850 MHz grade's port budgets are
+# given in ps; the 1 GHz grade's keep the same share of the period and are
+# worked out from it, rounded to 0.1 ps.
+if {[info exists ::SPEED_GRADE]} {
+    set speed_grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+    set speed_grade $::env(SPEED_GRADE)
+} else {
+    set speed_grade 850
+}
+set port_prefixes {rx_ tx_ wr_ fill_ db_ dma_ cq_}
+if {$speed_grade == 850} {
+    set func_clk_period 1176
+    set port_budgets {rx_ 470 tx_ 470 wr_ 590 fill_ 590 db_ 590 dma_ 640 cq_ 530}
+} elseif {$speed_grade == 1000} {
+    set func_clk_period 1000
+    set port_shares {rx_ 40.0 tx_ 40.0 wr_ 50.2 fill_ 50.2 db_ 50.2 dma_ 54.5 cq_ 45.1}
+    set port_budgets {}
+    foreach prefix $port_prefixes {
+        set share [dict get $port_shares $prefix]
+        lappend port_budgets $prefix [expr {round($share * $func_clk_period * 10) / 1000.0}]
+    }
+} else {
+    error "SPEED_GRADE must be 850 or 1000, not $speed_grade"
+}
+
 # Clocks
 if {$timing_mode eq "shift"} {
     set clk_period 10000
     set ring_clk_period 10000
 } else {
-    set clk_period 1176
+    set clk_period $func_clk_period
     set ring_clk_period 4000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -63,7 +91,9 @@ set core_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
 # Streams, host ports, DMA and completions
-foreach {prefix budget} {rx_ 470 tx_ 470 wr_ 590 fill_ 590 db_ 590 dma_ 640 cq_ 530} {
+# The budgets stay the functional ones in the shift mode.
+foreach prefix $port_prefixes {
+    set budget [dict get $port_budgets $prefix]
     set inputs [get_ports -filter "direction == input" ${prefix}*]
     set outputs [get_ports -filter "direction == output" ${prefix}*]
     set_input_delay {*}$core_edge -max $budget $inputs
@@ -107,7 +137,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # bound is one functional clk period in every mode, below the two clk
 # cycles of the shortest synchronizer, so held data settles before its
 # qualifier is seen.
-set crossing_bound 1176
+set crossing_bound $func_clk_period
 
 # Bound the core to ring crossings, as above
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
