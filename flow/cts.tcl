@@ -65,12 +65,43 @@ foreach inst $clk_registers {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+
+# The claim loop's macros, where the speed grade names them, share the
+# register nearest to the middle of their clock pins, so that all their
+# clock pins hang on one net behind buffers of one cell.
+set loop_terms {}
+foreach term $macro_clock_terms {
+    if {[lsearch -exact $claim_loop_macros [[$term getInst] getName]] >= 0} {
+        lappend loop_terms $term
+    }
+}
+if {[llength $claim_loop_macros] && [llength $loop_terms] == 0} {
+    error "clock tree: no clock pin of the claim loop macros $claim_loop_macros"
+}
+set loop_register {}
+if {[llength $loop_terms]} {
+    set sum_x 0
+    set sum_y 0
+    foreach term $loop_terms {
+        set pin_box [$term getBBox]
+        set sum_x [expr {$sum_x + ([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    }
+    set loop_register [nearest_register [expr {$sum_x / [llength $loop_terms]}] \
+        [expr {$sum_y / [llength $loop_terms]}] $leaf_registers]
+    puts "clock tree: [llength $loop_terms] claim loop macro clock pins share the branch of [$loop_register getName]"
+}
+
 foreach term $macro_clock_terms {
     set inst [$term getInst]
     set pin_box [$term getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set register [nearest_register $x $y $leaf_registers]
+    if {[lsearch -exact $loop_terms $term] >= 0} {
+        set register $loop_register
+    } else {
+        set register [nearest_register $x $y $leaf_registers]
+    }
     set leaf_net [[$register findITerm CLK] getNet]
     set leaf_driver [[$leaf_net getFirstOutput] getInst]
     set parent_net [[$leaf_driver findITerm A] getNet]
@@ -80,6 +111,13 @@ foreach term $macro_clock_terms {
     insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins [list $pin_name] \
         -location $location -buffer_name clkbuf_macro -net_name clknet_macro
     puts "clock tree: $pin_name beside [$leaf_driver getName] on [$parent_net getName]"
+}
+
+# Hold the spare flops now that the tree stands
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
 }
 
 # Read the constraints again for the tree

@@ -25,6 +25,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 # kit's V6 spacing rule.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
+# Dense macro grid
+# Where the speed grade names macro cells in pdn_dense_macro_cells, those
+# macros get M5 straps of their own at pdn_dense_macro_pitch, joined to their
+# M4 bars and to the M6 straps above, so that each bar is fed at several
+# points instead of at the one or two where the core straps cross it.
+if {[llength $pdn_dense_macro_cells]} {
+    define_pdn_grid -name dense_macros -macro -cells $pdn_dense_macro_cells -voltage_domains CORE \
+        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_stripe -grid dense_macros -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+        -pitch $pdn_dense_macro_pitch -offset $m5_strap_offset
+    add_pdn_connect -grid dense_macros -layers {M4 M5}
+    add_pdn_connect -grid dense_macros -layers {M5 M6}
+}
+
 # Macro grid
 # The macros' supply pins are M4 bars across their full width, reached from
 # the M5 straps that pass over them.

@@ -22,6 +22,12 @@ save_stage 3_1_global
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 
+# Spare cells, where the speed grade asks for them
+if {$spare_clusters > 0} {
+    source [file join [file dirname [info script]] spares.tcl]
+    global_connect
+}
+
 # Buffer the ports
 # The scan ports already have their buffers from the stitching, so their
 # nets are held while the others get theirs.
@@ -33,6 +39,13 @@ unset_dont_touch $scan_port_nets
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
+if {$place_repair_timing} {
+    # The layout mode leaves scan_en free, so the scan enable tree is held
+    # as stitched, as in the later repairs.
+    set_dont_touch [get_cells scan_en_buffer_*]
+    set_dont_touch [get_nets scan_en_tree_*]
+    repair_timing -setup -setup_margin $place_setup_margin
+}
 detailed_placement
 check_placement -verbose
 save_stage 3_place

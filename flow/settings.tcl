@@ -121,3 +121,19 @@ proc save_stage {name} {
     write_db $results_dir/$name.odb
     write_def $results_dir/$name.def
 }
+
+# Speed grade
+# SPEED_GRADE is 850 for the released revisions and 1000 for the 1 GHz
+# grade, whose changes to the settings above stand in grade_1000.tcl. The
+# switches below keep the released flow as it was.
+set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 850}]
+set place_repair_timing 0
+set spare_clusters 0
+set claim_loop_macros {}
+set pdn_dense_macro_cells {}
+set pdn_dense_macro_pitch 0
+if {$speed_grade == 1000} {
+    source [file join [file dirname [info script]] grade_1000.tcl]
+} elseif {$speed_grade != 850} {
+    error "SPEED_GRADE must be 850 or 1000, not $speed_grade"
+}
