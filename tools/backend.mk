@@ -14,7 +14,7 @@ CTS_ARGS ?= -max_skew 30 -max_sink_slew 60
 POST_DETAIL_ROUTE_TCL ?= tools/route_checks.tcl
 BACKEND_ENV = RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
     CTS_ARGS="$(CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL)
-BACKEND_COMMON = flow/settings.tcl flow/backend.tcl $(LAYOUT_SDC)
+BACKEND_COMMON = flow/settings.tcl flow/grade_1000.tcl flow/backend.tcl $(LAYOUT_SDC)
 
 # $(1): stage script, $(2): log name, $(3): lines of the log to show,
 # $(4): more environment

@@ -90,3 +90,25 @@ equivalence-eco: $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_DIR)/6_final.v
 	$(call run_eqcheck,$(abspath $(ECO_SYNTH_NETLIST)),$(EQ_ECO_DIR)/synth,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)/stages)
 	@echo "equivalence: the layout's netlist against $(ECO_SYNTH_NETLIST), without hints"
 	$(call run_eqcheck,$(abspath $(ECO_LAYOUT_DIR)/6_final.v),$(EQ_ECO_DIR)/layout,$(ECO_SYNTH_NETLIST),none)
+
+# Direct proof of the ECO layout against the patched RTL
+# The proof that make equivalence-eco replaces, tried on the final patch with
+# a bounded time, the ECO synthesis's stages as hints. Its outcome, proved or
+# undecided, is recorded; an undecided proof exits non-zero. The first form
+# leaves the reset free, as the other proofs do; the second names both resets
+# and holds them for three ticks, as the checker asked after the first.
+EQ_ECO_DIRECT_BUDGET_S ?= 1800
+EQ_ECO_RESET := "reset: {rst_n: 0, ring_rst_n: 0}" "reset_cycles: 3"
+
+.PHONY: equivalence-eco-direct equivalence-eco-direct-reset
+equivalence-eco-direct: $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_DIR)/6_final.v
+	$(MAKE) --no-print-directory EQ_BUDGET_S=$(EQ_ECO_DIRECT_BUDGET_S) EQ_DIRECT_DIR=$(EQ_ECO_DIR)/direct \
+	    equivalence-eco-direct-job
+
+equivalence-eco-direct-reset: $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_DIR)/6_final.v
+	$(MAKE) --no-print-directory EQ_BUDGET_S=$(EQ_ECO_DIRECT_BUDGET_S) EQ_DIRECT_DIR=$(EQ_ECO_DIR)/direct_reset \
+	    EQ_JOB_EXTRA='$(EQ_ECO_RESET)' equivalence-eco-direct-job
+
+.PHONY: equivalence-eco-direct-job
+equivalence-eco-direct-job:
+	$(call run_eqcheck,$(abspath $(ECO_LAYOUT_DIR)/6_final.v),$(EQ_DIRECT_DIR),$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)/stages)

@@ -4,6 +4,8 @@ LAYOUT_DIR ?= build/flow
 LAYOUT_NETLIST ?= build/synth/rotorua_ude.v
 LAYOUT_SDC ?= constraints/rotorua_ude.sdc
 LAYOUT_ENV = RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
+# Every stage reads the settings, and the speed grade's changes to them
+LAYOUT_SETTINGS := flow/settings.tcl flow/grade_1000.tcl
 
 # $(1): stage script, $(2): log name
 define run_layout
@@ -12,23 +14,23 @@ define run_layout
 	$(LAYOUT_ENV) laypnr -exit $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(2).log; exit 1; }
 endef
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(call content,floorplan,flow/floorplan.tcl flow/settings.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC))
+$(LAYOUT_DIR)/1_floorplan.odb: $(call content,floorplan,flow/floorplan.tcl $(LAYOUT_SETTINGS) $(LAYOUT_NETLIST) $(LAYOUT_SDC))
 	$(call run_layout,flow/floorplan.tcl,1_floorplan)
 	@grep -E "^(macro|pins) " $(LAYOUT_DIR)/1_floorplan.log
 
-$(LAYOUT_DIR)/2_pdn.odb: $(call content,pdn,flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb)
+$(LAYOUT_DIR)/2_pdn.odb: $(call content,pdn,flow/pdn.tcl $(LAYOUT_SETTINGS) $(LAYOUT_DIR)/1_floorplan.odb)
 	$(call run_layout,flow/pdn.tcl,2_pdn)
 	@grep -E "^supply pins" $(LAYOUT_DIR)/2_pdn.log
 
-$(LAYOUT_DIR)/3_place.odb: $(call content,place,flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(LAYOUT_DIR)/2_pdn.odb)
+$(LAYOUT_DIR)/3_place.odb: $(call content,place,flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(LAYOUT_DIR)/2_pdn.odb)
 	$(call run_layout,flow/place.tcl,3_place)
 	@grep -E "^scan |GPL-1019|GPL-1014" $(LAYOUT_DIR)/3_place.log
 
-$(LAYOUT_DIR)/3_place_timing.rpt: $(call content,place_timing,flow/report.tcl $(LAYOUT_DIR)/3_place.odb)
+$(LAYOUT_DIR)/3_place_timing.rpt: $(call content,place_timing,flow/report.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(LAYOUT_DIR)/3_place.odb)
 	$(call run_layout,flow/report.tcl,3_place_timing)
 	@grep -E "^timing " $(LAYOUT_DIR)/3_place_timing.log
 
-$(LAYOUT_DIR)/3_place_claim_loop.rpt: $(call content,claim_loop,flow/claim_loop.tcl $(LAYOUT_DIR)/3_place.odb)
+$(LAYOUT_DIR)/3_place_claim_loop.rpt: $(call content,claim_loop,flow/claim_loop.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(LAYOUT_DIR)/3_place.odb)
 	$(call run_layout,flow/claim_loop.tcl,3_place_claim_loop)
 	@grep -E "^claim loop " $(LAYOUT_DIR)/3_place_claim_loop.log
 

@@ -59,6 +59,12 @@ space := $(empty) $(empty)
 EQ_STD_LIBERTY := $(call slow_liberty,LVT RVT SLVT)
 EQ_LIBERTY := $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(EQ_STD_LIBERTY) $(MACRO_LIBERTY))))
 
+# Wall-clock budget of each proof, in seconds; a proof that runs out of it
+# ends undecided, which fails
+EQ_BUDGET_S ?= 3600
+# Further lines for the job file, each a quoted word
+EQ_JOB_EXTRA ?=
+
 # $(1): netlist, $(2): job folder, $(3): reference sources, the RTL unless
 # given, $(4): folder of hints, the last synthesis's stages unless given
 define run_eqcheck
@@ -72,8 +78,9 @@ define run_eqcheck
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.findings; then \
 	    golden_x=dont_care; echo "equivalence: the RTL leaves values open (ref.findings), so its x is a don't-care"; \
 	fi; \
-	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
 	    tools/eqcheck_job.yaml.in > $(2)/job.yaml
+	@for line in $(EQ_JOB_EXTRA); do echo "$$line" >> $(2)/job.yaml; done
 	@echo "equivalence: $(1) against the RTL in $(2)"
 	@cd $(2) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -i "verdict" $(2)/run.log; \
 	    echo "equivalence: exit $$status"; exit $$status
@@ -87,6 +94,14 @@ EQ_PLACED_DIR = $(BUILD_REAL)/flow/eq
 .PHONY: equivalence-synth equivalence-placed
 equivalence-synth: $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(abspath $(SYNTH_NETLIST)),$(EQ_SYNTH_DIR))
+
+# The final netlist of a full layout against the RTL of its synthesis
+FINAL_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+EQ_FINAL_DIR ?= $(BUILD_REAL)/flow/eq_final
+
+.PHONY: equivalence-final
+equivalence-final: $(FINAL_NETLIST)
+	$(call run_eqcheck,$(abspath $(FINAL_NETLIST)),$(EQ_FINAL_DIR))
 
 # The stages of the last synthesis only guide the search, so a placed
 # netlist is checked without synthesizing again
