@@ -64,6 +64,22 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 check-floorplan-faults:
 	$(PYTHON) scripts/test_check_floorplan.py
 
+# Hold the final layout to the spare cells that placement listed
+# The case leaves a spare flop's clock open, which the check must report.
+.PHONY: check-spares check-spares-fault
+SPARES_DEF ?= $(LAYOUT_DIR)/6_final.def
+check-spares: $(SPARES_DEF)
+	$(PYTHON) scripts/check_spares.py $(SPARES_DEF) --spares $(LAYOUT_DIR)/spare_cells.tsv
+
+check-spares-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/check_spares.py tests/cases/spares_open_clock_def.txt --spares tests/cases/spares_open_clock.tsv \
+	    > $(CHECKS_DIR)/spares_fault.out; status=$$?; cat $(CHECKS_DIR)/spares_fault.out; \
+	if [ $$status -eq 0 ]; then echo "spares fault: passed, expected a failure"; exit 1; fi; \
+	grep -q "fault: spare_0_17 has 1 connected inputs" $(CHECKS_DIR)/spares_fault.out || \
+	    { echo "spares fault: the open clock was not reported"; exit 1; }; \
+	echo "spares fault: failed as expected, the spare flop's clock is open"
+
 .PHONY: check-abstract check-abstract-fault picture
 
 # Hold the LEF abstract to the L outline
@@ -86,10 +102,13 @@ check-abstract-fault:
 # Draw the routed block without its routing
 FLOORPLAN_IMAGE = $(LAYOUT_DIR)/layout_floorplan.png
 $(FLOORPLAN_IMAGE): $(LAYOUT_DIR)/6_final.def scripts/floorplan_image.py
-	$(PYTHON) scripts/floorplan_image.py --def $(LAYOUT_DIR)/6_final.def $(addprefix --lef ,$(GDS_LEFS)) --out $@
+	$(PYTHON) scripts/floorplan_image.py --def $(LAYOUT_DIR)/6_final.def $(addprefix --lef ,$(GDS_LEFS)) \
+	    $(PICTURE_MARK) --out $@
 
+PICTURE_OUT ?= runs/floorplan.png
+PICTURE_MARK ?=
 picture: $(FLOORPLAN_IMAGE)
-	cp $(FLOORPLAN_IMAGE) runs/floorplan.png
+	cp $(FLOORPLAN_IMAGE) $(PICTURE_OUT)
 
 # Run what continuous integration runs
 ci:
@@ -114,8 +133,8 @@ FINAL_CHECK_INPUTS = SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v XCHECK_NETLIST=$(LAYOU
 ECO_CHECK_INPUTS = SCAN_NETLIST=build/eco/flow/6_final.v XCHECK_NETLIST=build/eco/flow/6_final.v \
     SLVT_LAYOUT=build/eco/flow/6_final.def FLOORPLAN_DEF=build/eco/flow/6_final.def
 
-.PHONY: signoff signoff-base signoff-eco
-signoff: signoff-base signoff-eco
+.PHONY: signoff signoff-base signoff-eco signoff-grade
+signoff: signoff-base signoff-eco signoff-grade
 
 signoff-base: handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
@@ -169,14 +188,31 @@ GRADE_MAKE = $(MAKE) --no-print-directory SPEED_GRADE=1000 SIGNATURE_DIR=$(GRADE
     SYNTH_DESIGN=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth LAYOUT_DIR=$(GRADE_DIR)/flow \
     LAYOUT_NETLIST=$(GRADE_DIR)/synth/$(TOP).v PLACED_NETLIST=$(GRADE_DIR)/flow/3_place.v \
     EQ_SYNTH_DIR=$(BUILD_REAL)/g1000/synth/eq EQ_PLACED_DIR=$(BUILD_REAL)/g1000/flow/eq \
+    EQ_FINAL_DIR=$(BUILD_REAL)/g1000/flow/eq_final \
     CHECKS_DIR=$(GRADE_DIR)/checks SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
-    CLOSURE_SIGNOFF=build/signoff/rotorua_ude_1000
+    CLOSURE_SIGNOFF=build/signoff/rotorua_ude_1000 PICTURE_OUT=runs/floorplan_g1000.png \
+    PICTURE_MARK='--mark spare_*'
 
 .PHONY: grade-source
 grade-source: $(GRADE_DESIGN)
 
 grade-%: $(GRADE_DESIGN) FORCE
 	@$(GRADE_MAKE) $*
+
+# Sign-off of the grade and the project's checks on its final layout
+# The grade's [frozen] table compares its pins and outline with the routed
+# base layout, so the base is built first. Its RTL is the ECO revision's, so
+# the trace checks of the base and ECO revisions cover it.
+GRADE_CHECK_INPUTS = SCAN_NETLIST=$(GRADE_DIR)/flow/6_final.v SCAN_CHAINS=$(GRADE_DIR)/flow/scan_chains.tsv \
+    XCHECK_NETLIST=$(GRADE_DIR)/flow/6_final.v SLVT_LAYOUT=$(GRADE_DIR)/flow/6_final.def \
+    FLOORPLAN_DEF=$(GRADE_DIR)/flow/6_final.def
+
+signoff-grade: signoff-base
+	$(MAKE) grade-handoff
+	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) grade-equivalence-final
+	$(MAKE) grade-check-scan-shift grade-check-xcheck-netlist grade-check-slvt grade-check-floorplan \
+	    grade-check-spares grade-check-spares-fault $(GRADE_CHECK_INPUTS)
 
 clean:
 	rm -rf build/*

@@ -99,7 +99,7 @@ foreach entry [lrange $ranked 0 [expr {$spare_clusters - 1}]] {
             $inst setPlacementStatus PLACED
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+                if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
                     continue
                 }
                 if {[$mterm getName] eq "CLK"} {

@@ -30,6 +30,7 @@ ORIENTATIONS = {"N": db.Trans.R0, "W": db.Trans.R90, "S": db.Trans.R180, "E": db
                 "FN": db.Trans.M90, "FW": db.Trans.M45, "FS": db.Trans.M0, "FE": db.Trans.M135}
 
 INK = 0x1a1a1a
+MARK = 0xd62728
 
 
 def parse_args():
@@ -38,6 +39,8 @@ def parse_args():
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cell and macro sizes")
     parser.add_argument("--out", required=True, help="PNG file to write")
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
+    parser.add_argument("--mark", help="instance pattern to draw in red, such as spare_*, with its label")
+    parser.add_argument("--mark-label", default="spare cells", help="label of the marked instances")
     return parser.parse_args()
 
 
@@ -200,7 +203,7 @@ def main():
     die = outline.bbox()
     notch = db.Region(die) - db.Region(outline)
     notch_box = notch.bbox()
-    layer_names = ["notch", "cells", "macros", "outline", "scale"] + [group[0] for group in PIN_GROUPS]
+    layer_names = ["notch", "cells", "macros", "outline", "scale", "marked"] + [group[0] for group in PIN_GROUPS]
     layers = {name: layout.layer(number, 0) for number, name in enumerate(layer_names)}
     labels = []
 
@@ -214,6 +217,7 @@ def main():
     # Fill, decap and tap cells are left out, so the grey shows where logic
     # is placed.
     cells = db.Region()
+    marked = db.Region()
     macros = 0
     missing = set()
     for instance, master, x, y, orientation in components:
@@ -230,11 +234,23 @@ def main():
             labels.append((short_name(instance), box.center(), INK, box.height() > box.width(), False, box.width()))
         elif not any(fnmatch.fnmatch(master, pattern) for pattern in PHYSICAL_CELLS):
             cells.insert(box)
+            if args.mark and fnmatch.fnmatch(instance, args.mark):
+                marked.insert(box)
     if missing:
         print(f"floorplan image: no LEF size for {len(missing)} cell types, first {sorted(missing)[0]}")
         return 1
     cells.merge()
     top.shapes(layers["cells"]).insert(cells)
+
+    # Draw the marked instances as clusters, widened so that they show
+    if args.mark:
+        if marked.is_empty():
+            print(f"floorplan image: no instance matches {args.mark}")
+            return 1
+        clusters = marked.sized(2 * um).merged()
+        top.shapes(layers["marked"]).insert(clusters)
+        print(f"floorplan image: {args.mark} drawn as {clusters.count()} clusters")
+        labels.append((f"red: {args.mark_label}", notch_box.center() + db.Vector(0, -15 * um), MARK, False, False, None))
     print(f"floorplan image: {macros} macros, standard cells merged into {cells.count()} polygons")
 
     # Draw each pin as a bar out of its edge
@@ -305,6 +321,7 @@ def main():
         "macros": (0xd6e6f5, 0x2b5c8a, 0, 1),
         "outline": (0xffffff, 0x000000, 1, 2),
         "scale": (INK, INK, 0, 0),
+        "marked": (MARK, MARK, 0, 1),
     }
     for group in PIN_GROUPS:
         styles[group[0]] = (group[2], group[2], 0, 0)
