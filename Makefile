@@ -122,6 +122,13 @@ ci:
 	$(MAKE) check-abstract-fault
 	$(MAKE) eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
+	$(MAKE) grade-source
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_g1000
+	$(MAKE) grade-place
+	$(MAKE) grade-early
+	$(MAKE) grade-check-floorplan
+	$(MAKE) grade-check-spares SPARES_DEF=$(GRADE_DIR)/flow/3_place.def
+	$(MAKE) check-spares-fault
 
 # Run the whole sign-off and the project's own checks on both revisions
 # The base revision is signed off first, and the ECO revision is then built

@@ -144,6 +144,41 @@ over 400 ps to spare. Counter 12's carry is unchanged at +135.2 ps.
 ``make equivalence-eco`` proves the ECO layout's netlist equal to the
 patched RTL in two steps, through the ECO synthesis, and both steps ended
 EQUIVALENT. A direct proof against the patched RTL ended undecided with the
-first version of the patch and was not tried again. Sign-off's ``equiv``
-check compares the layout's netlist with the ECO synthesis, and its ``rtl``
-check with the patched RTL. Both passed.
+first version of the patch. Sign-off's ``equiv`` check compares the
+layout's netlist with the ECO synthesis, and its ``rtl`` check with the
+patched RTL. Both passed.
+
+Direct proof on the final patch
+-------------------------------
+
+The direct proof of the ECO layout's netlist against the patched RTL was
+tried again on the final patch, each time with a wall budget of 1,800 s,
+eight threads and the ECO synthesis's stages as hints, on the ECO layout
+rebuilt from commit ``e948570``'s flow (39 cells added, 0 moved, 0 resized,
+1 removed, as released):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Run
+     - Time
+     - Outcome
+   * - ``make equivalence-eco-direct`` (resets free, as in the other jobs)
+     - 653 s
+     - INCONCLUSIVE (exit 2): no relation between the registers was found.
+       The checker asked for the reset to be named, since without it the
+       layout may start in a state that the RTL lacks.
+   * - ``make equivalence-eco-direct-reset`` (``rst_n`` and ``ring_rst_n``
+       named, held for three ticks)
+     - 1,536 s
+     - INCONCLUSIVE (exit 2): the search for a relation used up its share
+       of the budget at 1,525 s, and no relation between the registers was
+       found.
+
+Both ended undecided, so the direct proof stays unproved, and the two-step
+proof of ``make equivalence-eco`` (both steps EQUIVALENT) stands for it.
+The hints describe the ECO synthesis's structure, while the layout keeps the
+base synthesis's structure with the copied cones added, so they match the
+layout only in part; the checker's suspects in both runs were cells of the
+base structure (in the claim unit and repair buffers).
