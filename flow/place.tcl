@@ -40,10 +40,34 @@ unset_dont_touch $scan_port_nets
 estimate_parasitics -placement
 repair_design
 if {$place_repair_timing} {
-    # The layout mode leaves scan_en free, so the scan enable tree is held
-    # as stitched, as in the later repairs.
-    set_dont_touch [get_cells scan_en_buffer_*]
-    set_dont_touch [get_nets scan_en_tree_*]
+    # The layout mode leaves scan_en free, so setup repair would rebuild the
+    # scan enable tree with inverters on the shift paths. The tree is held
+    # as it stands, with the buffers that repair_design has just added for
+    # slew: every net and buffer from the scan_en port down.
+    set block [ord::get_db_block]
+    set pending [list [[$block findBTerm scan_en] getNet]]
+    set held_nets 0
+    set held_buffers 0
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        $net setDoNotTouch 1
+        incr held_nets
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+                continue
+            }
+            $inst setDoNotTouch 1
+            incr held_buffers
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    puts "scan enable tree: held $held_buffers buffers and $held_nets nets during setup repair"
     repair_timing -setup -setup_margin $place_setup_margin
 }
 detailed_placement
