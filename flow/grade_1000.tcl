@@ -22,10 +22,13 @@ set place_setup_margin 10
 # Claim loop
 # The loop runs from the producer index read port through the claim logic
 # to the consumer index write port and back. The released tree clocked the
-# capturing macro 52 ps before the launching one. Both macros' clock pins
-# hang on one net of the register tree, each behind a buffer of the same
-# cell, so that the loop's launch and capture arrive together.
-set claim_loop_macros {u_claim.u_idx_prod.u_macro u_claim.u_idx_cons.u_macro}
+# capturing macro 52 ps before the launching one. Naming both macros here
+# hangs all their clock pins on one net of the register tree, each behind a
+# buffer of the same cell. In the grade's own placement the tree already
+# clocks the two files within 1 ps of each other, and with the shared net
+# the loop and the block's worst path came out 17 and 38 ps worse, so the
+# grade leaves the list empty (runs/g1000_layout.rst).
+set claim_loop_macros {}
 
 # Spare cells
 # About 1% of the logic cells: 16 clusters in the tiles of a 6 x 6 grid that
