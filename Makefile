@@ -53,8 +53,9 @@ bench:
 place: layout-place layout-timing layout-gates
 
 # Hold constraints and taps to the limits on the placed design
+EARLY_OUT ?= build/signoff/early
 early: $(LAYOUT_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(EARLY_OUT)
 
 # Hold the placed design to the floorplan and scan targets
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/3_place.def
@@ -196,7 +197,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory SPEED_GRADE=1000 SIGNATURE_DIR=$(GRADE
     LAYOUT_NETLIST=$(GRADE_DIR)/synth/$(TOP).v PLACED_NETLIST=$(GRADE_DIR)/flow/3_place.v \
     EQ_SYNTH_DIR=$(BUILD_REAL)/g1000/synth/eq EQ_PLACED_DIR=$(BUILD_REAL)/g1000/flow/eq \
     EQ_FINAL_DIR=$(BUILD_REAL)/g1000/flow/eq_final \
-    CHECKS_DIR=$(GRADE_DIR)/checks SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
+    CHECKS_DIR=$(GRADE_DIR)/checks SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) EARLY_OUT=build/signoff/early_g1000 \
     CLOSURE_SIGNOFF=build/signoff/rotorua_ude_1000 PICTURE_OUT=runs/floorplan_g1000.png \
     PICTURE_MARK='--mark spare_*'
 
