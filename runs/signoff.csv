@@ -26,6 +26,33 @@ rotorua_ude,setup_slack_ns,0.117632
 rotorua_ude,synth_cells,41718
 rotorua_ude,timed_endpoints,56313
 rotorua_ude,wire_length_um,575497
+rotorua_ude_1000,bench_alt_dma_beats_per_kcycle,1000
+rotorua_ude_1000,bench_alt_rx_beats_per_kcycle,1000
+rotorua_ude_1000,bench_cycles,12471
+rotorua_ude_1000,bench_dma_beats_per_kcycle,1000
+rotorua_ude_1000,bench_mcast16_4k_write_port_cycles,2080
+rotorua_ude_1000,bench_mcast16_cycles,182
+rotorua_ude_1000,bench_mcast16_port_bound,160
+rotorua_ude_1000,bench_mcast16_write_port_cycles,160
+rotorua_ude_1000,bench_mcast1_cycles,32
+rotorua_ude_1000,bench_ring_index_flood_cycles,8
+rotorua_ude_1000,bench_ring_index_idle_cycles,7
+rotorua_ude_1000,bench_rx_beats_per_kcycle,1000
+rotorua_ude_1000,bench_tx_beats_per_kcycle,1000
+rotorua_ude_1000,bench_tx_burst_cycles_32_headers,64
+rotorua_ude_1000,cell_area_um2,8487.05
+rotorua_ude_1000,core_area_um2,56094.9
+rotorua_ude_1000,die_area_um2,56162.6
+rotorua_ude_1000,excepted_endpoints,616
+rotorua_ude_1000,exceptions,10
+rotorua_ude_1000,hold_slack_ns,0.005783
+rotorua_ude_1000,max_delays_ns,1
+rotorua_ude_1000,period_ns,1
+rotorua_ude_1000,power_mw,115.293
+rotorua_ude_1000,setup_slack_ns,0.089917
+rotorua_ude_1000,synth_cells,41059
+rotorua_ude_1000,timed_endpoints,56315
+rotorua_ude_1000,wire_length_um,590260
 rotorua_ude_eco,bench_alt_dma_beats_per_kcycle,1000
 rotorua_ude_eco,bench_alt_rx_beats_per_kcycle,1000
 rotorua_ude_eco,bench_cycles,11992
