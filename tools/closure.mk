@@ -19,3 +19,10 @@ closure-report:
 	        > $(CLOSURE_DIR)/$$run.log 2>&1 || { tail -20 $(CLOSURE_DIR)/$$run.log; exit 1; }; \
 	    grep -E "^closure " $(CLOSURE_DIR)/$$run.log | head -6; \
 	done
+
+# Claim loop by register file pair, on the flow's own extraction
+.PHONY: claim-loop-pairs
+claim-loop-pairs: $(CLOSURE_LAYOUT_DIR)/6_final.odb
+	@RESULTS_DIR=$(CLOSURE_LAYOUT_DIR) laypnr -exit flow/claim_loop_pairs.tcl > $(CLOSURE_LAYOUT_DIR)/claim_loop_pairs.log 2>&1 \
+	    || { tail -20 $(CLOSURE_LAYOUT_DIR)/claim_loop_pairs.log; exit 1; }
+	@grep -E "^claim " $(CLOSURE_LAYOUT_DIR)/claim_loop_pairs.log
