@@ -133,3 +133,54 @@ cells sit in the ring node and the key check, and the 0.1 ps between the
 two revisions comes from the extraction after the incremental route. With 132 ps left,
 the loop still holds more margin than the block's worst path, and about 11%
 of the period.
+
+1 GHz speed grade
+-----------------
+
+At 1 GHz the loop loses the whole 176 ps by which the period shrinks. The
+table follows it through the grade's changes (plan, section 1 GHz speed
+grade). Setup slack at SS in mode ``func``, at 1.000 ns with the grade's
+constraints. The flow's extraction uses the same rules as sign-off's, and
+``flow/closure_report.tcl`` reads the layout with propagated clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 24 20
+
+   * - Layout and run
+     - Timing
+     - Slack (ps)
+   * - Released base layout timed at 1.000 ns (``runs/g1000_measure.rst``)
+     - sign-off's extraction
+     - -43.7
+   * - Grade, first layout: synthesis at 1.000 ns, repairs with LVT and
+       SLVT, setup repair after global placement, both register files on
+       one branch of the tree (flow of ``e948570``, ``runs/g1000_layout.rst``)
+     - sign-off's extraction
+     - +114.7
+   * - Grade with the scan enable tree held in the placement repair, both
+       files on one branch (flow of ``18f50cb``)
+     - the flow's extraction
+     - +108.3
+   * - The same, the files hung as in the release (flow of ``81f0789``,
+       the grade's final layout)
+     - the flow's extraction
+     - +125.5
+   * - Grade, final layout (``runs/g1000_layout.rst``)
+     - sign-off's extraction
+     - +130.6
+
+On the released layout at 1 GHz the loop started at the producer file's
+read clock, ran through 13 RVT gates and ended at the consumer file's write
+data, and the consumer file's clock arrived 52 ps before the producer's.
+In the grade, repair put LVT and SLVT cells on the compare and increment
+(the forwarding AND-OR, the lane compare's OR4 and the increment's AND
+chain), and the worst loop path is now the consumer file's read data to
+its own write data. The grade's tree, from its own placement, clocks the two
+files within 1 ps of each other (247.6 and 248.6 ps at SS), so the early
+capture is gone without a change to the tree. Hanging both files on one
+branch was tried (``claim_loop_macros`` in ``flow/grade_1000.tcl``): it held
+the clocks together by construction, but the repairs that followed came out
+17 ps worse on the loop and 38 ps worse on the block's worst path, so the
+grade leaves it off. No RTL change was needed, and the loop's structure is
+the release's.

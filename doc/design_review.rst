@@ -146,3 +146,60 @@ passes on the RTL and on the routed netlist (the whole sign-off of commit
        fill source reports that earlier requests have drained.
      - ``test=cache`` (fill requested before a core reset and delivered
        before ``CONTROL.enable`` is set, then a miss on the same handle)
+
+Review of the 1 GHz speed grade
+===============================
+
+The plan's section on the 1 GHz speed grade and its limits were read by one
+reader hunting faults against budgets and limits. The port budget shares,
+the crossing bound of one ``clk`` period, scan shift, hold (the period does
+not enter it), the SLVT limit and the claim loop (about 44 to 62 ps short at
+1.0 ns on the released layout, which SLVT on the loop and an even clock at
+its two register files cover) were recomputed and closed. Three faults were
+found, each fixed in the plan, and each names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 14
+     - Static IR drop at 1 GHz has no margin, and 3 mW for each macro
+       understates a macro accessed every cycle. Switching power scales by
+       1,176 / 1,000, so 2.21% becomes 2.44% on the released grid; with
+       3.53 mW for each macro about 2.60%, over 2.5%.
+     - high
+     - The limits take 3.53 mW for each macro. The grade's grid gets more
+       strap density where the released IR map peaks, and power spent on
+       SLVT and upsizing counts against it.
+     - Sign-off's ``ir`` and ``power`` on the released layout at 1 GHz
+       (``runs/g1000_measure.rst``, 2.60%, peak at the index register
+       files) and on the grade's layouts (``runs/g1000_layout.rst``, with
+       the IR map of the first grade layout)
+   * - 15
+     - The fixed outline leaves about 93 um2 for a larger netlist. The
+       floorplan check holds 48% +/- 1% at global placement, where the
+       release stands at 48.81% (7,983 um2 of cells and taps). A synthesis
+       that grows cell area by more than 1.2%, or a new pipeline stage of
+       more than about 260 bits, fails in the same outline.
+     - high
+     - The plan budgets 8,076 um2 of cells and taps at global placement,
+       and speed comes first from threshold-voltage swaps and sizing after
+       global placement.
+     - The floorplan check on the grade's placed and routed layouts, with
+       the grade's area at global placement in the runs table
+       (``runs/g1000_layout.rst``, ``runs/README.rst``)
+   * - 16
+     - The plan said a port path loses half of the period change. Stream
+       ports lose 106 ps (706 to 600 ps inside the block), ``cq_`` 97 ps,
+       ``wr_`` 88 ps and ``dma_`` 81 ps, so a stream path at the released
+       worst slack keeps +12 ps, not +30 ps.
+     - low
+     - Losses stated for each port group; stream and completion port paths
+       watched with ``wr_`` and ``fill_``.
+     - The grade's first timing run on the released layout, with its
+       failing endpoints by class (``runs/g1000_measure.rst``)

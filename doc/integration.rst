@@ -198,9 +198,11 @@ memory BIST.
 Revisions
 =========
 
-Two revisions are delivered. They have the same outline, pins, macros, clock
-tree and placement, and differ only in the multicast loopback rule (see
-Multicast loopback (ECO revision) in the interface specification).
+Two revisions are delivered at 850 MHz. They have the same outline, pins,
+macros, clock tree and placement, and differ only in the multicast loopback
+rule (see Multicast loopback (ECO revision) in the interface specification).
+A third build, the 1 GHz speed grade, has the ECO revision's function and
+its own layout in the same outline (section 1 GHz speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -218,15 +220,143 @@ Multicast loopback (ECO revision) in the interface specification).
        QP's ``block_mcast_loopback`` bit is set, and counted in 0x011C
      - ``make handoff-eco`` into ``build/eco/flow/``, from the routed base
        database
+   * - 1 GHz grade
+     - As the ECO revision, at 1 GHz
+     - ``make grade-handoff`` into ``build/g1000/flow/``, synthesized and
+       laid out afresh
 
 Use the ECO revision only with a driver that writes the bit as the
 interface specification states. With the bit clear in every context, both
 revisions behave the same at every port in every cycle.
 
+1 GHz speed grade
+=================
+
+The chip's faster bin takes a third build, the 1 GHz speed grade. It has
+the ECO revision's function (the loopback rule above), synthesized and laid
+out afresh at 1.000 ns, and is built by ``make grade-handoff`` into
+``build/g1000/flow/`` with the same set of views as the revisions.
+
+What stays the same for the chip: the outline, the notch, every pin's
+place, layer and order, the supply pins (the M7 straps), the reset and
+bring-up rules, the register ring at 250 MHz and scan at 100 MHz. What
+changes:
+
+- ``clk`` runs at 1 GHz, and the external delays of the core port groups
+  shrink with the period (table below). The ring's budget is unchanged.
+- The timing views, the clock insertion delay and the netlist are the
+  grade's own. Balance the neighbours' clocks against the grade's
+  insertion delay from its views: the mean ``clk`` arrival at the block's
+  registers is about 247 ps at SS, 186 ps at TT and 152 ps at FF
+  (``make grade-layout-clocks``).
+- Power is about 115 mW on the workload, by sign-off's power check with
+  3.53 mW for each macro, against about 98 mW at 850 MHz. The block's own static
+  drop is 1.08% from its M7 pins, so the chip's grid keeps more of the 2.5%
+  than at 850 MHz.
+- Inside, the macros stand as released; the two index register files of
+  the claim unit have denser M5 straps, and the grade carries spare cells
+  (section Spare cells).
+
+Port budgets at 1 GHz
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 25 25
+
+   * - Ports
+     - Edge
+     - External delay (ps)
+     - Block share (ps)
+   * - ``tx_``, ``rx_``
+     - notch
+     - 400 (40.0%)
+     - 565
+   * - ``wr_``, ``fill_``, ``db_``
+     - west
+     - 502 (50.2%)
+     - 463
+   * - ``dma_``
+     - west, south half
+     - 545 (54.5%)
+     - 420
+   * - ``cq_``
+     - south, west half
+     - 451 (45.1%)
+     - 514
+   * - ``ring_in_``, ``ring_out_``
+     - south, east half
+     - 1,600 on ``ring_clk``
+     - 2,365
+
+Each core group keeps the share of the period that it had at 850 MHz,
+rounded up to 0.1%. As there, the block's share is the period less the
+external delay and the 35 ps setup uncertainty, delays count from the mean
+clock arrival at the block's port registers, and no path runs through the
+block from an input pin to an output pin.
+
+Spare cells
+-----------
+
+The grade carries 288 spare cells for later metal-only changes, about 1% of
+its 28,364 logic cells: 16 clusters, each of four ``NAND2x1``, four
+``NOR2x1``, three ``INVx2``, two ``AOI21x1``, two ``OAI21x1``, one
+``AND2x2``, one ``OR2x2`` and one ``DFFHQNx1`` flop, all RVT, with a
+``TIELOx1`` cell that ties every spare input low, the flop's data too. The
+flops' clock pins are on ``clk`` behind the tree like any register, so a
+change can use them without new clock wiring; they are on no scan chain.
+Their outputs are open. The clusters stand in the 16 tiles of a 6 x 6 grid
+over the core that hold the most logic, at the median place of that logic,
+and are made after global placement. Gates and tie cells are held out of
+timing repair. The red marks in ``runs/floorplan_g1000.png`` show them.
+Centres of the clusters in um, from ``build/g1000/flow/spare_cells.tsv``,
+which the placement stage writes with each spare's name and cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Cluster
+     - Centre x, y
+     - Cluster
+     - Centre x, y
+   * - 0
+     - 63.6, 124.1
+     - 8
+     - 9.9, 55.3
+   * - 1
+     - 184.0, 26.1
+     - 9
+     - 145.7, 133.4
+   * - 2
+     - 101.3, 125.4
+     - 10
+     - 177.1, 47.1
+   * - 3
+     - 12.4, 96.2
+     - 11
+     - 110.4, 97.9
+   * - 4
+     - 157.4, 57.8
+     - 12
+     - 63.4, 101.1
+   * - 5
+     - 156.3, 16.0
+     - 13
+     - 182.7, 127.7
+   * - 6
+     - 145.7, 92.4
+     - 14
+     - 108.9, 9.1
+   * - 7
+     - 10.9, 20.7
+     - 15
+     - 63.4, 12.4
+
 Hand-off views
 ==============
 
-Each revision's folder holds the same set of views.
+Each revision's folder, and the 1 GHz grade's, holds the same set of views.
 
 .. list-table::
    :header-rows: 1

@@ -579,6 +579,133 @@ a script on the routed base database that adds or moves at most 200 cells. The
 clock tree, macros, pins and all other placement stay frozen, and new flops
 join existing clock leaves and scan chains.
 
+1 GHz speed grade
+=================
+
+The chip's faster bin runs each port's core clock at 1 GHz, so the block
+has a second speed grade. It implements the ECO revision's function (the
+base RTL with the patches in ``eco/``), synthesized and laid out afresh at
+1.000 ns in the released outline, with the released pins and pin order. The
+850 MHz base and ECO revisions stay as released. Its build is
+``make grade-TARGET`` into ``build/g1000``; the constraints and layout
+settings are the released files with ``SPEED_GRADE = 1000``.
+
+Clock and budgets
+-----------------
+
+``clk`` in ``func`` has a period of 1.000 ns. ``ring_clk`` stays at 4 ns,
+both clocks run at 10 ns in ``shift``, and the uncertainties (8 ps hold,
+35 ps setup) and the 5% derates (10% on the macros) are unchanged. Each core
+port group keeps the share of the period that it had at 850 MHz, rounded up
+to 0.1%, because the neighbours run on the same faster clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 14 15 15
+
+   * - Ports
+     - 850 MHz external delay (ps)
+     - Share of 1,176 ps
+     - Grade's share
+     - 1 GHz external delay (ps)
+     - Time lost inside (ps)
+   * - ``rx_``, ``tx_``
+     - 470
+     - 39.97%
+     - 40.0%
+     - 400
+     - 106
+   * - ``wr_``, ``fill_``, ``db_``
+     - 590
+     - 50.17%
+     - 50.2%
+     - 502
+     - 88
+   * - ``dma_``
+     - 640
+     - 54.42%
+     - 54.5%
+     - 545
+     - 81
+   * - ``cq_``
+     - 530
+     - 45.07%
+     - 45.1%
+     - 451
+     - 97
+   * - ``ring_in_``, ``ring_out_``
+     - 1,600 on ``ring_clk``
+     - 40% of 4,000 ps
+     - unchanged
+     - 1,600
+     - 0
+
+The time lost inside is the block's share at 850 MHz less its share at
+1 GHz (for the streams 706 - 600 ps). An internal path loses the whole
+176 ps. The constraints compute the grade's external delays from the shares
+(``SPEED_GRADE = 1000``), so the period and the budgets come from one
+place. An input and an output of the host ports still take more than one
+period together (502 + 502 ps), so no output may depend combinationally on
+an input, as at 850 MHz. The crossing bound between the clocks is one
+functional ``clk`` period (1,000 ps), still under the two ``clk`` cycles of
+the shortest synchronizer.
+
+Area budget
+-----------
+
+The outline is fixed, and the floorplan check holds utilization at global
+placement to 48% +/- 1%. The cells and taps at global placement may
+therefore take at most
+
+.. math::
+
+   0.49 \times 48{,}674.3 - 15{,}773.8 = 8{,}076.6\ \mathrm{um^2}
+
+against 7,983.0 um2 in the release (48.81%): 93.6 um2 more, about 1.2%. A
+synthesis that grows the netlist by more, or a new pipeline stage of more
+than about 260 bits, does not fit. Speed therefore comes from
+threshold-voltage swaps, which keep the footprint in the kit, and from
+sizing and buffering after global placement, which do not count. The
+grade's synthesis at 1.000 ns came to 21,892.5 um2 with the macros, 1 um2
+under the release's, and its cells and taps take 7,968.7 um2 (48.78%) at
+global placement (``runs/g1000_layout.rst``). The spare cells are made after
+global placement and are not counted there.
+
+IR margin
+---------
+
+Static drop is taken at the grade's activity with 3.53 mW for each macro,
+the 3 mW of the 850 MHz grade scaled by 1,176 / 1,000, since a macro that is
+accessed every cycle draws power in proportion to the clock. The logic's
+switching power scales the same way: 59.05 mW x 1.176 = 69.4 mW, and with
+13 x 3.53 = 45.9 mW for the macros about 115 mW in all, which is what
+sign-off reads (``runs/g1000_measure.rst``). On the released grid that
+drops 2.60% on VDD, over the 2.5% limit, and the drop sits at the claim
+unit's two index register files (18.2 mV against 5.8 mV in the logic).
+Their M4 supply bars are fed by one or two of the core's M5 straps each, so
+the grade gives them M5 straps of their own at 1.08 um. The grade's
+layout drops 1.08% on VDD and on VSS (``runs/g1000_layout.rst``), which
+leaves 1.4 points for the power that SLVT and upsizing add and for the
+chip's own grid.
+
+Speed
+-----
+
+The released layout at 1.000 ns misses setup at 452 endpoints: the ring
+node's saturating counters (396, -56.7 ps), the header checksum (37,
+-55.8 ps), the claim loop (18, -43.7 ps) and one other (-7.3 ps); no port
+group misses (``runs/g1000_measure.rst``). All are logic depth in RVT cells.
+The grade's levers, in this order: repairs may use SLVT (capped at 28% of
+cells by the project's check) and LVT, and setup is repaired once after
+global placement, with the scan enable tree held. The claim loop's capture
+clock led its launch by 52 ps on the released tree; in the grade's
+placement the tree clocks the two register files within 1 ps of each other,
+and hanging both on one branch made the loop and the block's worst path
+worse, so the grade keeps the release's way of hanging them
+(``doc/claim_loop.rst``). No path needed an RTL change, so the grade's RTL
+is the ECO revision's. The grade carries 16 clusters of spare cells for later
+metal-only changes (integration notes, section Spare cells).
+
 Verification
 ============
 

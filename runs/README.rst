@@ -114,6 +114,62 @@ an estimate.
      - 0
      - 8,431.7 base, 8,436.7 ECO
 
+The 1 GHz speed grade's runs. Setup is at 1.000 ns with the grade's port
+budgets, and the area at global placement is the floorplan check's figure
+of cells and taps (design review finding 15 of the grade's review).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Area at global placement (um2)
+     - Cell area (um2)
+   * - Released base layout timed at 1 GHz (``g1000_measure.rst``)
+     - flow of ``9ad2ba6``, constraints of ``e700835``
+     - released layout, sign-off's slack and IR only
+     - -56.7
+     - -13,589
+     - +5.8
+     - 7,983.0 (48.81%)
+     - 8,431.7
+   * - Grade, first layout (``g1000_layout.rst``)
+     - ``e948570``
+     - routed, sign-off's slack, power and IR only
+     - +99.6
+     - 0
+     - +6.0
+     - 7,968.7 (48.78%)
+     - not recorded
+   * - Grade, spare flops clocked, whole sign-off
+     - ``e446c42``
+     - routed, GDS, all passed but ``record``
+     - +105.8
+     - 0
+     - +6.2
+     - 7,968.7 (48.78%)
+     - 8,444.3
+   * - Grade, scan enable tree held in the placement repair
+     - ``18f50cb``
+     - routed, sign-off's slack only
+     - +52.5
+     - 0
+     - +6.3
+     - 7,968.7 (48.78%)
+     - not recorded
+   * - Grade, final layout, with ``--record`` (``g1000_layout.rst``)
+     - ``81f0789``
+     - routed, GDS, SIGNOFF PASS
+     - +89.9
+     - 0
+     - +5.8
+     - 7,968.7 (48.78%)
+     - 8,487.1
+
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim
 unit:
@@ -139,3 +195,7 @@ unit:
      - +132.2
    * - ECO revision, sign-off's extraction (commit ``74069cd``)
      - +132.3
+   * - 1 GHz: released base layout at 1.000 ns, sign-off's extraction (``g1000_measure.rst``)
+     - -43.7
+   * - 1 GHz grade, final layout, sign-off's extraction (commit ``81f0789``)
+     - +130.6
