@@ -251,7 +251,7 @@ changes:
   (``make grade-layout-clocks``).
 - Power is about 115 mW on the workload, by sign-off's power check with
   3.53 mW for each macro, against about 98 mW at 850 MHz. The block's own static
-  drop is 1.08% from its M7 pins, so the chip's grid keeps more of the 2.5%
+  drop is 1.19% from its M7 pins, so the chip's grid keeps more of the 2.5%
   than at 850 MHz.
 - Inside, the macros stand as released; the two index register files of
   the claim unit have denser M5 straps, and the grade carries spare cells

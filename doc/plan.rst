@@ -684,8 +684,8 @@ drops 2.60% on VDD, over the 2.5% limit, and the drop sits at the claim
 unit's two index register files (18.2 mV against 5.8 mV in the logic).
 Their M4 supply bars are fed by one or two of the core's M5 straps each, so
 the grade gives them M5 straps of their own at 1.08 um. The grade's
-layout drops 1.08% on VDD and on VSS (``runs/g1000_layout.rst``), which
-leaves 1.4 points for the power that SLVT and upsizing add and for the
+layout drops 1.19% on VDD and 1.08% on VSS (``runs/g1000_layout.rst``),
+which leaves 1.3 points for the power that SLVT and upsizing add and for the
 chip's own grid.
 
 Speed
