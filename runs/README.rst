@@ -169,6 +169,15 @@ of cells and taps (design review finding 15 of the grade's review).
      - +5.8
      - 7,968.7 (48.78%)
      - 8,487.1
+   * - Release run 1.1 of all three levels from a clean checkout
+       (``signoff_release_1_1.rst``)
+     - ``fe51f65``
+     - base, ECO and grade routed, GDS, SIGNOFF PASS at the release bars
+     - +117.6 base, +117.8 ECO, +89.9 grade
+     - 0
+     - +5.8
+     - 7,968.7 (48.78%) grade
+     - 8,431.7 base, 8,436.7 ECO, 8,487.0 grade
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim

@@ -5,44 +5,60 @@ of an 800 Gb/s RDMA NIC. It builds RoCEv2 UD headers for send work requests,
 and it checks, replicates and delivers received UD packets into host receive
 buffers, with completions on credits. It is one flat block, `rotorua_ude`, in
 ASAP7 at 850 MHz (SS, 0.63 V, 100 C), with 13 SRAM macros and an L-shaped
-outline whose north-east notch belongs to the port's transport block.
+outline whose north-east notch belongs to the port's transport block. A
+second speed grade runs the same function at 1 GHz in the same outline.
 
 ![Floorplan of the routed block, routing hidden](runs/floorplan.png)
 
-**Status: release 1.0.** Both revisions, the base and the functional ECO
-(block-multicast-loopback), are signed off at 850 MHz in the fixed outline.
-One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-`8e549ff` built both and gave SIGNOFF PASS at the release bars for each,
-with the project's own checks passing on both final layouts
-(`runs/signoff_release.rst`). The figures below come from that run. Release
-1.0 is tagged `v1.0`. The commits after `8e549ff` up to the tag change
-documents, the CI script and the export of `FLOW_HOME` to synthesis, which
-the run's environment already set, so they change no built result.
+**Status: release 1.1.** Three levels are signed off in the fixed outline:
+the base revision and the functional ECO (block-multicast-loopback) at
+850 MHz, and the 1 GHz speed grade, which implements the ECO revision's
+function from synthesis to GDS at 1.000 ns. One
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+`fe51f65` built all three and gave SIGNOFF PASS at the release bars for
+each, with the project's own checks passing on every final layout, in
+60 minutes (`runs/signoff_release_1_1.rst`). The figures below come from
+that run. The commits after `fe51f65` change documents and add a report
+script with its make target (`flow/claim_loop_pairs.tcl`,
+`make claim-loop-pairs`), so they change no built result.
+
+Releases are named by commit; the repository carries no tags.
+
+| Release | Commit | Figures from |
+|---|---|---|
+| 1.0 (base and ECO at 850 MHz) | `2a8e7c9` | release run on a clean checkout of `8e549ff` (`runs/signoff_release.rst`) |
+| 1.1 (adds the 1 GHz grade) | `fe51f65` | release run on a clean checkout of `fe51f65` (`runs/signoff_release_1_1.rst`) |
 
 ## Targets and results
 
 The ECO revision is the base layout with 39 cells added and one removed
-(`runs/eco.rst`). Slack figures are sign-off's, at SS for setup and FF for
-hold, with extracted parasitics and 5% OCV.
+(`runs/eco.rst`). The 1 GHz grade is the ECO revision's function,
+synthesized and laid out afresh at 1.000 ns in the released outline, with
+the released pins and pin order (`runs/g1000_layout.rst`). Slack figures
+are sign-off's, at SS for setup and FF for hold, with extracted parasitics
+and 5% OCV. Where the grade's target differs, the cell says so.
 
-| Target | Specification | Base revision | ECO revision |
-|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns), SS, 5% OCV, 35 ps uncertainty | setup slack +117.6 ps (func), +757.5 ps (shift) | +117.8 ps (func), +736.3 ps (shift) |
-| Hold, FF and SS | >= 0 with 8 ps uncertainty | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +30.0 ps at SS |
-| RX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 |
-| TX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 |
-| Address-handle hit | <= 7 cycles accept to first header beat | 5 (asserted on every hit) | 5 |
-| Fixed outline | 250.614 x 224.1 um, `die_area_um2` <= 56,163 | 56,162.6 um2 | 56,162.6 um2 (frozen: outline, pins, pin order, clock tree, placement) |
-| Starting utilization | 48% of the L core | 48.81% at global placement | as base |
-| SLVT share | <= 28% of cells | 0% | 0% |
-| Routing layers | M1 to M7 | M1 to M7, no router violation, no DRC marker in the judged rules | same |
-| Static IR drop | <= 2.5% per rail, 3 mW per macro | 2.21% (estimate: typical-only macro views) | 2.21% |
-| Power on the workload run | recorded | 98.05 mW (estimate, as above) | 98.05 mW |
-| Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,945 placed with taps, fill, scan, tree and repair | 52,983 placed |
-| ECO disturbance | <= 200 cells added or moved | | 39 added, 0 moved (0 resized, 1 removed, 96 nets rerouted) |
-| ECO equivalence | proved against the changed RTL | | equivalent (sign-off `equiv` and `rtl`, and `make equivalence-eco` in two steps) |
-| Claim loop | recorded before and after each restructuring | +132.2 ps on sign-off's extraction (`doc/claim_loop.rst`) | +132.3 ps |
-| Testbench | coverage and mutants | 12 runs, 99.8% of lines, 99.8% of branches, 29 of 30 and 18 of 20 mutants | same runs with the ECO's loopback checks, same figures |
+| Target | Specification | Base revision | ECO revision | 1 GHz grade |
+|---|---|---|---|---|
+| Core clock | 850 MHz (1.176 ns); the grade 1 GHz (1.000 ns); SS, 5% OCV, 35 ps uncertainty | setup slack +117.6 ps (func), +757.5 ps (shift) | +117.8 ps (func), +736.3 ps (shift) | +89.9 ps (func), +552.1 ps (shift) |
+| Port budgets | 470 to 640 ps at 850 MHz; the grade's shares of 1 ns (40.0%, 50.2%, 54.5%, 45.1%) | met | met | met; worst port path `wr_valid` +89.9 ps |
+| Hold, FF and SS | >= 0 with 8 ps uncertainty | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +21.1 ps at SS |
+| RX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 |
+| TX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 |
+| Address-handle hit | <= 7 cycles accept to first header beat | 5 (asserted on every hit) | 5 | 5 |
+| Fixed outline | 250.614 x 224.1 um, `die_area_um2` <= 56,163 | 56,162.6 um2 | 56,162.6 um2 (frozen: outline, pins, pin order, clock tree, placement) | 56,162.6 um2 (frozen: outline, pins, pin order) |
+| Starting utilization | 48% of the L core (floorplan check: 48% +/- 1% at global placement) | 48.81% at global placement | as base | 48.78% (7,968.7 um2 of cells and taps) |
+| SLVT share | <= 28% of cells | 0% | 0% | 2.20% |
+| Routing layers | M1 to M7 | M1 to M7, no router violation, no DRC marker in the judged rules | same | same |
+| Static IR drop | <= 2.5% per rail; 3 mW per macro, the grade 3.53 mW at 1 GHz activity | 2.21% (estimate: typical-only macro views) | 2.21% | 1.19% VDD, 1.08% VSS (2.60% on the released grid) |
+| Power on the workload run | recorded | 98.05 mW (estimate, as above) | 98.05 mW | 115.29 mW |
+| Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,945 placed with taps, fill, scan, tree and repair | 52,983 placed | 41,059 synthesized, 288 spare cells |
+| Scan | shift through all 16 chains | 16 chains, 12,515 flops (own check) | same | same |
+| Equivalence | layout netlist equal to its RTL | sign-off `equiv` and `rtl` | also `make equivalence-eco` in two steps; the direct proof ended undecided | sign-off `equiv` and `rtl`, and `make grade-equivalence-final` (EQUIVALENT) |
+| ECO disturbance | <= 200 cells added or moved | | 39 added, 0 moved (0 resized, 1 removed, 96 nets rerouted) | |
+| Claim loop | one cycle; recorded before and after each change | +132.2 ps on sign-off's extraction (`doc/claim_loop.rst`) | +132.3 ps | -43.7 ps on the released layout at 1 GHz, +130.6 ps in the grade |
+| Spare cells | about 1% of the logic, for metal-only changes | | | 288 in 16 clusters (`doc/integration.rst`) |
+| Testbench | coverage and mutants | 12 runs, 99.8% of lines, 99.8% of branches, 29 of 30 and 18 of 20 mutants | same runs with the ECO's loopback checks, same figures | the ECO revision's testbench, same figures |
 
 ## Using the repository
 
@@ -54,21 +70,24 @@ for each revision.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench, coverage and mutants, placement, equivalence of the placed netlist, the early sign-off run, the floorplan and abstract checks and their fault cases, and the ECO revision's testbench |
+| `make ci` | The test command: testbench, coverage and mutants, placement, equivalence of the placed netlist, the early sign-off run, the floorplan and abstract checks and their fault cases, the ECO revision's testbench, and the 1 GHz grade's testbench, placement, early run, floorplan and spare checks |
 | `make synth` | Synthesis into `build/synth/` |
 | `make place` | Floorplan, power grid, placement and scan into `build/flow/` |
 | `make handoff` | The base revision: clock tree, routing, GDS, LEF, Liberty, netlist, SPEF and SDC in `build/flow/` |
 | `make handoff-eco` | The ECO revision on the routed base database, with the same views in `build/eco/flow/` |
-| `make signoff` | Both revisions from a clean checkout, both whole sign-off runs, equivalence of the ECO layout and the own checks on both final layouts (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make grade-handoff` | The 1 GHz grade from its own synthesis, with the same views in `build/g1000/flow/`; `make grade-TARGET` runs any target for the grade |
+| `make signoff` | All three levels from a clean checkout: the three whole sign-off runs, equivalence of the ECO and grade layouts, and the own checks on every final layout (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make checks` | Scan shift through every chain, unknowns after reset, SLVT share, port traces against the freeze candidate and of the ECO revision against the base |
 | `make closure-report` | Worst paths, electrical margins and the claim loop on a sign-off run's parasitics |
-| `make picture` | The floorplan picture above |
+| `make picture`, `make grade-picture` | The floorplan picture above, and the grade's with its spare cells (`runs/floorplan_g1000.png`) |
 | `make model` | The Murphi models of the buffer-claim protocol, outside CI (needs the Debian package `rumur`) |
 
 `build/` may be a link to a folder elsewhere. Every result in it is rebuilt
-from committed files. `make ci` took 1,006 s on a clean clone of commit
-`922e43f` with an empty home folder and a bare environment, while a
-sign-off run shared the machine.
+from committed files. `make ci` took 1,021 s on a clean clone of commit
+`e841036` with an empty home folder and a bare environment, while a
+sign-off run shared the machine. It runs the grade's testbench, placement,
+early run and floorplan and spare checks; the grade's layout after
+placement and its whole sign-off are left to `make signoff`.
 
 ## RTL freeze and the ECO
 
@@ -90,6 +109,25 @@ locked. `signoff/rotorua_ude_eco.toml` signs it off with the same limits, a
 added or moved. `make check-trace` also shows that the ECO RTL drives every
 port as the base RTL does when `block_mcast_loopback` is clear.
 
+## 1 GHz speed grade
+
+The grade (`signoff/rotorua_ude_1000.toml`, which includes the locked
+limits) is built by `make grade-TARGET` into `build/g1000` from a copy of
+the sources with the ECO patches, with `SPEED_GRADE=1000`: the constraints
+take a 1.000 ns clock and the port budgets as shares of it, and the layout
+settings read `flow/grade_1000.tcl`. No path needed an RTL change, so the
+grade has no patch of its own and its RTL is the ECO revision's, which
+`make check-trace` already traces against the base. The released layout at
+1 GHz missed setup at 452 endpoints, in the ring node's counters, the
+header checksum and the claim loop (`runs/g1000_measure.rst`); repairs with
+LVT and SLVT and a setup repair after global placement closed them, and
+dense straps over the claim unit's two index register files took the IR
+drop from 2.60% to 1.19%. The plan (section 1 GHz speed grade) derives the
+clock, budgets, area budget and IR margin, and the integration notes give
+the port budgets, what changes for the chip and the spare cells.
+
+![The 1 GHz grade's routed layout, routing hidden, spare cells in red](runs/floorplan_g1000.png)
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the floorplan, clocking and the
@@ -98,8 +136,8 @@ port as the base RTL does when `block_mcast_loopback` is clear.
   meet on one resource, and the ECO's multicast loopback rule.
 - `doc/claim_loop.rst`: the claim loop's closure note.
 - `doc/design_review.rst`: faults found in the plan and the runs that cover them.
-- `doc/integration.rst`: notes for chip integration, both revisions and the
-  hand-off views.
+- `doc/integration.rst`: notes for chip integration, both revisions, the
+  1 GHz grade with its port budgets and spare cells, and the hand-off views.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Closed and open
@@ -113,8 +151,13 @@ with a LEF abstract that leaves the notch free; equivalence; crossings;
 timing in both modes at SS, TT and FF; clocks; electrical limits; IR drop;
 DRC and LVS as far as the kit allows; the functional ECO with its own
 sign-off configuration, frozen table and disturbance goal; the claim loop
-closure note and the timing closure record (`runs/closure_timing.rst`).
-Both pending lists are empty, and nothing is open.
+closure note and the timing closure record (`runs/closure_timing.rst`);
+the 1 GHz speed grade from synthesis to GDS with its own sign-off
+configuration (pins, pin order and outline frozen against the release),
+its first timing run on the released layout, its hand-off views, spare
+cells, plan, integration notes and review rows. The signoff pending list is
+empty; the testbench's pending list is the locked one, and no testbench
+fault was found during the grade's work. Nothing is open.
 
 Weaknesses, listed and left alone:
 
@@ -135,8 +178,20 @@ Weaknesses, listed and left alone:
   successive packets, so the ring index flood run has gaps between its
   16-claim bursts.
 - The ECO layout's netlist is proved equal to the patched RTL in two steps
-  (through the ECO synthesis), because the direct proof ended undecided.
-  Sign-off's own equivalence check compares it with the ECO synthesis.
+  (through the ECO synthesis), because the direct proof ended undecided:
+  on the first version of the patch, and twice on the final patch within
+  1,800 s, with the resets free and with both resets named
+  (`runs/eco.rst`). Sign-off's own equivalence check compares it with the
+  ECO synthesis, and its `rtl` check with the patched RTL.
+- The 1 GHz grade's margin moved with small flow changes: holding the scan
+  enable tree in the placement repair took the worst setup slack from
+  +105.8 to +52.5 ps, and leaving the claim loop's files on the release's
+  clock branches took it back to +89.9 ps (`runs/g1000_layout.rst`). The
+  grade's worst path is a `wr_valid` input path whose capture register is
+  clocked about 30 ps before the mean arrival that the budget counts from
+  (with the early derate), behind four hold buffers.
+- The grade's spare flops are on no scan chain, so scan does not test them
+  until a change puts them to use.
 - In the ECO's reference model, a returned replica of a packet with a
   length error counts in 0x011C whether or not it was issued, where the RTL
   counts only issued ones. No run sends such a packet, so this is
