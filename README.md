@@ -83,9 +83,9 @@ for each revision.
 | `make model` | The Murphi models of the buffer-claim protocol, outside CI (needs the Debian package `rumur`) |
 
 `build/` may be a link to a folder elsewhere. Every result in it is rebuilt
-from committed files. `make ci` took 1,021 s on a clean clone of commit
-`e841036` with an empty home folder and a bare environment, while a
-sign-off run shared the machine. It runs the grade's testbench, placement,
+from committed files. `make ci` took 784 s on a clean clone of commit
+`8fe1075` with an empty home folder and a bare environment, alone on the
+machine (1,021 s on `e841036` while a sign-off run shared it). It runs the grade's testbench, placement,
 early run and floorplan and spare checks; the grade's layout after
 placement and its whole sign-off are left to `make signoff`.
 
