@@ -66,7 +66,8 @@ The block builds from a clean checkout with the installed tools. The tools
 that each step needs, and their versions, are listed in
 [tools/README.rst](tools/README.rst). The project's sign-off is the
 installed `signoff` command, configured in `signoff/` with one configuration
-for each revision.
+for each level: `rotorua_ude.toml` (base), `rotorua_ude_eco.toml` (ECO) and
+`rotorua_ude_1000.toml` (1 GHz grade).
 
 | Command | What it does |
 |---|---|
@@ -85,9 +86,10 @@ for each revision.
 `build/` may be a link to a folder elsewhere. Every result in it is rebuilt
 from committed files. `make ci` took 784 s on a clean clone of commit
 `8fe1075` with an empty home folder and a bare environment, alone on the
-machine (1,021 s on `e841036` while a sign-off run shared it). It runs the grade's testbench, placement,
-early run and floorplan and spare checks; the grade's layout after
-placement and its whole sign-off are left to `make signoff`.
+machine (1,021 s on `e841036` while a sign-off run shared it). It runs
+the grade's testbench, placement, early run and floorplan and spare checks;
+the grade's layout after placement and its whole sign-off are left to
+`make signoff`.
 
 ## RTL freeze and the ECO
 
