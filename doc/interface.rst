@@ -244,20 +244,47 @@ Only UD SEND is supported.
    * - [127:121]
      - Reserved
 
-The payload length must be 0 to 4,096 bytes, the MTU of the port, and you must
-not post a longer work request. The block does not check the length. A longer
-request is sent like any other and is not counted. Its length goes out
-unchanged in ``tx_tuser``, and the IPv4 total length and the UDP length of the
-header are taken modulo 2^16. Up to 65,480 bytes both fields are correct, but
-a receiver of this design drops the packet as BAD_PACKET because its length is
-above 4,096 bytes. Above 65,480 bytes the IPv4 total length wraps (65,481
-bytes gives 0), and above 65,500 bytes the UDP length wraps as well (65,501
-bytes gives 0). The header checksum is computed over the wrapped total length.
+The payload length must be 0 to 4,096 bytes, the MTU of the port. Which
+revisions check it:
+
+.. list-table:: Length check by revision
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Revision
+     - A work request above 4,096 bytes
+   * - Base and ECO revisions (850 MHz), 1 GHz grade
+     - Not checked: you must not post one
+   * - Length-check revision (1 GHz grade, metal-only ECO)
+     - Dropped and counted in 0x011A, as below
+
+Where the length is not checked, a longer request is sent like any other and
+is not counted. Its length goes out unchanged in ``tx_tuser``, and the IPv4
+total length and the UDP length of the header are taken modulo 2^16. Up to
+65,480 bytes both fields are correct, but a receiver of this design drops the
+packet as BAD_PACKET because its length is above 4,096 bytes. Above 65,480
+bytes the IPv4 total length wraps (65,481 bytes gives 0), and above 65,500
+bytes the UDP length wraps as well (65,501 bytes gives 0). The header
+checksum is computed over the wrapped total length.
 
 A work request whose send context is not in RTS is dropped and counted in
-0x011A, and it sends no header. Its handle is looked up first, so a miss
-still makes a fill request and the fill is written. Headers leave in the
-order in which their work requests were accepted.
+0x011A, and it sends no header. In the length-check revision a work request
+whose payload length is above 4,096 bytes is dropped in the same way, whatever
+its send context's state; a request of exactly 4,096 bytes is sent. A request
+that is both over length and on a QP not in RTS is counted once. A dropped
+request's handle is looked up first, so a miss still makes a fill request and
+the fill is written, and the request is dropped once the fill is written.
+Headers leave in the order in which their work requests were accepted, and a
+dropped request takes no place in that order.
+
+A dropped request returns its header slot (its credit) two edges after its
+lookup, before the slot could be needed again, so dropped requests never hold
+back later ones. With ``wr_valid`` held high, dropped requests that hit are
+accepted at one each second cycle, the rate of sent requests with ``tx_tready``
+high, however many follow one another, and a request that can be sent and
+follows any number of dropped ones is accepted at the same rate and sent.
+Every request of 4,096 bytes or less behaves in the length-check revision as in
+the 1 GHz grade, cycle for cycle.
 
 ``wr_ready`` can be low in any cycle. It is always low while
 ``CONTROL.enable`` is 0 and while an ``AH_INVALIDATE`` runs.
@@ -821,7 +848,8 @@ on a core reset, not on a read.
    * - 0x0119
      - Headers sent
    * - 0x011A
-     - Work requests dropped, send QP not in RTS
+     - Work requests dropped: send QP not in RTS, or (length-check revision)
+       payload above 4,096 bytes
    * - 0x011B
      - Fills discarded
    * - 0x011C
