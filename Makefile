@@ -222,5 +222,26 @@ signoff-grade: signoff-base
 	$(MAKE) grade-check-scan-shift grade-check-xcheck-netlist grade-check-slvt grade-check-floorplan \
 	    grade-check-spares grade-check-spares-fault $(GRADE_CHECK_INPUTS)
 
+# Length-check revision of the 1 GHz grade
+# A metal-only ECO of the grade's routed database that rewires its spare
+# cells. Its copy of the sources takes the grade's patches and then those in
+# mtu/, and make mtu-TARGET runs TARGET in a make of its own with the grade's
+# settings and the revision's folders.
+MTU_DIR := build/g1000_mtu
+MTU_SOURCE := $(MTU_DIR)/source
+MTU_PATCHES := $(GRADE_PATCHES) $(sort $(wildcard mtu/*.patch))
+MTU_DESIGN := $(MTU_DIR)/design.json
+MTU_SIGNOFF_CONFIG := signoff/rotorua_ude_1000_mtu.toml
+
+$(MTU_DESIGN): $(call content,mtu_source,$(MTU_PATCHES) design.json $(wildcard rtl/*.v tb/*.sv macros/*.v) scripts/eco_design.py)
+	@echo "mtu: applying $(words $(MTU_PATCHES)) patches to a copy in $(MTU_SOURCE)"
+	@rm -rf $(MTU_SOURCE) && mkdir -p $(MTU_SOURCE)
+	@cp -r rtl tb macros design.json $(MTU_SOURCE)/
+	@for p in $(MTU_PATCHES); do patch -p1 -s -N -d $(MTU_SOURCE) < $$p || { echo "mtu: $$p does not apply"; exit 1; }; done
+	@$(PYTHON) scripts/eco_design.py $(MTU_SOURCE)/design.json $(MTU_SOURCE) $@ --period clk=1.0
+
+.PHONY: mtu-source
+mtu-source: $(MTU_DESIGN)
+
 clean:
 	rm -rf build/*
