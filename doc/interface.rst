@@ -277,9 +277,10 @@ the fill is written, and the request is dropped once the fill is written.
 Headers leave in the order in which their work requests were accepted, and a
 dropped request takes no place in that order.
 
-A dropped request returns its header slot (its credit) two edges after its
-lookup, before the slot could be needed again, so dropped requests never hold
-back later ones. With ``wr_valid`` held high, dropped requests that hit are
+Take the edge that accepts a work request as edge 0. A dropped request that
+hits returns its header slot (its credit) at edge 4, and one that misses two
+edges after its fill is written, so dropped requests never hold back later
+ones. With ``wr_valid`` held high, dropped requests that hit are
 accepted at one each second cycle, the rate of sent requests with ``tx_tready``
 high, however many follow one another, and a request that can be sent and
 follows any number of dropped ones is accepted at the same rate and sent.
