@@ -7,12 +7,18 @@ import os
 import re
 import shlex
 import shutil
+import string
 import subprocess
 import sys
 import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+HEX_VALUE = re.compile(r"^[0-9a-fA-FxXzZ]+$")
+
+# Payload length field of wr_data, from the interface specification
+LENGTH_FIELD = (103, 88)
+
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire|reg|logic)?\s*(?:signed\s+)?(\[[^\]]+\])?\s*(\w+)\s*,?\s*(//.*)?$")
 
 
@@ -64,13 +70,32 @@ def top_ports(tree, design):
     fail(f"module {top} not found in the files of {tree / 'design.json'}")
 
 
-def write_recorder(path, bench_top, ports, forced):
+def write_recorder(path, bench_top, ports, forced, watch_requests=False):
     # Record the ports of the bench's dut at every rising edge of clk, with
     # the values that stand at the end of that time step.
     names = [name for name, _, _ in ports]
     values = ", ".join(f"bench.dut.{name}" for name in names)
     header = " ".join(f"{name}:{direction}{width}" for name, direction, width in ports)
     forces = "".join(f"    force bench.dut.{name} = '0;\n" for name in forced)
+    watch = ""
+    if watch_requests:
+        # A request is taken to be sampled at the edge after the line that
+        # shows it, which holds only while wr_valid and wr_data change in a
+        # clk edge's time step. Count every change made between edges.
+        watch = """
+  realtime edge_time;
+  longint request_changes_off_edge = 0;
+
+  always @(posedge bench.clk) edge_time = $realtime;
+
+  always @(bench.dut.wr_valid, bench.dut.wr_data) begin
+    if (cycle > 0 && $realtime != edge_time) request_changes_off_edge++;
+  end
+
+  final begin
+    $display("TRACE request_changes_off_edge %0d", request_changes_off_edge);
+  end
+"""
     path.write_text(f"""`timescale 1ns/1ps
 
 // Port recorder around the testbench, written by scripts/trace_compare.py
@@ -101,7 +126,7 @@ module trace_top;
   final begin
     $fclose(trace_file);
   end
-
+{watch}
 endmodule
 """)
 
@@ -127,6 +152,15 @@ def bench_verdict(log_path):
         if line.strip() in ("BENCH PASS", "BENCH FAIL"):
             verdict = line.split()[-1]
     return verdict
+
+
+def off_edge_changes(log_path):
+    count = None
+    for line in open(log_path, errors="replace"):
+        fields = line.split()
+        if len(fields) == 3 and fields[:2] == ["TRACE", "request_changes_off_edge"] and fields[2].isdigit():
+            count = int(fields[2])
+    return count
 
 
 def compare(reference_path, candidate_path, ports):
@@ -156,8 +190,129 @@ def compare(reference_path, candidate_path, ports):
             cycles += 1
 
 
+def trace_lines(path, width):
+    # Yield the cycle and the values of each line, and stop on a line that
+    # cannot be read
+    expected = 1
+    with open(path) as trace:
+        trace.readline()
+        for text in trace:
+            fields = text.split()
+            if len(fields) != width + 1 or not fields[0].isdigit() or int(fields[0]) != expected \
+                    or not all(HEX_VALUE.match(value) for value in fields[1:]):
+                raise ValueError(f"{path.name} line {expected + 1} cannot be read: '{text.strip()[:80]}'")
+            yield expected, fields[1:]
+            expected += 1
+
+
+def request_length(data, field):
+    # Take the payload length out of a hex wr_data, or None where a bit of it is unknown
+    high, low = field
+    bits = "".join(format(int(digit, 16), "04b") if digit in string.hexdigits else "xxxx" for digit in data)
+    length = bits[len(bits) - 1 - high:len(bits) - low] if len(bits) > high else ""
+    if len(length) != high - low + 1 or "x" in length:
+        return None
+    return int(length, 2)
+
+
+def compare_to_cut(reference_path, candidate_path, ports, limit):
+    # Compare line by line up to the first clk edge that accepts a work
+    # request above the limit. Line N holds the values after edge N, which
+    # edge N + 1 samples, so a request shown in line N is accepted at edge
+    # N + 1 and line N is the last one compared. Both traces are read to the
+    # end, so that a broken trace fails, and the reference is searched for
+    # its first long request even after a mismatch.
+    names = [name for name, _, _ in ports]
+    for name in ("wr_valid", "wr_ready", "wr_data"):
+        if name not in names:
+            return {"error": f"the top has no port {name}"}
+    valid = names.index("wr_valid")
+    ready = names.index("wr_ready")
+    data = names.index("wr_data")
+    header = "cycle " + " ".join(f"{name}:{direction}{width}" for name, direction, width in ports)
+    for path in (reference_path, candidate_path):
+        with open(path) as trace:
+            if trace.readline().strip() != header:
+                return {"error": f"{path.name} does not list the ports of the top"}
+
+    result = {"cycles": 0, "over_edge": None, "over_length": None, "mismatch": None, "mismatch_cycle": None,
+              "error": None}
+    reference = trace_lines(reference_path, len(names))
+    candidate = trace_lines(candidate_path, len(names))
+    comparing = True
+    try:
+        while True:
+            reference_line = next(reference, None)
+            candidate_line = next(candidate, None)
+            if reference_line is None and candidate_line is None:
+                return result
+
+            # Compare the line
+            if comparing:
+                if reference_line is None or candidate_line is None:
+                    shorter = "reference" if reference_line is None else "candidate"
+                    result["mismatch"] = f"the {shorter} trace ends after cycle {result['cycles']}"
+                    result["mismatch_cycle"] = result["cycles"] + 1
+                    comparing = False
+                elif reference_line[1] != candidate_line[1]:
+                    cycle, reference_values = reference_line
+                    candidate_values = candidate_line[1]
+                    differences = [f"    {name}: reference {reference_values[index]}, "
+                                   f"candidate {candidate_values[index]}"
+                                   for index, name in enumerate(names)
+                                   if reference_values[index] != candidate_values[index]]
+                    result["mismatch"] = f"first mismatch at clk cycle {cycle}\n" + "\n".join(differences)
+                    result["mismatch_cycle"] = cycle
+                    comparing = False
+                else:
+                    result["cycles"] = reference_line[0]
+
+            # Look for the first long request in the reference
+            if reference_line is None or result["over_edge"] is not None:
+                continue
+            cycle, values = reference_line
+            if values[valid] != "1" or values[ready] != "1":
+                continue
+            length = request_length(values[data], LENGTH_FIELD)
+            if length is None and comparing:
+                result["error"] = f"the request accepted at clk edge {cycle + 1} has an unknown length"
+                return result
+            if length is not None and length > limit:
+                result["over_edge"] = cycle + 1
+                result["over_length"] = length
+                comparing = False
+    except ValueError as error:
+        result["error"] = str(error)
+    return result
+
+
+def report_cut_run(run, verdicts, reference_path, candidate_path, ports, limit):
+    # Print the run's row and return 1 where it differs
+    result = compare_to_cut(reference_path, candidate_path, ports, limit)
+    if result["error"]:
+        fail(f"{run}: {result['error']}")
+    over = "none" if result["over_edge"] is None else f"edge {result['over_edge']}"
+    if result["mismatch"]:
+        stopped = f"cycle {result['mismatch_cycle']}"
+    elif result["over_edge"] is not None:
+        stopped = f"edge {result['over_edge']}"
+    else:
+        stopped = "end"
+    outcome = "MISMATCH" if result["mismatch"] else "PASS"
+    print(f"{run:<24} {verdicts['reference']:>10} {verdicts['candidate']:>10} {over:>12} {stopped:>12} "
+          f"{result['cycles']:>8}  {outcome}")
+    if result["over_edge"] is not None:
+        print(f"trace_compare: {run}: a {result['over_length']}-byte work request is accepted at clk edge "
+              f"{result['over_edge']}, so at most cycles 1 to {result['over_edge'] - 1} are compared")
+    if result["mismatch"]:
+        print(f"trace_compare: {run}: {result['mismatch']}")
+        return 1
+    return 0
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Run the current tree's full testbench on a candidate RTL (the "
+    parser = argparse.ArgumentParser(description="Run the full testbench of the current tree, or of --bench, on a "
+                                                 "candidate RTL (the "
                                                  "current tree unless --candidate names another) and on the RTL of "
                                                  "a commit or folder, and compare the ports of the design cycle by "
                                                  "cycle.")
@@ -170,13 +325,26 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="simulator command with {files}, {top} and {plusargs} in place of its arguments")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
+    parser.add_argument("--bench", metavar="FOLDER",
+                        help="folder whose design.json names the testbench files and runs, relative to it, in place "
+                             "of the current tree's")
+    parser.add_argument("--cut-above-length", type=int, metavar="BYTES",
+                        help="compare each run only up to the first clk edge that accepts a work request whose "
+                             "payload length is above BYTES, and whole where it posts none")
     args = parser.parse_args()
     start = time.time()
 
-    # Read the bench from the current tree
+    # Read the bench from the current tree or the named folder
     design = json.loads((ROOT / "design.json").read_text())
-    bench = design["bench"]
-    bench_files = [ROOT / name for name in bench["files"]]
+    bench_design = design
+    bench_root = ROOT
+    if args.bench:
+        bench_root = Path(args.bench).resolve()
+        if not (bench_root / "design.json").is_file():
+            fail(f"{bench_root / 'design.json'} not found")
+        bench_design = json.loads((bench_root / "design.json").read_text())
+    bench = bench_design["bench"]
+    bench_files = [bench_root / name for name in bench["files"]]
     for path in bench_files:
         if not path.is_file():
             fail(f"{path} not found")
@@ -207,7 +375,10 @@ def main():
     else:
         copy_design(ROOT, candidate_tree, design)
         print("trace_compare: candidate is the current tree")
-    print(f"trace_compare: both trees run the current tree's testbench, {len(runs)} runs")
+    if args.bench:
+        print(f"trace_compare: both trees run the testbench of the folder {args.bench}, {len(runs)} runs")
+    else:
+        print(f"trace_compare: both trees run the current tree's testbench, {len(runs)} runs")
     if args.patch:
         result = subprocess.run(["patch", "-p1", "-d", str(candidate_tree), "-i", str(Path(args.patch).resolve())],
                                 capture_output=True, text=True)
@@ -226,8 +397,8 @@ def main():
         else:
             tree_design = design
             print(f"trace_compare: the {side} has no design.json, so the current list of RTL files is used")
-        if tree_design.get("top") != design["top"]:
-            fail(f"the {side} top is {tree_design.get('top')}, the bench expects {design['top']}")
+        if tree_design.get("top") != bench_design["top"]:
+            fail(f"the {side} top is {tree_design.get('top')}, the bench expects {bench_design['top']}")
         sources = [tree / name for name in tree_design["files"]]
         missing = [str(path) for path in sources if not path.is_file()]
         if missing:
@@ -235,7 +406,8 @@ def main():
         models = sorted((tree / "macros").glob("*.v"))
         ports = top_ports(tree, tree_design)
         recorder = work / f"{side}_recorder.sv"
-        write_recorder(recorder, bench["top"], ports, args.force_low)
+        write_recorder(recorder, bench["top"], ports, args.force_low,
+                       watch_requests=args.cut_above_length is not None)
         file_list = work / f"{side}_files.f"
         file_list.write_text("\n".join(str(path) for path in models + sources + bench_files + [recorder]) + "\n")
         sides[side] = (file_list, ports)
@@ -247,7 +419,14 @@ def main():
         print(f"trace_compare: {design['top']}.{name} is held at 0 in both trees")
 
     # Run every bench run on both trees and compare
-    print(f"{'run':<24} {'reference':>10} {'candidate':>10} {'cycles':>8}  result")
+    cut = args.cut_above_length
+    if cut is None:
+        print(f"{'run':<24} {'reference':>10} {'candidate':>10} {'cycles':>8}  result")
+    else:
+        print(f"trace_compare: each run is compared up to the first clk edge that accepts a work request above "
+              f"{cut} bytes (wr_data[{LENGTH_FIELD[0]}:{LENGTH_FIELD[1]}]), and whole where it posts none")
+        print(f"{'run':<24} {'reference':>10} {'candidate':>10} {'over-length':>12} {'stopped':>12} {'cycles':>8}"
+              f"  result")
     failures = 0
     for run in runs:
         name = re.sub(r"[^A-Za-z0-9_]+", "_", run.lstrip("+"))
@@ -263,6 +442,17 @@ def main():
                 print(f"trace_compare: {command}")
                 fail(f"{side} run {run} did not reach the end of the bench (exit {status}), log in {log_path}")
             verdicts[side] = verdict
+            if cut is not None:
+                changes = off_edge_changes(log_path)
+                if changes is None:
+                    fail(f"{side} run {run} left no count of work request changes between clk edges, log in {log_path}")
+                if changes:
+                    fail(f"{side} run {run} changed wr_valid or wr_data {changes} times between clk edges, so the "
+                         f"trace does not show what each edge accepts")
+        if cut is not None:
+            failures += report_cut_run(run, verdicts, work / f"reference_{name}.trace",
+                                       work / f"candidate_{name}.trace", ports, cut)
+            continue
         cycles, mismatch = compare(work / f"reference_{name}.trace", work / f"candidate_{name}.trace", ports)
         result = "match" if mismatch is None else "MISMATCH"
         print(f"{run:<24} {verdicts['reference']:>10} {verdicts['candidate']:>10} {cycles if cycles is not None else '-':>8}"
@@ -272,6 +462,14 @@ def main():
             failures += 1
 
     elapsed = time.time() - start
+    if failures and cut is not None:
+        print(f"trace_compare: FAIL, {failures} of {len(runs)} runs differ at the ports before their first work "
+              f"request above {cut} bytes ({elapsed:.0f} s)")
+        return 1
+    if cut is not None:
+        print(f"trace_compare: PASS, {len(runs)} runs match at every port up to their first work request above "
+              f"{cut} bytes ({elapsed:.0f} s)")
+        return 0
     if failures:
         print(f"trace_compare: FAIL, {failures} of {len(runs)} runs differ at the ports ({elapsed:.0f} s)")
         return 1
