@@ -124,6 +124,34 @@ check-trace-eco-fault: eco-source
 	    { echo "trace eco fault: the multicast run did not differ"; exit 1; }; \
 	echo "trace eco fault: failed as expected, the multicast run differs"
 
+# Port trace of the length-check revision against the grade
+# The revision's testbench runs on its RTL and on the grade's. A run that
+# posts a work request above 4,096 bytes is compared up to the clk edge that
+# accepts the first one, where the two revisions part, and any other run is
+# compared whole.
+# The fault case holds wr_ready low one more cycle after a 4,096-byte
+# request. The send_limits run posts one ahead of its first long request, so
+# that run must differ before its cut.
+MTU_TRACE_LIMIT := 4096
+
+.PHONY: check-trace-mtu check-trace-mtu-fault
+check-trace-mtu: mtu-source grade-source
+	$(PYTHON) scripts/trace_compare.py $(GRADE_SOURCE) --candidate $(MTU_SOURCE) --bench $(MTU_SOURCE) \
+	    --cut-above-length $(MTU_TRACE_LIMIT) --work $(CHECKS_DIR)/trace_mtu --simulator '$(RTL_SIMULATOR)'
+
+check-trace-mtu-fault: mtu-source grade-source
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/trace_compare.py $(GRADE_SOURCE) --candidate $(MTU_SOURCE) --bench $(MTU_SOURCE) \
+	    --cut-above-length $(MTU_TRACE_LIMIT) --patch tests/cases/trace_mtu_ready_late.patch \
+	    --work $(CHECKS_DIR)/trace_mtu_fault --simulator '$(RTL_SIMULATOR)' > $(CHECKS_DIR)/trace_mtu_fault.out; \
+	status=$$?; cat $(CHECKS_DIR)/trace_mtu_fault.out; \
+	if [ $$status -eq 0 ]; then echo "trace mtu fault: passed, expected a failure"; exit 1; fi; \
+	grep -Eq '^\+test=send_limits .*MISMATCH$$' $(CHECKS_DIR)/trace_mtu_fault.out || \
+	    { echo "trace mtu fault: the send_limits run did not differ"; exit 1; }; \
+	grep -q '^trace_compare: +test=send_limits: first mismatch at clk cycle' $(CHECKS_DIR)/trace_mtu_fault.out || \
+	    { echo "trace mtu fault: the send_limits run did not differ before its first long request"; exit 1; }; \
+	echo "trace mtu fault: failed as expected, the send_limits run differs before its first long request"
+
 .PHONY: checks checks-faults
 checks: check-scan-shift check-xcheck check-xcheck-netlist check-slvt check-trace
 checks-faults: check-scan-shift-faults check-xcheck-fault check-slvt-fault check-trace-fault check-trace-eco-fault
