@@ -130,6 +130,10 @@ ci:
 	$(MAKE) grade-check-floorplan
 	$(MAKE) grade-check-spares SPARES_DEF=$(GRADE_DIR)/flow/3_place.def
 	$(MAKE) check-spares-fault
+	$(MAKE) mtu-source
+	signoff run $(MTU_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_g1000_mtu
+	$(MAKE) check-trace-mtu check-trace-mtu-fault
+	$(MAKE) check-base-digest-fault
 
 # Run the whole sign-off and the project's own checks on both revisions
 # The base revision is signed off first, and the ECO revision is then built
@@ -142,7 +146,7 @@ ECO_CHECK_INPUTS = SCAN_NETLIST=build/eco/flow/6_final.v XCHECK_NETLIST=build/ec
     SLVT_LAYOUT=build/eco/flow/6_final.def FLOORPLAN_DEF=build/eco/flow/6_final.def
 
 .PHONY: signoff signoff-base signoff-eco signoff-grade
-signoff: signoff-base signoff-eco signoff-grade
+signoff: signoff-base signoff-eco signoff-grade signoff-mtu
 
 signoff-base: handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
@@ -242,6 +246,55 @@ $(MTU_DESIGN): $(call content,mtu_source,$(MTU_PATCHES) design.json $(wildcard r
 
 .PHONY: mtu-source
 mtu-source: $(MTU_DESIGN)
+
+# Base layers of the released grade
+# The revision's metal must fit the released grade's base layers, and a
+# rebuilt grade is held to a digest of the release 1.1 layout (every
+# instance's name, master, orientation, place and status) before the ECO
+# stage runs. scripts/base_digest.py wrote the digest from that layout.
+BASE_DIGEST := mtu/g1000_base_layers.digest
+BASE_DIGEST_LAYOUT ?= $(GRADE_DIR)/flow/6_final.def
+
+.PHONY: check-base-digest check-base-digest-fault check-base-digest-fault-layout
+check-base-digest:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/base_digest.py compare $(BASE_DIGEST) $(BASE_DIGEST_LAYOUT) \
+	    --listing $(CHECKS_DIR)/base_digest_differences.txt
+
+# The fault cases move, remove or change cells of a short excerpt with its
+# own digest, which needs no layout, and move one spare cell of the rebuilt
+# grade by one site against a digest taken from it
+check-base-digest-fault:
+	$(PYTHON) scripts/test_base_digest.py --excerpt tests/cases/base_digest_def.txt \
+	    --digest tests/cases/base_digest.digest --work $(CHECKS_DIR)/base_digest_cases
+
+check-base-digest-fault-layout:
+	$(PYTHON) scripts/test_base_digest.py --layout $(BASE_DIGEST_LAYOUT) --instance spare_0_5 \
+	    --work $(CHECKS_DIR)/base_digest_layout
+
+include tools/mtu.mk
+
+# Sign-off of the length-check revision and the project's checks on it
+# The revision is an ECO of the grade's routed layout, so the grade is built
+# and signed off first.
+MTU_CHECK_INPUTS = SCAN_NETLIST=$(MTU_DIR)/flow/6_final.v SCAN_CHAINS=$(GRADE_DIR)/flow/scan_chains.tsv \
+    XCHECK_NETLIST=$(MTU_DIR)/flow/6_final.v SLVT_LAYOUT=$(MTU_DIR)/flow/6_final.def \
+    FLOORPLAN_DEF=$(MTU_DIR)/flow/6_final.def
+
+.PHONY: signoff-mtu mtu-check-spares
+signoff-mtu: signoff-grade
+	$(MAKE) check-base-digest check-base-digest-fault-layout
+	$(MAKE) mtu-synth mtu-handoff
+	signoff run $(MTU_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) mtu-equivalence-final
+	$(MAKE) check-trace-mtu
+	$(MAKE) mtu-check-scan-shift mtu-check-xcheck-netlist mtu-check-slvt grade-check-floorplan \
+	    mtu-check-spares check-spares-fault $(MTU_CHECK_INPUTS)
+
+# The spares that the ECO used drive their nets, and the rest stay tied
+mtu-check-spares: $(MTU_DIR)/flow/6_final.def
+	$(PYTHON) scripts/check_spares.py $(MTU_DIR)/flow/6_final.def --spares $(GRADE_DIR)/flow/spare_cells.tsv \
+	    --used $(MTU_DIR)/flow/spares_used.tsv
 
 clean:
 	rm -rf build/*

@@ -39,7 +39,8 @@ def parse_args():
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cell and macro sizes")
     parser.add_argument("--out", required=True, help="PNG file to write")
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
-    parser.add_argument("--mark", help="instance pattern to draw in red, such as spare_*, with its label")
+    parser.add_argument("--mark", help="instance pattern to draw in red, such as spare_*, or @FILE for the "
+                        "instances in the second column of a list such as an ECO's spares_used.tsv")
     parser.add_argument("--mark-label", default="spare cells", help="label of the marked instances")
     return parser.parse_args()
 
@@ -218,6 +219,10 @@ def main():
     # is placed.
     cells = db.Region()
     marked = db.Region()
+    mark_names = None
+    if args.mark and args.mark.startswith("@"):
+        with open(args.mark[1:]) as handle:
+            mark_names = {line.split("\t")[1] for line in handle if line.strip() and not line.startswith("#")}
     macros = 0
     missing = set()
     for instance, master, x, y, orientation in components:
@@ -234,7 +239,7 @@ def main():
             labels.append((short_name(instance), box.center(), INK, box.height() > box.width(), False, box.width()))
         elif not any(fnmatch.fnmatch(master, pattern) for pattern in PHYSICAL_CELLS):
             cells.insert(box)
-            if args.mark and fnmatch.fnmatch(instance, args.mark):
+            if args.mark and (instance in mark_names if mark_names is not None else fnmatch.fnmatch(instance, args.mark)):
                 marked.insert(box)
     if missing:
         print(f"floorplan image: no LEF size for {len(missing)} cell types, first {sorted(missing)[0]}")

@@ -205,3 +205,24 @@ reason = "keep is contiguous from byte 0 and every beat holds a byte, so bit 0 i
 
 [power]
 workload = "test=workload"
+
+# Planted faults in the length check, each of which the testbench must catch
+[[fault]]
+name = "length_check_at_4096"
+build = "patch -s -p1 build/g1000_mtu/source/rtl/ude_hdr_build.v tests/faults/mtu_compare_ge4096.patch"
+fails = "bench"
+
+[[fault]]
+name = "length_check_above_4097"
+build = "patch -s -p1 build/g1000_mtu/source/rtl/ude_hdr_build.v tests/faults/mtu_compare_gt4097.patch"
+fails = "bench"
+
+[[fault]]
+name = "length_check_high_bits_anded"
+build = "patch -s -p1 build/g1000_mtu/source/rtl/ude_hdr_build.v tests/faults/mtu_high_bits_and.patch"
+fails = "bench"
+
+[[fault]]
+name = "length_check_push_cleared_only"
+build = "patch -s -p1 build/g1000_mtu/source/rtl/ude_hdr_build.v tests/faults/mtu_drop_removed.patch"
+fails = "bench"
