@@ -366,6 +366,17 @@ foreach net $rerouted {
     }
 }
 
+# Keep the branches apart from their neighbours
+# Each branch runs some 100 um from an x1 flop, and at the default spacing
+# its coupling took the far end's transition to 314 ps at SS, against the
+# 320 ps limit. Twice the spacing on M2 to M4 brought it under 285 ps. The
+# rule stays in this session: the branches keep the default width, so the
+# spliced layout needs no rule of its own.
+create_ndr -name length_check_spacing -spacing {M2:M4 *2}
+foreach net $tapped_nets {
+    assign_ndr -ndr length_check_spacing -net [$net getName]
+}
+
 # Route the change on M2 to M4
 set_routing_layers -signal M2-M4
 global_route -allow_congestion -verbose
