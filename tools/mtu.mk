@@ -78,7 +78,10 @@ mtu-handoff: $(MTU_LAYOUT_DIR)/6_final.odb
 # the grade, the length registers' load and transition, the spare clusters'
 # distances and the use of M1 to M4 between the registers and the nearest
 # cluster.
-MTU_SURVEY_DIR := $(MTU_DIR)/survey
+# MTU_SURVEY_LAYOUT=$(MTU_LAYOUT_DIR), with the revision's sign-off
+# parasitics, surveys the layout after the change.
+MTU_SURVEY_LAYOUT ?= $(MTU_BASE_DIR)
+MTU_SURVEY_DIR ?= $(MTU_DIR)/survey
 MTU_SURVEY_SPEF ?= build/signoff/rotorua_ude_1000/parasitics/SS.spef
 MTU_CORRIDOR := 123 133 149 222
 
@@ -86,9 +89,9 @@ MTU_CORRIDOR := 123 133 149 222
 mtu-survey:
 	@mkdir -p $(MTU_SURVEY_DIR)
 	@test -f $(MTU_SURVEY_SPEF) || { echo "survey: no parasitics in $(MTU_SURVEY_SPEF), run the grade's sign-off first"; exit 1; }
-	SPEED_GRADE=1000 RESULTS_DIR=$(MTU_BASE_DIR) SURVEY_SPEF=$(MTU_SURVEY_SPEF) \
+	SPEED_GRADE=1000 RESULTS_DIR=$(MTU_SURVEY_LAYOUT) SURVEY_SPEF=$(MTU_SURVEY_SPEF) \
 	    SURVEY_SPARES=$(MTU_BASE_DIR)/spare_cells.tsv laypnr -exit flow/mtu_survey.tcl \
 	    > $(MTU_SURVEY_DIR)/survey.log 2>&1 || { tail -20 $(MTU_SURVEY_DIR)/survey.log; exit 1; }
 	@grep -q "^survey: done" $(MTU_SURVEY_DIR)/survey.log || { echo "survey: the run did not finish"; exit 1; }
 	@grep -E "^survey: (nets shared|worst slack|state bit|cluster|length registers)" $(MTU_SURVEY_DIR)/survey.log
-	$(PYTHON) scripts/corridor_usage.py $(MTU_BASE_DIR)/6_final.def --box $(MTU_CORRIDOR) | tee $(MTU_SURVEY_DIR)/corridor.txt
+	$(PYTHON) scripts/corridor_usage.py $(MTU_SURVEY_LAYOUT)/6_final.def --box $(MTU_CORRIDOR) | tee $(MTU_SURVEY_DIR)/corridor.txt
