@@ -53,6 +53,33 @@ rotorua_ude_1000,setup_slack_ns,0.089917
 rotorua_ude_1000,synth_cells,41059
 rotorua_ude_1000,timed_endpoints,56315
 rotorua_ude_1000,wire_length_um,590260
+rotorua_ude_1000_mtu,bench_alt_dma_beats_per_kcycle,1000
+rotorua_ude_1000_mtu,bench_alt_rx_beats_per_kcycle,1000
+rotorua_ude_1000_mtu,bench_cycles,12471
+rotorua_ude_1000_mtu,bench_dma_beats_per_kcycle,1000
+rotorua_ude_1000_mtu,bench_mcast16_4k_write_port_cycles,2080
+rotorua_ude_1000_mtu,bench_mcast16_cycles,182
+rotorua_ude_1000_mtu,bench_mcast16_port_bound,160
+rotorua_ude_1000_mtu,bench_mcast16_write_port_cycles,160
+rotorua_ude_1000_mtu,bench_mcast1_cycles,32
+rotorua_ude_1000_mtu,bench_ring_index_flood_cycles,8
+rotorua_ude_1000_mtu,bench_ring_index_idle_cycles,7
+rotorua_ude_1000_mtu,bench_rx_beats_per_kcycle,1000
+rotorua_ude_1000_mtu,bench_tx_beats_per_kcycle,1000
+rotorua_ude_1000_mtu,bench_tx_burst_cycles_32_headers,64
+rotorua_ude_1000_mtu,cell_area_um2,8487.05
+rotorua_ude_1000_mtu,core_area_um2,56094.9
+rotorua_ude_1000_mtu,die_area_um2,56162.6
+rotorua_ude_1000_mtu,excepted_endpoints,616
+rotorua_ude_1000_mtu,exceptions,10
+rotorua_ude_1000_mtu,hold_slack_ns,0.005783
+rotorua_ude_1000_mtu,max_delays_ns,1
+rotorua_ude_1000_mtu,period_ns,1
+rotorua_ude_1000_mtu,power_mw,115.301
+rotorua_ude_1000_mtu,setup_slack_ns,0.090444
+rotorua_ude_1000_mtu,synth_cells,41067
+rotorua_ude_1000_mtu,timed_endpoints,56315
+rotorua_ude_1000_mtu,wire_length_um,592195
 rotorua_ude_eco,bench_alt_dma_beats_per_kcycle,1000
 rotorua_ude_eco,bench_alt_rx_beats_per_kcycle,1000
 rotorua_ude_eco,bench_cycles,11992
