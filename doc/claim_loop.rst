@@ -184,3 +184,13 @@ the clocks together by construction, but the repairs that followed came out
 17 ps worse on the loop and 38 ps worse on the block's worst path, so the
 grade leaves it off. No RTL change was needed, and the loop's structure is
 the release's.
+
+Length-check revision
+=====================
+
+The grade's metal-only ECO adds the work request length check on spare cells
+(``runs/mtu_eco.rst``). It touches no cell, clock or wire of the claim unit:
+the new nets start at the cache's job stage and end at the header builder.
+The closure report on the revision's sign-off extraction gives the loop
++130.6 ps at SS in mode ``func`` (``make mtu-closure-report``), as in the
+grade.

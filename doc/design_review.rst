@@ -203,3 +203,89 @@ found, each fixed in the plan, and each names the run that covers it.
        watched with ``wr_`` and ``fill_``.
      - The grade's first timing run on the released layout, with its
        failing endpoints by class (``runs/g1000_measure.rst``)
+
+Review of the metal-only ECO (work request length check)
+========================================================
+
+The plan's section on the length check was read against the interface
+specification, the header builder and cache RTL, the spare set and the
+grade's timing record by one reader hunting faults at limits, errors and
+mode changes and against the budgets. The test itself (65,480 bytes give an
+IPv4 total length of 65,532, 65,481 give 0), the gate count, the 16 spare
+flops against a 32-bit counter, the length register holding while
+``job_valid`` is high, the reuse of the present drop path for misses, QPs
+not in RTS, ``AH_INVALIDATE``, resets and counter saturation, the three
+credits and the frozen table were recomputed and closed. Five faults were
+found, each fixed in the plan, and each names the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 17
+     - The directed lengths never set bits 15 to 13 alone. Every
+       over-length case had bit 12 and a low bit set, so an RTL that ANDs
+       the high bits with the OR of bits 11 to 0 passes them, and
+       equivalence then proves the netlist against that wrong RTL.
+     - medium
+     - The directed lengths add 8,192, 12,288, 16,384, 32,768, 61,440 and
+       4,096 + 2^k for k = 0 to 11.
+     - The send_limits run of ``mtu/tb.patch``; the planted faults
+       ``length_check_high_bits_anded``, ``length_check_at_4096`` and
+       ``length_check_above_4097`` fail the bench in sign-off's ``faults``
+       check (``runs/mtu_eco.rst``)
+   * - 18
+     - The frozen table compares the ECO with the grade as rebuilt in the
+       same run, not as released, so a rebuild that moves one cell still
+       passes while the new metal no longer fits the released base masks.
+     - medium
+     - A committed digest of the release 1.1 layout's base layers (name,
+       master, orientation, place and status of every instance, fill and
+       spares included) is compared with the rebuilt grade before the ECO
+       stage, which stops on a difference.
+     - ``scripts/base_digest.py`` in the ECO stage and
+       ``make check-base-digest``; its fault cases move, remove and change
+       cells (``make check-base-digest-fault`` in CI, and one spare moved by
+       a site on the rebuilt layout in ``make signoff``)
+   * - 19
+     - No spare cluster is near either end of the new path. Every cluster
+       stands at y = 133.4 um or below, 20 to 110 um from the header
+       builder and the job stage, and the length registers are x1 flops
+       that must drive their branches with no buffer.
+     - medium
+     - The compare goes in the cluster nearest the length registers, its
+       result leaves on an x2 cell, and the branches are added on M1 to M4
+       without rerouting the tapped nets' wiring.
+     - The first run on the grade's layout (``runs/mtu_survey.rst``) and
+       the ECO run's slack and transition on the new nets
+       (``runs/mtu_eco.rst``)
+   * - 20
+     - Push and drop are separate terms, and drop is a register. Gating
+       only the slot clock gates' enables leaves a long request neither
+       sent nor counted and keeps its credit, and after three of them
+       ``wr_ready`` stays low until a core reset.
+     - low
+     - Both cones traced in the grade's netlist; the change clears push and
+       sets the ``job_dropped`` register's input.
+     - Equivalence of the final netlist with the new RTL (sign-off's
+       ``equiv`` and ``rtl``, ``make mtu-equivalence-final``), the directed
+       check of three long requests followed by a sent one, and the planted
+       fault ``length_check_push_cleared_only``
+   * - 21
+     - The ``wr_ready`` check for back-to-back long requests had nothing to
+       compare with, because the trace stops at the first long request and
+       the reference model does not predict ``wr_ready``.
+     - low
+     - The interface specification states the accept rate and when a
+       dropped request's credit returns; the check holds those figures, and
+       a 4,096-byte request after four long ones is sent. The traffic goes at
+       the end of its run.
+     - The full-rate check at the end of the send_limits run of
+       ``mtu/tb.patch``
+

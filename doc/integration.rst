@@ -224,6 +224,11 @@ its own layout in the same outline (section 1 GHz speed grade).
      - As the ECO revision, at 1 GHz
      - ``make grade-handoff`` into ``build/g1000/flow/``, synthesized and
        laid out afresh
+   * - Length-check revision of the 1 GHz grade
+     - As the grade, and a work request above 4,096 bytes is dropped and
+       counted in 0x011A
+     - ``make mtu-handoff`` into ``build/g1000_mtu/flow/``, a metal-only
+       ECO of the grade's routed layout
 
 Use the ECO revision only with a driver that writes the bit as the
 interface specification states. With the bit clear in every context, both
@@ -352,6 +357,37 @@ which the placement stage writes with each spare's name and cell:
      - 10.9, 20.7
      - 15
      - 63.4, 12.4
+
+Length-check revision
+---------------------
+
+The grade's length-check revision is a metal-only ECO of the grade: spare
+cells of two clusters are rewired so that a work request above 4,096 bytes
+is dropped, sends no header and is counted in 0x011A, whatever its QP's
+state (interface specification, Work requests). A request of 4,096 bytes or
+less behaves as in the grade in every cycle.
+
+What the chip sees differently:
+
+- Only the function above. The outline, pins, pin order, supply pins,
+  clock tree, every cell's place and master, and the M5 to M7 wiring with
+  the V4 to V6 vias are the grade's, as sign-off's frozen check reports them.
+- A respin from the grade's masks changes the M1 to M4 and V1 to V3 masks
+  only. The base layers must be those of release 1.1, which a digest of
+  every instance (``mtu/g1000_base_layers.digest``) pins down.
+- The timing views and netlist are the revision's own (``make
+  mtu-handoff``). The new paths end at the header builder's slot clock
+  gates and at ``job_dropped``, internal to the block, so no port budget
+  changes; the slack and power figures are in ``runs/mtu_eco.rst``.
+
+Spares used and left: the compare uses 16 gates of cluster 9 (four NAND2,
+four NOR2, two AOI21, two OAI21, two INVx2, the AND2x2 and the OR2x2) and
+the OR of the state bits the OR2x2 of cluster 2, 17 in all. Left for later
+changes: one INVx2 and the flop of cluster 9, cluster 2 without its OR2x2,
+and the 14 other clusters whole, 271 cells with all 16 flops.
+``build/g1000_mtu/flow/spares_used.tsv`` lists the cells used, and
+``make signoff`` checks that they drive their nets and that every other
+spare stays tied.
 
 Hand-off views
 ==============

@@ -706,6 +706,74 @@ worse, so the grade keeps the release's way of hanging them
 is the ECO revision's. The grade carries 16 clusters of spare cells for later
 metal-only changes (integration notes, section Spare cells).
 
+Metal-only ECO: work request length check
+==========================================
+
+A work request above the 4 KB MTU leaves the 1 GHz grade as a malformed
+packet, so the grade gets a length check as a metal-only ECO of its routed
+layout. The base layers of the grade are frozen from release 1.1 on, so the
+check rewires spare cells, and a respin changes at most the M1 to M4 and V1
+to V3 masks. The 850 MHz revisions carry no spares and stay without the
+check.
+
+Function
+--------
+
+A work request whose payload length (``wr_data[103:88]``) is above 4,096
+bytes is dropped as one on a QP that is not in RTS is dropped
+(interface specification, Work requests). The decision is made where the
+header builder tests the send context's state, from ``job_length`` and
+``job_valid`` of the cache's job stage, so no register is added and no
+cycle moves:
+
+.. code-block:: verilog
+
+   over_length = |job_length[15:13] | (job_length[12] & |job_length[11:0]);
+   push = job_valid & (job_ctx_state == 3) & ~over_length;
+   drop = job_valid & ((job_ctx_state != 3) | over_length);
+
+The RTL change is ``mtu/rtl.patch``, applied after the ECO's patches to a
+copy (``make mtu-source``); the testbench change is ``mtu/tb.patch``.
+
+Netlist change
+--------------
+
+In the grade's netlist the push cone (the slot clock gates' enables, the
+write pointer and the count) and the drop cone (the ``job_dropped``
+register) share the two inverted state bits, and each bit has one reader
+in each cone: the OR3 that makes push's complement and the OA211 that makes
+the ``job_dropped`` input (``runs/mtu_survey.rst``). The change gives each
+reader the length result on one state input and the OR of both inverted
+state bits on the other, which turns both cones into the new push and drop
+at once and touches no gate in them.
+
+The compare of the 16 bits needs 15 two-input merges. Cluster 9, the
+nearest to the length registers, holds 4 NAND2, 4 NOR2, 3 INVx2, 2 AOI21,
+2 OAI21, one AND2x2 and one OR2x2, whose 14 gates of two or more inputs give
+15 merges if one OAI21 takes both the AND of bit 12 with the low bits and
+the OR with bits 13 and 14. The registers have only QN outputs, so every
+bit arrives inverted: NANDs take pairs of bits, NORs pairs of NAND outputs,
+the two AOI21 and the other OAI21 serve as NANDs with one input left on the
+cluster's tie net, and one INVx2 turns a zero test back. The OR2x2 adds
+bit 15 and drives the result to the readers. This takes 16 of cluster 9's
+17 gates. The OR of the state bits, the 16th merge, goes to the OR2x2 of
+cluster 2, the next nearest to the readers; its path starts beside the
+readers and has some 400 ps to spare.
+
+Budgets
+-------
+
+The slot clock gates are clocked from the tree's first leaf level, about
+145 ps before the length registers, and the OR3, its inverter and an AND3
+lie between the reader and the gate's enable, so the enables close first.
+Each length register drives its branch of about 100 um (13 to 19 fF on
+sign-off's extraction) with no buffer; an x1 flop reaches the 320 ps
+transition limit near 23 fF at SS, but the branches' resistance brings the
+far end closer to it, so the branches are routed at twice the spacing on
+M2 to M4. The new nets lie on M2 to M4, the two state nets are routed again
+there as they lay before, and every other wire is held. ``runs/mtu_eco.rst``
+gives the slack, transition and layers as built.
+
 Verification
 ============
 

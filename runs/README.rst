@@ -178,6 +178,50 @@ of cells and taps (design review finding 15 of the grade's review).
      - +5.8
      - 7,968.7 (48.78%) grade
      - 8,431.7 base, 8,436.7 ECO, 8,487.0 grade
+   * - Length check on the grade's layout, first survey, no change
+       (``mtu_survey.rst``)
+     - ``adbc582``
+     - grade's routed layout, timed only
+     - +89.9 (grade)
+     - 0
+     - +5.8
+     - 7,968.7 (48.78%) grade
+     - 8,487.0
+   * - Length check, compare split over clusters 2 and 9
+       (``mtu_eco.rst``, attempts)
+     - flow before ``4faee54``
+     - routed, the flow's extraction
+     - -70.2
+     - -201.1
+     - +6.5
+     - as grade
+     - as grade
+   * - Length check, three bits from their inverter copies, OR in
+       cluster 2 (``mtu_eco.rst``, attempts)
+     - flow before ``4faee54``
+     - routed, the flow's extraction
+     - -71.7
+     - -214.4
+     - +6.5
+     - as grade
+     - as grade
+   * - Length check, final netlist, default spacing
+     - ``4faee54``
+     - routed, sign-off's slack, electrical, frozen, routing
+     - +89.7
+     - 0
+     - +5.8
+     - as grade
+     - 8,487.0
+   * - Length check, branches at twice the spacing, with ``--record``
+       (``mtu_eco.rst``)
+     - ``d031d62``
+     - routed, GDS, SIGNOFF PASS
+     - +90.4
+     - 0
+     - +5.8
+     - 7,968.7 (48.78%) grade
+     - 8,487.0
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim
@@ -207,4 +251,6 @@ unit:
    * - 1 GHz: released base layout at 1.000 ns, sign-off's extraction (``g1000_measure.rst``)
      - -43.7
    * - 1 GHz grade, final layout, sign-off's extraction (commit ``81f0789``)
+     - +130.6
+   * - Length-check revision of the grade, sign-off's extraction (commit ``d031d62``)
      - +130.6

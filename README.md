@@ -6,7 +6,9 @@ and it checks, replicates and delivers received UD packets into host receive
 buffers, with completions on credits. It is one flat block, `rotorua_ude`, in
 ASAP7 at 850 MHz (SS, 0.63 V, 100 C), with 13 SRAM macros and an L-shaped
 outline whose north-east notch belongs to the port's transport block. A
-second speed grade runs the same function at 1 GHz in the same outline.
+second speed grade runs the same function at 1 GHz in the same outline, and
+its length-check revision, a metal-only ECO on the grade's spare cells,
+drops work requests above the 4 KB MTU.
 
 ![Floorplan of the routed block, routing hidden](runs/floorplan.png)
 
@@ -29,6 +31,12 @@ Releases are named by commit; the repository carries no tags.
 | 1.0 (base and ECO at 850 MHz) | `2a8e7c9` | release run on a clean checkout of `8e549ff` (`runs/signoff_release.rst`) |
 | 1.1 (adds the 1 GHz grade) | `fe51f65` | release run on a clean checkout of `fe51f65` (`runs/signoff_release_1_1.rst`) |
 
+The length-check revision of the grade (level `rotorua_ude_1000_mtu`) is
+signed off on the working tree: one whole sign-off of the layout of commit
+`d031d62` gave SIGNOFF PASS, and its column below comes from that run
+(`runs/mtu_eco.rst`). Its release, 1.2, is the next release run of all four
+levels.
+
 ## Targets and results
 
 The ECO revision is the base layout with 39 cells added and one removed
@@ -38,27 +46,27 @@ the released pins and pin order (`runs/g1000_layout.rst`). Slack figures
 are sign-off's, at SS for setup and FF for hold, with extracted parasitics
 and 5% OCV. Where the grade's target differs, the cell says so.
 
-| Target | Specification | Base revision | ECO revision | 1 GHz grade |
-|---|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns); the grade 1 GHz (1.000 ns); SS, 5% OCV, 35 ps uncertainty | setup slack +117.6 ps (func), +757.5 ps (shift) | +117.8 ps (func), +736.3 ps (shift) | +89.9 ps (func), +552.1 ps (shift) |
-| Port budgets | 470 to 640 ps at 850 MHz; the grade's shares of 1 ns (40.0%, 50.2%, 54.5%, 45.1%) | met | met | met; worst port path `wr_valid` +89.9 ps |
-| Hold, FF and SS | >= 0 with 8 ps uncertainty | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +21.1 ps at SS |
-| RX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 |
-| TX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 |
-| Address-handle hit | <= 7 cycles accept to first header beat | 5 (asserted on every hit) | 5 | 5 |
-| Fixed outline | 250.614 x 224.1 um, `die_area_um2` <= 56,163 | 56,162.6 um2 | 56,162.6 um2 (frozen: outline, pins, pin order, clock tree, placement) | 56,162.6 um2 (frozen: outline, pins, pin order) |
-| Starting utilization | 48% of the L core (floorplan check: 48% +/- 1% at global placement) | 48.81% at global placement | as base | 48.78% (7,968.7 um2 of cells and taps) |
-| SLVT share | <= 28% of cells | 0% | 0% | 2.20% |
-| Routing layers | M1 to M7 | M1 to M7, no router violation, no DRC marker in the judged rules | same | same |
-| Static IR drop | <= 2.5% per rail; 3 mW per macro, the grade 3.53 mW at 1 GHz activity | 2.21% (estimate: typical-only macro views) | 2.21% | 1.19% VDD, 1.08% VSS (2.60% on the released grid) |
-| Power on the workload run | recorded | 98.05 mW (estimate, as above) | 98.05 mW | 115.29 mW |
-| Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,945 placed with taps, fill, scan, tree and repair | 52,983 placed | 41,059 synthesized, 288 spare cells |
-| Scan | shift through all 16 chains | 16 chains, 12,515 flops (own check) | same | same |
-| Equivalence | layout netlist equal to its RTL | sign-off `equiv` and `rtl` | also `make equivalence-eco` in two steps; the direct proof ended undecided | sign-off `equiv` and `rtl`, and `make grade-equivalence-final` (EQUIVALENT) |
-| ECO disturbance | <= 200 cells added or moved | | 39 added, 0 moved (0 resized, 1 removed, 96 nets rerouted) | |
-| Claim loop | one cycle; recorded before and after each change | +132.2 ps on sign-off's extraction (`doc/claim_loop.rst`) | +132.3 ps | -43.7 ps on the released layout at 1 GHz, +130.6 ps in the grade |
-| Spare cells | about 1% of the logic, for metal-only changes | | | 288 in 16 clusters (`doc/integration.rst`) |
-| Testbench | coverage and mutants | 12 runs, 99.8% of lines, 99.8% of branches, 29 of 30 and 18 of 20 mutants | same runs with the ECO's loopback checks, same figures | the ECO revision's testbench, same figures |
+| Target | Specification | Base revision | ECO revision | 1 GHz grade | Length check (1 GHz) |
+|---|---|---|---|---|---|
+| Core clock | 850 MHz (1.176 ns); the grade 1 GHz (1.000 ns); SS, 5% OCV, 35 ps uncertainty | setup slack +117.6 ps (func), +757.5 ps (shift) | +117.8 ps (func), +736.3 ps (shift) | +89.9 ps (func), +552.1 ps (shift) | +90.4 ps (func), +552.1 ps (shift) |
+| Port budgets | 470 to 640 ps at 850 MHz; the grade's shares of 1 ns (40.0%, 50.2%, 54.5%, 45.1%) | met | met | met; worst port path `wr_valid` +89.9 ps | met; worst `wr_valid` +90.4 ps |
+| Hold, FF and SS | >= 0 with 8 ps uncertainty | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +5.8 ps at FF, +21.1 ps at SS |
+| RX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 |
+| TX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 |
+| Address-handle hit | <= 7 cycles accept to first header beat | 5 (asserted on every hit) | 5 | 5 | 5 |
+| Fixed outline | 250.614 x 224.1 um, `die_area_um2` <= 56,163 | 56,162.6 um2 | 56,162.6 um2 (frozen: outline, pins, pin order, clock tree, placement) | 56,162.6 um2 (frozen: outline, pins, pin order) | 56,162.6 um2 (frozen: base layers, clock tree, pins, pin order, outline, M5 to M7 and V4 to V6) |
+| Starting utilization | 48% of the L core (floorplan check: 48% +/- 1% at global placement) | 48.81% at global placement | as base | 48.78% (7,968.7 um2 of cells and taps) | as grade (no cell added) |
+| SLVT share | <= 28% of cells | 0% | 0% | 2.20% | 2.20% |
+| Routing layers | M1 to M7 | M1 to M7, no router violation, no DRC marker in the judged rules | same | same | same; the change on M2 to M4 |
+| Static IR drop | <= 2.5% per rail; 3 mW per macro, the grade 3.53 mW at 1 GHz activity | 2.21% (estimate: typical-only macro views) | 2.21% | 1.19% VDD, 1.08% VSS (2.60% on the released grid) | 1.19% VDD, 1.08% VSS |
+| Power on the workload run | recorded | 98.05 mW (estimate, as above) | 98.05 mW | 115.29 mW | 115.30 mW |
+| Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,945 placed with taps, fill, scan, tree and repair | 52,983 placed | 41,059 synthesized, 288 spare cells | 41,067 synthesized from its RTL (sign-off's `equiv` reference); layout: the grade's cells, 17 spares rewired |
+| Scan | shift through all 16 chains | 16 chains, 12,515 flops (own check) | same | same | same |
+| Equivalence | layout netlist equal to its RTL | sign-off `equiv` and `rtl` | also `make equivalence-eco` in two steps; the direct proof ended undecided | sign-off `equiv` and `rtl`, and `make grade-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make mtu-equivalence-final` (EQUIVALENT) |
+| ECO disturbance | <= 200 cells added or moved | | 39 added, 0 moved (0 resized, 1 removed, 96 nets rerouted) | | 0 added, 0 moved, 0 removed, 0 resized, 37 nets rerouted |
+| Claim loop | one cycle; recorded before and after each change | +132.2 ps on sign-off's extraction (`doc/claim_loop.rst`) | +132.3 ps | -43.7 ps on the released layout at 1 GHz, +130.6 ps in the grade | +130.6 ps |
+| Spare cells | about 1% of the logic, for metal-only changes | | | 288 in 16 clusters (`doc/integration.rst`) | 17 used (16 in cluster 9, 1 in cluster 2), 271 left |
+| Testbench | coverage and mutants | 12 runs, 99.8% of lines, 99.8% of branches, 29 of 30 and 18 of 20 mutants | same runs with the ECO's loopback checks, same figures | the ECO revision's testbench, same figures | the grade's testbench with the length checks (`mtu/tb.patch`), 99.8% of lines and branches, 29 of 30 and 18 of 20 mutants, 4 planted faults caught |
 
 ## Using the repository
 
@@ -66,21 +74,24 @@ The block builds from a clean checkout with the installed tools. The tools
 that each step needs, and their versions, are listed in
 [tools/README.rst](tools/README.rst). The project's sign-off is the
 installed `signoff` command, configured in `signoff/` with one configuration
-for each level: `rotorua_ude.toml` (base), `rotorua_ude_eco.toml` (ECO) and
-`rotorua_ude_1000.toml` (1 GHz grade).
+for each level: `rotorua_ude.toml` (base), `rotorua_ude_eco.toml` (ECO),
+`rotorua_ude_1000.toml` (1 GHz grade) and `rotorua_ude_1000_mtu.toml` (the
+grade's length-check revision).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench, coverage and mutants, placement, equivalence of the placed netlist, the early sign-off run, the floorplan and abstract checks and their fault cases, the ECO revision's testbench, and the 1 GHz grade's testbench, placement, early run, floorplan and spare checks |
+| `make ci` | The test command: testbench, coverage and mutants, placement, equivalence of the placed netlist, the early sign-off run, the floorplan and abstract checks and their fault cases, the ECO revision's testbench, the 1 GHz grade's testbench, placement, early run, floorplan and spare checks, and the length-check revision's testbench, its port trace against the grade with the fault case, and the base-layer digest's fault cases |
 | `make synth` | Synthesis into `build/synth/` |
 | `make place` | Floorplan, power grid, placement and scan into `build/flow/` |
 | `make handoff` | The base revision: clock tree, routing, GDS, LEF, Liberty, netlist, SPEF and SDC in `build/flow/` |
 | `make handoff-eco` | The ECO revision on the routed base database, with the same views in `build/eco/flow/` |
 | `make grade-handoff` | The 1 GHz grade from its own synthesis, with the same views in `build/g1000/flow/`; `make grade-TARGET` runs any target for the grade |
-| `make signoff` | All three levels from a clean checkout: the three whole sign-off runs, equivalence of the ECO and grade layouts, and the own checks on every final layout (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make mtu-layout`, `make mtu-handoff` | The length-check revision: the base-layer digest check, the metal-only ECO on the grade's routed layout, and the same views in `build/g1000_mtu/flow/`; `make mtu-TARGET` runs any target with the revision's folders, and `make mtu-survey` surveys a layout before or after the change |
+| `make signoff` | All four levels from a clean checkout: the four whole sign-off runs, equivalence of the ECO, grade and length-check layouts, the length check's port trace, and the own checks on every final layout (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make checks` | Scan shift through every chain, unknowns after reset, SLVT share, port traces against the freeze candidate and of the ECO revision against the base |
+| `make check-trace-mtu`, `make check-base-digest` | The length-check RTL traced against the grade's in every run up to its first request above 4,096 bytes, and the grade's layout held to the release 1.1 digest of its base layers |
 | `make closure-report` | Worst paths, electrical margins and the claim loop on a sign-off run's parasitics |
-| `make picture`, `make grade-picture` | The floorplan picture above, and the grade's with its spare cells (`runs/floorplan_g1000.png`) |
+| `make picture`, `make grade-picture`, `make mtu-picture` | The floorplan picture above, the grade's with its spare cells (`runs/floorplan_g1000.png`), and the length-check revision's with the spares it used (`runs/floorplan_g1000_mtu.png`) |
 | `make model` | The Murphi models of the buffer-claim protocol, outside CI (needs the Debian package `rumur`) |
 
 `build/` may be a link to a folder elsewhere. Every result in it is rebuilt
@@ -130,6 +141,27 @@ the port budgets, what changes for the chip and the spare cells.
 
 ![The 1 GHz grade's routed layout, routing hidden, spare cells in red](runs/floorplan_g1000.png)
 
+## Length-check revision
+
+A work request above the 4 KB MTU leaves the grade as a malformed packet, so
+the grade's length-check revision drops it as a request on a QP not in RTS
+is dropped, and counts it in 0x011A (interface specification, Work
+requests). The grade's base layers are frozen, so the revision is a
+metal-only ECO of the grade's routed layout: its RTL and testbench changes
+are patches in `mtu/`, applied after the ECO's to a copy in
+`build/g1000_mtu/source/`, and `flow/mtu_eco.tcl` rewires 17 spare cells, 16
+in the cluster nearest the job stage's length registers and one beside the
+header builder, and routes the change on M2 to M4 with every other wire
+held. The header builder's two readers of the send context's state take the
+length result and the OR of the state bits in place of the two state bits,
+so push and drop change together. Before the stage runs, the grade's
+rebuilt layout is held to a committed digest of the release 1.1 layout's
+base layers (`mtu/g1000_base_layers.digest`). `runs/mtu_survey.rst` records
+the grade's layout before the change, and `runs/mtu_eco.rst` the change, its
+sign-off and the attempts before it.
+
+![The length-check revision, routing hidden, the spare cells it uses in red](runs/floorplan_g1000_mtu.png)
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the floorplan, clocking and the
@@ -139,7 +171,8 @@ the port budgets, what changes for the chip and the spare cells.
 - `doc/claim_loop.rst`: the claim loop's closure note.
 - `doc/design_review.rst`: faults found in the plan and the runs that cover them.
 - `doc/integration.rst`: notes for chip integration, both revisions, the
-  1 GHz grade with its port budgets and spare cells, and the hand-off views.
+  1 GHz grade with its port budgets and spare cells, its length-check
+  revision, and the hand-off views.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Closed and open
@@ -157,19 +190,37 @@ closure note and the timing closure record (`runs/closure_timing.rst`);
 the 1 GHz speed grade from synthesis to GDS with its own sign-off
 configuration (pins, pin order and outline frozen against the release),
 its first timing run on the released layout, its hand-off views, spare
-cells, plan, integration notes and review rows. The signoff pending list is
-empty; the testbench's pending list is the locked one, and no testbench
-fault was found during the grade's work. Nothing is open.
+cells, plan, integration notes and review rows; the grade's length-check
+revision as a metal-only ECO, with its RTL and testbench patches, directed
+checks and planted faults, port trace against the grade, base-layer digest,
+survey, own checks and review rows, signed off on the working tree. The
+signoff pending list is empty; the testbench's pending list is the locked
+one, and no testbench fault was found. Open: release 1.2, the release run
+of all four levels from a clean checkout.
 
 Weaknesses, listed and left alone:
 
 - Three mutants survive that no port-level test grounded in the
   specification sees (`runs/mutants.rst`). Two of them are taken as
   equivalent by reading of the RTL, not by proof.
-- The block does not check a work request's length. A request over the
-  4 KB MTU is sent unchanged and not counted, and above 65,480 bytes its
-  IPv4 length wraps (interface specification, Work requests). A check
-  would need an RTL change.
+- The base and ECO revisions and the 1 GHz grade do not check a work
+  request's length. A request over the 4 KB MTU is sent unchanged and not
+  counted, and above 65,480 bytes its IPv4 length wraps (interface
+  specification, Work requests). Only the grade's length-check revision
+  drops it; the 850 MHz revisions have no spare cells for the change.
+- The length check's port trace compares the send_limits run only up to
+  its first long request (5,649 of its cycles), so a compare that drops
+  exactly 4,096 bytes differs only after the cut; the directed 4,096-byte
+  check and the planted fault `length_check_at_4096` cover it. Since the
+  revision's testbench posts no long request in the cache run, the wrapped
+  length fields are exercised only by the grade's testbench.
+- In the length check's testbench, the check that a long request on a QP
+  not in RTS counts once was never seen failing (it passes on the grade as
+  it must, and no double-count fault was planted), and the full-rate check
+  was seen failing only behind the fault that removes the drop term.
+- The layout's netlist proved equal to the length-check RTL; against the
+  grade's RTL the same proof ends undecided (exit 2) rather than with a
+  counterexample.
 - `AH_INVALIDATE` waits without a time-out for the fill of an outstanding
   miss, and the ring node answers every other access with RETRY meanwhile,
   so one withheld fill stops the node's ring accesses until a core reset.
