@@ -222,6 +222,16 @@ of cells and taps (design review finding 15 of the grade's review).
      - +5.8
      - 7,968.7 (48.78%) grade
      - 8,487.0
+   * - Release run 1.2 of all four levels from a clean checkout
+       (``signoff_release_1_2.rst``)
+     - ``5a79d36``
+     - base, ECO, grade and length check routed, GDS, SIGNOFF PASS at
+       the release bars
+     - +117.6 base, +117.8 ECO, +89.9 grade, +90.4 length check
+     - 0
+     - +5.8
+     - 7,968.7 (48.78%) grade
+     - 8,431.7 base, 8,436.7 ECO, 8,487.0 grade and length check
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim

@@ -12,17 +12,17 @@ drops work requests above the 4 KB MTU.
 
 ![Floorplan of the routed block, routing hidden](runs/floorplan.png)
 
-**Status: release 1.1.** Three levels are signed off in the fixed outline:
+**Status: release 1.2.** Four levels are signed off in the fixed outline:
 the base revision and the functional ECO (block-multicast-loopback) at
-850 MHz, and the 1 GHz speed grade, which implements the ECO revision's
-function from synthesis to GDS at 1.000 ns. One
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-`fe51f65` built all three and gave SIGNOFF PASS at the release bars for
-each, with the project's own checks passing on every final layout, in
-60 minutes (`runs/signoff_release_1_1.rst`). The figures below come from
-that run. The commits after `fe51f65` change documents and add a report
-script with its make target (`flow/claim_loop_pairs.tcl`,
-`make claim-loop-pairs`), so they change no built result.
+850 MHz, the 1 GHz speed grade, which implements the ECO revision's
+function from synthesis to GDS at 1.000 ns, and the grade's length-check
+revision, a metal-only ECO of the grade's routed layout that drops work
+requests above 4,096 bytes. One `make signoff SIGNOFF_FLAGS=--release` from
+a clean checkout of commit `5a79d36` built all four and gave SIGNOFF PASS at
+the release bars for each, with the project's own checks passing on every
+final layout, in 96 minutes (`runs/signoff_release_1_2.rst`). The figures
+below come from that run. The commits after `5a79d36` change documents
+only.
 
 Releases are named by commit; the repository carries no tags.
 
@@ -30,12 +30,7 @@ Releases are named by commit; the repository carries no tags.
 |---|---|---|
 | 1.0 (base and ECO at 850 MHz) | `2a8e7c9` | release run on a clean checkout of `8e549ff` (`runs/signoff_release.rst`) |
 | 1.1 (adds the 1 GHz grade) | `fe51f65` | release run on a clean checkout of `fe51f65` (`runs/signoff_release_1_1.rst`) |
-
-The length-check revision of the grade (level `rotorua_ude_1000_mtu`) is
-signed off on the working tree: one whole sign-off of the layout of commit
-`d031d62` gave SIGNOFF PASS, and its column below comes from that run
-(`runs/mtu_eco.rst`). Its release, 1.2, is the next release run of all four
-levels.
+| 1.2 (adds the grade's length-check revision) | `5a79d36` | release run on a clean checkout of `5a79d36` (`runs/signoff_release_1_2.rst`) |
 
 ## Targets and results
 
@@ -95,12 +90,12 @@ grade's length-check revision).
 | `make model` | The Murphi models of the buffer-claim protocol, outside CI (needs the Debian package `rumur`) |
 
 `build/` may be a link to a folder elsewhere. Every result in it is rebuilt
-from committed files. `make ci` took 784 s on a clean clone of commit
-`8fe1075` with an empty home folder and a bare environment, alone on the
-machine (1,021 s on `e841036` while a sign-off run shared it). It runs
-the grade's testbench, placement, early run and floorplan and spare checks;
-the grade's layout after placement and its whole sign-off are left to
-`make signoff`.
+from committed files. `make ci` took 915 s on a clean clone of commit
+`5a79d36` with an empty home folder and a bare environment, alone on the
+machine. It runs the grade's testbench, placement, early run and floorplan
+and spare checks, and the length-check revision's testbench, port trace and
+digest fault cases; the grade's layout after placement, the length check's
+ECO stage and the whole sign-off runs are left to `make signoff`.
 
 ## RTL freeze and the ECO
 
@@ -193,10 +188,9 @@ its first timing run on the released layout, its hand-off views, spare
 cells, plan, integration notes and review rows; the grade's length-check
 revision as a metal-only ECO, with its RTL and testbench patches, directed
 checks and planted faults, port trace against the grade, base-layer digest,
-survey, own checks and review rows, signed off on the working tree. The
-signoff pending list is empty; the testbench's pending list is the locked
-one, and no testbench fault was found. Open: release 1.2, the release run
-of all four levels from a clean checkout.
+survey, own checks and review rows; release 1.2 of all four levels from a
+clean checkout. The signoff pending list is empty; the testbench's pending
+list is the locked one, and no testbench fault was found. Nothing is open.
 
 Weaknesses, listed and left alone:
 
