@@ -37,7 +37,9 @@ Releases are named by commit; the repository carries no tags.
 The ECO revision is the base layout with 39 cells added and one removed
 (`runs/eco.rst`). The 1 GHz grade is the ECO revision's function,
 synthesized and laid out afresh at 1.000 ns in the released outline, with
-the released pins and pin order (`runs/g1000_layout.rst`). Slack figures
+the released pins and pin order (`runs/g1000_layout.rst`). The length-check
+revision is the grade's routed layout with 17 spare cells rewired and no
+cell added, moved or resized (`runs/mtu_eco.rst`). Slack figures
 are sign-off's, at SS for setup and FF for hold, with extracted parasitics
 and 5% OCV. Where the grade's target differs, the cell says so.
 
