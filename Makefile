@@ -10,6 +10,10 @@ SIGNOFF_CONFIG := signoff/rotorua_ude.toml
 SPEED_GRADE ?= 850
 export SPEED_GRADE
 
+# Layout settings of the low-power revision: 1 in its make, 0 for the others
+LOW_POWER ?= 0
+export LOW_POWER
+
 # First RTL freeze candidate, against which every later RTL is traced
 TRACE_REFERENCE := 9c1ae694f62540b131596b230b3b201281468aa2
 
@@ -59,8 +63,11 @@ early: $(LAYOUT_DIR)/3_place.odb
 
 # Hold the placed design to the floorplan and scan targets
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/3_place.def
+# FLOORPLAN_FLAGS may list a level's cause for a utilization below the band
+FLOORPLAN_FLAGS ?=
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py --global-def $(LAYOUT_DIR)/3_1_global.def --placed-def $(FLOORPLAN_DEF)
+	$(PYTHON) scripts/check_floorplan.py --global-def $(LAYOUT_DIR)/3_1_global.def --placed-def $(FLOORPLAN_DEF) \
+	    $(FLOORPLAN_FLAGS)
 
 check-floorplan-faults:
 	$(PYTHON) scripts/test_check_floorplan.py
@@ -134,6 +141,13 @@ ci:
 	signoff run $(MTU_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_g1000_mtu
 	$(MAKE) check-trace-mtu check-trace-mtu-fault
 	$(MAKE) check-base-digest-fault
+	$(MAKE) lp-source
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_lp
+	$(MAKE) check-trace-lp check-trace-lp-crossing check-trace-lp-fault
+	$(MAKE) lp-place
+	$(MAKE) lp-early
+	$(MAKE) lp-check-floorplan
+	$(MAKE) lp-check-spares SPARES_DEF=$(LP_DIR)/flow/3_place.def
 
 # Run the whole sign-off and the project's own checks on both revisions
 # The base revision is signed off first, and the ECO revision is then built
@@ -145,8 +159,8 @@ FINAL_CHECK_INPUTS = SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v XCHECK_NETLIST=$(LAYOU
 ECO_CHECK_INPUTS = SCAN_NETLIST=build/eco/flow/6_final.v XCHECK_NETLIST=build/eco/flow/6_final.v \
     SLVT_LAYOUT=build/eco/flow/6_final.def FLOORPLAN_DEF=build/eco/flow/6_final.def
 
-.PHONY: signoff signoff-base signoff-eco signoff-grade
-signoff: signoff-base signoff-eco signoff-grade signoff-mtu
+.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-lp
+signoff: signoff-base signoff-eco signoff-grade signoff-mtu signoff-lp
 
 signoff-base: handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
@@ -295,6 +309,57 @@ signoff-mtu: signoff-grade
 mtu-check-spares: $(MTU_DIR)/flow/6_final.def
 	$(PYTHON) scripts/check_spares.py $(MTU_DIR)/flow/6_final.def --spares $(GRADE_DIR)/flow/spare_cells.tsv \
 	    --used $(MTU_DIR)/flow/spares_used.tsv
+
+# Low-power revision at 850 MHz
+# The revision implements the ECO revision's function with clock gates on
+# every macro clock pin and on banks of registers, synthesized and laid out
+# afresh in the released outline. Its copy of the sources takes the patches
+# in eco/ and then those in lp/, and make lp-TARGET runs TARGET in a make of
+# its own with the 850 MHz settings, the revision's layout settings and its
+# own folders.
+LP_DIR := build/lp
+LP_SOURCE := $(LP_DIR)/source
+LP_PATCHES := $(ECO_PATCHES) $(sort $(wildcard lp/*.patch))
+LP_DESIGN := $(LP_DIR)/design.json
+LP_SIGNOFF_CONFIG := signoff/rotorua_ude_lp.toml
+
+$(LP_DESIGN): $(call content,lp_source,$(LP_PATCHES) design.json $(wildcard rtl/*.v tb/*.sv macros/*.v) scripts/eco_design.py)
+	@echo "lp: applying $(words $(LP_PATCHES)) patches to a copy in $(LP_SOURCE)"
+	@rm -rf $(LP_SOURCE) && mkdir -p $(LP_SOURCE)
+	@cp -r rtl tb macros design.json $(LP_SOURCE)/
+	@for p in $(LP_PATCHES); do patch -p1 -s -N -d $(LP_SOURCE) < $$p || { echo "lp: $$p does not apply"; exit 1; }; done
+	@$(PYTHON) scripts/eco_design.py $(LP_SOURCE)/design.json $(LP_SOURCE) $@
+
+LP_MAKE = $(MAKE) --no-print-directory SPEED_GRADE=850 LOW_POWER=1 SIGNATURE_DIR=$(LP_DIR)/signatures \
+    SYNTH_DESIGN=$(LP_DESIGN) SYNTH_DIR=$(LP_DIR)/synth LAYOUT_DIR=$(LP_DIR)/flow \
+    LAYOUT_NETLIST=$(LP_DIR)/synth/$(TOP).v PLACED_NETLIST=$(LP_DIR)/flow/3_place.v \
+    EQ_SYNTH_DIR=$(BUILD_REAL)/lp/synth/eq EQ_PLACED_DIR=$(BUILD_REAL)/lp/flow/eq \
+    EQ_FINAL_DIR=$(BUILD_REAL)/lp/flow/eq_final \
+    CHECKS_DIR=$(LP_DIR)/checks SIGNOFF_CONFIG=$(LP_SIGNOFF_CONFIG) EARLY_OUT=build/signoff/early_lp \
+    CLOSURE_SIGNOFF=build/signoff/rotorua_ude_lp PICTURE_OUT=runs/floorplan_lp.png \
+    PICTURE_MARK='--mark *_gate.u_icg --mark-label "clock gates"' FLOORPLAN_FLAGS=--low-utilization-listed=lp/low_utilization.txt
+
+.PHONY: lp-source
+lp-source: $(LP_DESIGN)
+
+lp-%: $(LP_DESIGN) FORCE
+	@$(LP_MAKE) $*
+
+# Sign-off of the low-power revision and the project's checks on it
+# The revision's [frozen] table compares its pins and outline with the
+# routed base layout, so the base is built first.
+LP_CHECK_INPUTS = SCAN_NETLIST=$(LP_DIR)/flow/6_final.v SCAN_CHAINS=$(LP_DIR)/flow/scan_chains.tsv \
+    XCHECK_NETLIST=$(LP_DIR)/flow/6_final.v SLVT_LAYOUT=$(LP_DIR)/flow/6_final.def \
+    FLOORPLAN_DEF=$(LP_DIR)/flow/6_final.def
+
+.PHONY: signoff-lp
+signoff-lp: signoff-base
+	$(MAKE) lp-handoff lp-layout-clock-pins
+	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) lp-equivalence-final
+	$(MAKE) check-trace-lp check-trace-lp-crossing
+	$(MAKE) lp-check-scan-shift lp-check-xcheck-netlist lp-check-slvt lp-check-floorplan \
+	    lp-check-spares lp-check-spares-fault $(LP_CHECK_INPUTS)
 
 clean:
 	rm -rf build/*

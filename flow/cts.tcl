@@ -26,6 +26,47 @@ foreach term $macro_clock_terms {
 }
 puts "clock tree: [llength $macro_clock_terms] macro clock pins taken off clk"
 
+# Take the macro clock gates off the clock net
+# Where a wrapper gates a macro clock pin, the pin hangs on the output of a
+# clock gate whose clock input is on clk. Such gates are found by query:
+# the only other pin on the net of a macro pin is a clock gate's output.
+# They are taken off clk like the pins themselves, and stand in the place
+# of the macro's own buffer once the register tree is built.
+set clk_net [$block findNet clk]
+set gated_macro_terms {}
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || ![$term isInputSignal]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set gate [$driver getInst]
+        if {[[$gate findITerm CLK] getNet] ne $clk_net} {
+            error "clock tree: gate [$gate getName] of [$inst getName] is not on clk"
+        }
+        if {[llength [$net getITerms]] != 2} {
+            error "clock tree: gate [$gate getName] drives more than [$inst getName]/[[$term getMTerm] getName]"
+        }
+        lappend gated_macro_terms $term
+        lappend macro_gates $gate
+    }
+}
+foreach gate $macro_gates {
+    [$gate findITerm CLK] disconnect
+}
+if {[llength $gated_macro_terms] && $macro_gate_cell eq ""} {
+    error "clock tree: [llength $gated_macro_terms] gated macro clock pins and no macro_gate_cell"
+}
+puts "clock tree: [llength $gated_macro_terms] gated macro clock pins, their gates taken off clk"
+
 # Set the trunk layers and wire values
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -111,6 +152,37 @@ foreach term $macro_clock_terms {
     insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins [list $pin_name] \
         -location $location -buffer_name clkbuf_macro -net_name clknet_macro
     puts "clock tree: $pin_name beside [$leaf_driver getName] on [$parent_net getName]"
+}
+
+# Put each macro clock gate in the place of the macro's own buffer
+# The gate takes the clock from the parent net of the nearest register's
+# leaf buffer, as the buffer above does, and gets the drive of a clock
+# buffer, so that the macro pin's transition and arrival stay as they are
+# with the buffer. Sizing and buffering leave the gate and its net alone.
+set gate_master [[ord::get_db] findMaster $macro_gate_cell]
+if {[llength $gated_macro_terms] && $gate_master eq "NULL"} {
+    error "clock tree: no cell $macro_gate_cell"
+}
+foreach term $gated_macro_terms gate $macro_gates {
+    set inst [$term getInst]
+    set pin_box [$term getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[lsearch -exact $claim_loop_macros [$inst getName]] >= 0 && $loop_register ne ""} {
+        set register $loop_register
+    } else {
+        set register [nearest_register $x $y $leaf_registers]
+    }
+    set leaf_net [[$register findITerm CLK] getNet]
+    set leaf_driver [[$leaf_net getFirstOutput] getInst]
+    set parent_net [[$leaf_driver findITerm A] getNet]
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] connect $parent_net
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set_dont_touch [get_cells [$gate getName]]
+    set_dont_touch [get_nets [[$term getNet] getName]]
+    puts "clock tree: [$inst getName]/[[$term getMTerm] getName] behind [$gate getName] ($macro_gate_cell) beside [$leaf_driver getName] on [$parent_net getName]"
 }
 
 # Hold the spare flops now that the tree stands

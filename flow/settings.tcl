@@ -132,8 +132,22 @@ set spare_clusters 0
 set claim_loop_macros {}
 set pdn_dense_macro_cells {}
 set pdn_dense_macro_pitch 0
+set macro_gate_cell {}
 if {$speed_grade == 1000} {
     source [file join [file dirname [info script]] grade_1000.tcl]
 } elseif {$speed_grade != 850} {
     error "SPEED_GRADE must be 850 or 1000, not $speed_grade"
+}
+
+# Low-power revision
+# LOW_POWER is 1 for the low-power revision at 850 MHz, whose changes to
+# the settings above stand in lp.tcl, and 0 for every other level.
+set low_power [expr {[info exists ::env(LOW_POWER)] ? $::env(LOW_POWER) : 0}]
+if {$low_power == 1} {
+    if {$speed_grade != 850} {
+        error "the low-power revision runs at 850 MHz, not with SPEED_GRADE $speed_grade"
+    }
+    source [file join [file dirname [info script]] lp.tcl]
+} elseif {$low_power != 0} {
+    error "LOW_POWER must be 0 or 1, not $low_power"
 }

@@ -41,6 +41,11 @@ CLOCK_GATE = re.compile(r"^ICG")
 class Report:
     def __init__(self):
         self.failures = []
+        self.listings = []
+
+    def listed(self, name, detail):
+        print(f"LISTED {name}: {detail}", flush=True)
+        self.listings.append(name)
 
     def check(self, name, ok, detail):
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
@@ -410,7 +415,16 @@ def outline(report, layout):
     return notch
 
 
-def utilization(report, layout, masters):
+def utilization_verdict(value, listed):
+    # Below the band is allowed only where a level lists its cause
+    if abs(value - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT:
+        return "PASS"
+    if value < UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT and listed:
+        return "LISTED"
+    return "FAIL"
+
+
+def utilization(report, layout, masters, listed_cause=None):
     core = polygon_area(layout.die) / layout.dbu ** 2
     cells = 0.0
     macros = 0.0
@@ -428,9 +442,13 @@ def utilization(report, layout, masters):
     report.check("utilization.masters", not unknown,
                  f"{len(unknown)} cell types without a LEF" + (f", such as {sorted(unknown)[0]}" if unknown else ""))
     value = 100.0 * (cells + macros) / core
-    report.check("utilization.global_placement", abs(value - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                 f"{value:.2f}% ({cells:.1f} um2 of cells and taps, {macros:.1f} um2 of macros, "
-                 f"{core:.1f} um2 of L core), {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f}% required")
+    detail = (f"{value:.2f}% ({cells:.1f} um2 of cells and taps, {macros:.1f} um2 of macros, "
+              f"{core:.1f} um2 of L core), {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f}% required")
+    verdict = utilization_verdict(value, listed_cause is not None)
+    if verdict == "LISTED":
+        report.listed("utilization.global_placement", f"{detail}; below the band, listed: {listed_cause}")
+    else:
+        report.check("utilization.global_placement", verdict == "PASS", detail)
 
 
 def placed(report, layout, masters):
@@ -803,7 +821,18 @@ def main():
                         help="layout at global placement, for utilization")
     parser.add_argument("--placed-def", default="build/flow/3_place.def",
                         help="placed and stitched layout")
+    parser.add_argument("--low-utilization-listed", metavar="FILE",
+                        help="file stating why the level's utilization at global placement lies below the band; "
+                             "a value above the band still fails")
     args = parser.parse_args()
+    listed_cause = None
+    if args.low_utilization_listed:
+        with open(args.low_utilization_listed) as cause_file:
+            listed_cause = " ".join(cause_file.read().split())
+        if not listed_cause:
+            print(f"FAIL inputs: {args.low_utilization_listed} states no cause", flush=True)
+            print("floorplan check: 1 failed", flush=True)
+            return 1
     report = Report()
 
     print(f"reading {args.settings}", flush=True)
@@ -825,7 +854,7 @@ def main():
 
     print(f"reading {args.global_def}", flush=True)
     global_layout = Layout(args.global_def)
-    utilization(report, global_layout, masters)
+    utilization(report, global_layout, masters, listed_cause)
 
     print(f"reading {args.placed_def}", flush=True)
     layout = Layout(args.placed_def)
@@ -848,7 +877,9 @@ def main():
     scan_chains(report, layout, masters)
 
     checked = len(report.failures)
-    print(f"floorplan check: {'passed' if not report.failures else str(checked) + ' failed: ' + ', '.join(report.failures)}", flush=True)
+    listed = f", {len(report.listings)} listed: {', '.join(report.listings)}" if report.listings else ""
+    print(f"floorplan check: {'passed' if not report.failures else str(checked) + ' failed: ' + ', '.join(report.failures)}"
+          f"{listed}", flush=True)
     return 1 if report.failures else 0
 
 

@@ -104,6 +104,16 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
+    # Verdicts on the utilization band, with and without a listed cause
+    verdicts = [(48.0, False, "PASS"), (46.9, False, "FAIL"), (46.9, True, "LISTED"), (49.2, True, "FAIL"),
+                (47.5, True, "PASS")]
+    for value, listed, expected in verdicts:
+        got = check_floorplan.utilization_verdict(value, listed)
+        print(f"utilization {value}% {'listed' if listed else 'not listed'}: {got}, {expected} expected", flush=True)
+        if got != expected:
+            print("0 passed, 1 failed")
+            return 1
+
     print(f"clean run on {args.placed_def}", flush=True)
     status, clean, output = run_check(args.settings, args.global_def, args.placed_def)
     if not clean:
