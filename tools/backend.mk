@@ -14,7 +14,7 @@ CTS_ARGS ?= -max_skew 30 -max_sink_slew 60
 POST_DETAIL_ROUTE_TCL ?= tools/route_checks.tcl
 BACKEND_ENV = RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
     CTS_ARGS="$(CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL)
-BACKEND_COMMON = flow/settings.tcl flow/grade_1000.tcl flow/backend.tcl $(LAYOUT_SDC)
+BACKEND_COMMON = flow/settings.tcl flow/grade_1000.tcl flow/lp.tcl flow/backend.tcl $(LAYOUT_SDC)
 
 # $(1): stage script, $(2): log name, $(3): lines of the log to show,
 # $(4): more environment
@@ -42,11 +42,11 @@ $(LAYOUT_DIR)/5_2_route.odb: $(call content,detail_route,flow/detail_route.tcl t
 
 # Final database, netlist, SDC and SPEF
 # The DEF, netlist, SDC and SPEF come from the same run as the database.
-# Only the folders of full layouts (the base revision's and the 1 GHz grade's)
-# are built here. The ECO revision's build/eco/flow brings its own final
+# Only the folders of full layouts (the base revision's, the 1 GHz grade's and
+# the low-power revision's) are built here. The ECO revision's build/eco/flow brings its own final
 # database, so the hand-off rules below never start the flow there.
 BASE_LAYOUT_DIR := build/flow
-FLOW_LAYOUT_DIRS := $(BASE_LAYOUT_DIR) build/g1000/flow
+FLOW_LAYOUT_DIRS := $(BASE_LAYOUT_DIR) build/g1000/flow build/lp/flow
 ifneq ($(filter $(LAYOUT_DIR),$(FLOW_LAYOUT_DIRS)),)
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
 $(LAYOUT_DIR)/6_final.odb: $(call content,final,flow/finish.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/5_2_route.odb)
@@ -96,6 +96,27 @@ $(LAYOUT_DIR)/views/rotorua_ude_lef.rpt: $(LAYOUT_DIR)/views/rotorua_ude.lef $(L
 # Clock figures at each corner
 $(LAYOUT_DIR)/6_final_clock_%.rpt: $(call content,$(call layout_signature,clock_report),flow/clock_report.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/6_final.odb)
 	$(call run_backend,flow/clock_report.tcl,clock_$*,^clock ,VIEW_CORNER=$*)
+
+# Macro clock pins and port registers at each corner
+# Each macro pin's driver, arrival, transition and worst input hold, and the
+# clock arrival at the registers of each port group against the tree's mean.
+CLOCK_PIN_CORNERS := slow fast
+
+$(LAYOUT_DIR)/6_final_macro_clocks_%.rpt: $(call content,$(call layout_signature,macro_clocks),flow/macro_clocks.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/6_final.odb)
+	$(call run_backend,flow/macro_clocks.tcl,macro_clocks_$*,^macro clock ,VIEW_CORNER=$* REPORT_STAGE=6_final)
+
+$(LAYOUT_DIR)/6_final_port_clocks_%.rpt: $(call content,$(call layout_signature,port_clocks),flow/port_clocks.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/6_final.odb)
+	$(call run_backend,flow/port_clocks.tcl,port_clocks_$*,^port clocks ,VIEW_CORNER=$* REPORT_STAGE=6_final)
+
+# Worst setup and hold at every clock gate's enables, by mode and corner
+GATE_ENABLE_REPORTS := $(foreach mode,func shift,$(foreach corner,$(CLOCK_PIN_CORNERS),$(LAYOUT_DIR)/6_final_gate_enables_$(mode)_$(corner).rpt))
+
+$(LAYOUT_DIR)/6_final_gate_enables_%.rpt: $(call content,$(call layout_signature,gate_enables),flow/gate_enables.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/6_final.odb)
+	$(call run_backend,flow/gate_enables.tcl,gate_enables_$*,^gate enables ,GATE_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)))
+
+.PHONY: layout-clock-pins
+layout-clock-pins: $(foreach corner,$(CLOCK_PIN_CORNERS),$(LAYOUT_DIR)/6_final_macro_clocks_$(corner).rpt $(LAYOUT_DIR)/6_final_port_clocks_$(corner).rpt) \
+    $(GATE_ENABLE_REPORTS)
 
 .PHONY: layout-cts layout-grt layout-route layout-final layout-gds layout-views layout-clocks
 layout-cts: $(LAYOUT_DIR)/4_cts.odb

@@ -152,6 +152,69 @@ check-trace-mtu-fault: mtu-source grade-source
 	    { echo "trace mtu fault: the send_limits run did not differ before its first long request"; exit 1; }; \
 	echo "trace mtu fault: failed as expected, the send_limits run differs before its first long request"
 
+# Port trace of the low-power revision against the ECO revision
+# Both copies run the ECO revision's testbench, and every run is compared
+# whole from the first clk edge, so the cycles of each core and ring reset
+# and those after it are compared too.
+LP_TRACE = $(PYTHON) scripts/trace_compare.py $(ECO_SOURCE) --candidate $(LP_SOURCE) --bench $(ECO_SOURCE) \
+    --simulator '$(RTL_SIMULATOR)'
+
+.PHONY: check-trace-lp check-trace-lp-fault
+check-trace-lp: eco-source lp-source
+	@mkdir -p $(CHECKS_DIR)
+	@set -o pipefail; $(LP_TRACE) --work $(CHECKS_DIR)/trace_lp | tee $(CHECKS_DIR)/trace_lp.out
+	@awk '/^\+/ { runs++; cycles += $$(NF-1); if ($$(NF-1) == 0) empty++ } \
+	    END { printf "trace lp: %d runs, %d clk cycles compared\n", runs, cycles; exit (runs == 0 || empty > 0) }' \
+	    $(CHECKS_DIR)/trace_lp.out || { echo "trace lp: a run compared no cycle"; exit 1; }
+
+# Each case plants a difference that shows at one port only while one reset
+# is asserted: the ring node clears its forwarded flit in a ring reset, and
+# the DMA port registers take a stale queue entry in a core reset. The named
+# run must differ first at that port, in a cycle in which that reset pin is
+# low. Entries are case:run:port:pin.
+LP_TRACE_CASES := trace_lp_ring_out_reset:ring_reset:ring_out_data:ring_rst_n \
+    trace_lp_dma_port_reset:core_reset:dma_data:rst_n
+
+check-trace-lp-fault: eco-source lp-source
+	@mkdir -p $(CHECKS_DIR)
+	@for entry in $(LP_TRACE_CASES); do \
+	    IFS=: read -r name run port pin <<< "$$entry"; \
+	    out=$(CHECKS_DIR)/$$name.out; \
+	    echo "trace lp fault: tests/cases/$$name.patch, which the $$run run must show"; \
+	    $(LP_TRACE) --patch tests/cases/$$name.patch --work $(CHECKS_DIR)/$$name > $$out; status=$$?; \
+	    cat $$out; \
+	    if [ $$status -eq 0 ]; then echo "trace lp fault: $$name passed, expected a failure"; exit 1; fi; \
+	    grep -Eq "^\+test=$$run .*MISMATCH$$" $$out || { echo "trace lp fault: the $$run run did not differ"; exit 1; }; \
+	    sed -n "/^trace_compare: +test=$$run: first mismatch/,/^[^ ]/p" $$out | grep -q "^    $$port: reference" || \
+	        { echo "trace lp fault: the $$run run did not differ at $$port"; exit 1; }; \
+	    cycle=$$(sed -n "s/^trace_compare: +test=$$run: first mismatch at clk cycle \([0-9]*\)$$/\1/p" $$out); \
+	    level=$$(awk -v cycle="$$cycle" -v pin="$$pin:input" \
+	        'NR == 1 { for (i = 1; i <= NF; i++) if ($$i == pin) column = i } column && $$1 == cycle { print $$column }' \
+	        $(CHECKS_DIR)/$$name/reference_test_$$run.trace); \
+	    if [ "$$level" != 0 ]; then \
+	        echo "trace lp fault: the $$run run first differs in cycle $$cycle, where $$pin is '$$level'"; exit 1; \
+	    fi; \
+	    echo "trace lp fault: $$name failed as expected, $$port differs in cycle $$cycle of the $$run run with $$pin low"; \
+	done
+
+# Port trace of the low-power revision on the crossing testbench
+# The testbench in tests/crossing resets one domain of the ring crossing alone
+# after an odd number of core accesses and with an access in flight, which
+# the revision's testbench never does. Every run is compared whole, and each
+# must pass its own checks on both copies.
+CROSSING_BENCH := tests/crossing
+
+.PHONY: check-trace-lp-crossing
+check-trace-lp-crossing: eco-source lp-source
+	@mkdir -p $(CHECKS_DIR)
+	@set -o pipefail; $(PYTHON) scripts/trace_compare.py $(ECO_SOURCE) --candidate $(LP_SOURCE) \
+	    --bench $(CROSSING_BENCH) --simulator '$(RTL_SIMULATOR)' --work $(CHECKS_DIR)/trace_lp_crossing \
+	    | tee $(CHECKS_DIR)/trace_lp_crossing.out
+	@awk '/^\+/ { runs++; cycles += $$(NF-1); if ($$(NF-1) == 0) empty++; if ($$2 != "PASS" || $$3 != "PASS") failed++ } \
+	    END { printf "trace lp crossing: %d runs, %d clk cycles compared, %d with a failed check\n", runs, cycles, failed; \
+	          exit (runs == 0 || empty > 0 || failed > 0) }' \
+	    $(CHECKS_DIR)/trace_lp_crossing.out || { echo "trace lp crossing: a run compared no cycle or failed its checks"; exit 1; }
+
 .PHONY: checks checks-faults
 checks: check-scan-shift check-xcheck check-xcheck-netlist check-slvt check-trace
 checks-faults: check-scan-shift-faults check-xcheck-fault check-slvt-fault check-trace-fault check-trace-eco-fault

@@ -26,3 +26,25 @@ claim-loop-pairs: $(CLOSURE_LAYOUT_DIR)/6_final.odb
 	@RESULTS_DIR=$(CLOSURE_LAYOUT_DIR) laypnr -exit flow/claim_loop_pairs.tcl > $(CLOSURE_LAYOUT_DIR)/claim_loop_pairs.log 2>&1 \
 	    || { tail -20 $(CLOSURE_LAYOUT_DIR)/claim_loop_pairs.log; exit 1; }
 	@grep -E "^claim " $(CLOSURE_LAYOUT_DIR)/claim_loop_pairs.log
+
+# Power survey of the ECO revision's released layout
+# power-survey-signoff runs sign-off's power check on the layout, and
+# power-survey reads it with the RTL's registers and the enables of the
+# workload run.
+SURVEY_SIGNOFF ?= build/signoff/lp_survey
+SURVEY_LAYOUT_DIR ?= build/eco/flow
+SURVEY_DIR ?= build/survey
+
+.PHONY: power-survey-signoff power-survey power-survey-fault
+power-survey-signoff:
+	signoff run $(ECO_SIGNOFF_CONFIG) --only power --out $(SURVEY_SIGNOFF)
+
+power-survey: eco-source
+	@mkdir -p $(SURVEY_DIR)
+	$(PYTHON) scripts/power_survey.py --signoff $(SURVEY_SIGNOFF) --netlist $(SURVEY_LAYOUT_DIR)/6_final.v \
+	    --design $(ECO_DESIGN) --models $(ECO_SOURCE)/macros --simulator '$(RTL_SIMULATOR)' --work $(SURVEY_DIR) \
+	    | tee $(SURVEY_DIR)/survey.out; exit $${PIPESTATUS[0]}
+
+# The cases include a power table that misses 1 mW of cells, which must fail.
+power-survey-fault:
+	$(PYTHON) scripts/test_power_survey.py
