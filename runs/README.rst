@@ -232,6 +232,31 @@ of cells and taps (design review finding 15 of the grade's review).
      - +5.8
      - 7,968.7 (48.78%) grade
      - 8,431.7 base, 8,436.7 ECO, 8,487.0 grade and length check
+   * - Power survey of the ECO revision's released layout, sign-off's
+       power check only (``lp_survey.rst``)
+     - ``deed2b4``
+     - released ECO layout, 98.05 mW
+     - as ECO
+     - as ECO
+     - as ECO
+     - 7,983.0 (48.81%) base
+     - 8,436.7
+   * - Low-power revision, first layout, 23 banks (``lp_layout.rst``)
+     - working tree before ``89d7c3d``
+     - routed, GDS, all checks but the three crossing faults pass, 63.53 mW
+     - +110.9
+     - 0
+     - +1.9
+     - 7,156.3 (47.11%)
+     - 8,010.9
+   * - Low-power revision, 26 banks, with ``--record`` (``lp_layout.rst``)
+     - ``e0c6874``
+     - routed, GDS, SIGNOFF PASS, 62.36 mW
+     - +127.4
+     - 0
+     - +6.8
+     - 7,066.6 (46.92%), listed below the band
+     - 7,868.1
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim
@@ -264,3 +289,5 @@ unit:
      - +130.6
    * - Length-check revision of the grade, sign-off's extraction (commit ``d031d62``)
      - +130.6
+   * - Low-power revision, gated index file clocks, sign-off's extraction (commit ``e0c6874``)
+     - +146.3

@@ -108,3 +108,30 @@ rotorua_ude_eco,setup_slack_ns,0.117773
 rotorua_ude_eco,synth_cells,40898
 rotorua_ude_eco,timed_endpoints,56315
 rotorua_ude_eco,wire_length_um,577638
+rotorua_ude_lp,bench_alt_dma_beats_per_kcycle,1000
+rotorua_ude_lp,bench_alt_rx_beats_per_kcycle,1000
+rotorua_ude_lp,bench_cycles,11992
+rotorua_ude_lp,bench_dma_beats_per_kcycle,1000
+rotorua_ude_lp,bench_mcast16_4k_write_port_cycles,2080
+rotorua_ude_lp,bench_mcast16_cycles,182
+rotorua_ude_lp,bench_mcast16_port_bound,160
+rotorua_ude_lp,bench_mcast16_write_port_cycles,160
+rotorua_ude_lp,bench_mcast1_cycles,32
+rotorua_ude_lp,bench_ring_index_flood_cycles,9
+rotorua_ude_lp,bench_ring_index_idle_cycles,7
+rotorua_ude_lp,bench_rx_beats_per_kcycle,1000
+rotorua_ude_lp,bench_tx_beats_per_kcycle,1000
+rotorua_ude_lp,bench_tx_burst_cycles_32_headers,64
+rotorua_ude_lp,cell_area_um2,7868.14
+rotorua_ude_lp,core_area_um2,56094.9
+rotorua_ude_lp,die_area_um2,56162.6
+rotorua_ude_lp,excepted_endpoints,616
+rotorua_ude_lp,exceptions,10
+rotorua_ude_lp,hold_slack_ns,0.006764
+rotorua_ude_lp,max_delays_ns,1.176
+rotorua_ude_lp,period_ns,1.176
+rotorua_ude_lp,power_mw,62.3624
+rotorua_ude_lp,setup_slack_ns,0.127429
+rotorua_ude_lp,synth_cells,32679
+rotorua_ude_lp,timed_endpoints,54051
+rotorua_ude_lp,wire_length_um,541523
