@@ -194,3 +194,18 @@ the new nets start at the cache's job stage and end at the header builder.
 The closure report on the revision's sign-off extraction gives the loop
 +130.6 ps at SS in mode ``func`` (``make mtu-closure-report``), as in the
 grade.
+
+Low-power revision
+==================
+
+The low-power revision gates the index files' read and write clocks, and
+the loop starts at the producer and consumer files' read clock, so a late
+gated read clock would take its margin directly. Each file's gates stand
+where the released tree put the file's buffer and drive like its 12x
+buffer, and in the revision's layout the read clocks arrive 1.2 ps before
+(producer) and 1.7 ps after (consumer) the mean register arrival at SS,
+against 16.2 ps and 3.1 ps after it in the rebuilt base layout
+(``runs/lp_layout.rst``). No claim unit register is in a gated bank. The
+closure report on the revision's sign-off extraction gives the loop
++146.3 ps at SS in mode ``func`` (``make lp-closure-report``), against
++132.3 ps in the ECO revision, so no gate was left out for the loop.

@@ -289,3 +289,81 @@ it.
      - The full-rate check at the end of the send_limits run of
        ``mtu/tb.patch``
 
+
+Review of the low-power revision
+================================
+
+The plan's section on the low-power revision and its limits were read
+against the specification, the released RTL, the macro models, the
+testbench's workload, the Liberty files and the records by one reader
+hunting faults at limits, errors and mode changes and against the budgets.
+The macro clock power (2.29 mW a pin, 15 pins), the saving from the
+workload's enable rates, the closing of the 78.0 mW goal, the limits'
+comment and the index files' read enable were recomputed and closed. Four
+faults were found, each fixed in the plan, and each names the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 22
+     - A gate's reset term taken from the domain's reset misses the
+       crossing's own resets. ``request_toggle`` resets on ``ring_reset``
+       or ``core_reset_in_ring``, so after a ring write and a core reset
+       alone a bank enabled on its load condition or ``ring_reset`` keeps
+       1 and the core replays the held write; the mirror case with
+       ``ack_toggle`` answers the first access after a ring reset with old
+       data.
+     - high
+     - Each gate's enable carries its registers' own reset terms. The
+       crossing's toggle, acknowledge and taken flops and every
+       synchronizer stay ungated, and no bank of the revision has a reset.
+     - The port trace of every run against the ECO revision
+       (``make check-trace-lp``, core_reset and ring_reset with accesses
+       in flight), the directed crossing runs (``make
+       check-trace-lp-crossing``), and the planted faults
+       ``ring_request_toggle_on_domain_reset``,
+       ``core_ack_toggle_on_domain_reset`` and
+       ``core_request_taken_on_domain_reset``
+   * - 23
+     - An x1 clock gate cannot drive a macro clock pin: into 23 to 25 fF it
+       gives 203 ps of transition at TT and 329 ps at SS against the
+       macro's 227 ps, 171 ps late, which would take the claim loop's
+       margin and hold at FF on the macro inputs.
+     - high
+     - Each macro gate stands where the released tree put the macro's
+       buffer, as an ``ICGx8DC`` cell with the drive of a 12x clock buffer;
+       the tree script finds the gated pins by query.
+     - Each macro clock pin's driver, arrival, transition and worst input
+       hold at SS and FF, the claim loop's slack and hold at FF, in the
+       layout record (``runs/lp_layout.rst``, ``make lp-layout-clock-pins``)
+   * - 24
+     - An enable wider than a register's own load condition corrupts it
+       once its multiplexer is gone: the cache's job stage banked on
+       ``lookup_wait | fill_match`` takes the next request's fields when a
+       fill arrives, and a reset term on unreset registers changes
+       ``fill_req_ah`` during reset.
+     - high
+     - A register loses its multiplexer only where its bank's enable is its
+       own load condition; banks are split by load condition and by reset;
+       no reset term goes on an unreset bank. The job stage stays as it
+       was.
+     - The port trace of every run; the planted faults
+       ``cache_job_stage_wide_enable`` (caught by the testbench) and
+       ``fill_request_handle_reset_term`` (caught by the trace)
+   * - 25
+     - An enable computed in the previous cycle cannot cover the first
+       cycle of a reset, so banks would reset one edge late and
+       ``fill_req_valid`` would stay high one cycle into reset.
+     - medium
+     - Every enable is the same cycle's combinational load condition,
+       latched by the gate while the clock is low.
+     - The port trace over the core_reset run, and the four-state check
+       that no control output is unknown after reset on the synthesized,
+       placed and final netlists

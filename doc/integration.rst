@@ -202,7 +202,10 @@ Two revisions are delivered at 850 MHz. They have the same outline, pins,
 macros, clock tree and placement, and differ only in the multicast loopback
 rule (see Multicast loopback (ECO revision) in the interface specification).
 A third build, the 1 GHz speed grade, has the ECO revision's function and
-its own layout in the same outline (section 1 GHz speed grade).
+its own layout in the same outline (section 1 GHz speed grade). A fourth,
+the low-power revision at 850 MHz, has the ECO revision's function with
+clock gating and its own layout in the same outline (section Low-power
+revision).
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +232,10 @@ its own layout in the same outline (section 1 GHz speed grade).
        counted in 0x011A
      - ``make mtu-handoff`` into ``build/g1000_mtu/flow/``, a metal-only
        ECO of the grade's routed layout
+   * - Low-power revision (850 MHz)
+     - As the ECO revision, at every port in every cycle
+     - ``make lp-handoff`` into ``build/lp/flow/``, synthesized and laid
+       out afresh with clock gates
 
 Use the ECO revision only with a driver that writes the bit as the
 interface specification states. With the bit clear in every context, both
@@ -388,6 +395,84 @@ and the 14 other clusters whole, 271 cells with all 16 flops.
 ``build/g1000_mtu/flow/spares_used.tsv`` lists the cells used, and
 ``make signoff`` checks that they drive their nets and that every other
 spare stays tied.
+
+Low-power revision
+==================
+
+The low-power revision runs at 850 MHz with the ECO revision's function.
+Each macro clock pin sits behind a clock gate enabled by the macro's own
+enable, and 26 banks of registers (5,900 flops) sit behind clock gates
+enabled by their own load conditions. Sign-off reads 62.36 mW on the
+workload run, against 98.05 mW for the ECO revision and a goal of 78.0 mW
+(``runs/lp_layout.rst``). The macros' share rests on their typical-only
+views and on the 3 mW per macro that the limits add, so every power figure
+of the revision is an estimate, as for the other revisions.
+
+What the chip sees differently:
+
+- Nothing at the pins. The outline, pins, pin order and supply pins are the
+  released ones, as sign-off's frozen check reports them, and every port
+  behaves as in the ECO revision in every cycle, in reset and after it.
+- A new layout inside the outline: macro places, grid and pin sides are
+  the base floorplan's, the cells, tree and wiring are the revision's own.
+  The mean clock insertion delay at the registers is 304.0 ps at SS and
+  184.9 ps at FF (288.7 and 175.5 ps in the base), and the port registers
+  stay within the port budgets' skew (20.3 ps at SS on sign-off's check),
+  so use the revision's own timing views (``make lp-handoff``).
+- Lower current: static IR drop is 0.92% on VDD and 0.84% on VSS with the
+  limits' 3 mW per macro, against 2.21% for the base.
+- In ``shift`` every clock gate is open and every macro stays disabled, as
+  in the other revisions.
+
+Spare cells: the revision carries the 1 GHz grade's set, 288 cells in 16
+clusters of the same kinds, made after global placement in the 16 tiles
+that hold the most logic, so it can take metal-only changes at 850 MHz.
+Their places follow the revision's own placement. Centres of the clusters
+in um, from ``build/lp/flow/spare_cells.tsv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Cluster
+     - Centre x, y
+     - Cluster
+     - Centre x, y
+   * - 0
+     - 101.2, 125.6
+     - 8
+     - 63.6, 97.8
+   * - 1
+     - 179.2, 23.5
+     - 9
+     - 10.3, 55.3
+   * - 2
+     - 146.0, 132.3
+     - 10
+     - 109.7, 98.0
+   * - 3
+     - 158.6, 57.1
+     - 11
+     - 108.6, 4.7
+   * - 4
+     - 145.2, 92.3
+     - 12
+     - 63.2, 13.6
+   * - 5
+     - 12.7, 97.0
+     - 13
+     - 173.9, 48.8
+   * - 6
+     - 64.2, 121.2
+     - 14
+     - 179.0, 129.5
+   * - 7
+     - 10.3, 20.8
+     - 15
+     - 158.6, 24.8
+
+No spare is used, and ``make signoff`` checks that each stays placed as
+listed with its inputs tied low and its output open.
 
 Hand-off views
 ==============

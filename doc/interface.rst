@@ -253,7 +253,7 @@ revisions check it:
 
    * - Revision
      - A work request above 4,096 bytes
-   * - Base and ECO revisions (850 MHz), 1 GHz grade
+   * - Base, ECO and low-power revisions (850 MHz), 1 GHz grade
      - Not checked: you must not post one
    * - Length-check revision (1 GHz grade, metal-only ECO)
      - Dropped and counted in 0x011A, as below
@@ -1062,6 +1062,15 @@ reset.
 Each domain sees the other's reset through a two-flop synchronizer. The node
 starts answering ERROR within 3 ``ring_clk`` edges of the core entering
 reset, and serves the core again once STATUS[0] reads 0.
+
+Low-power revision
+==================
+
+The low-power revision at 850 MHz has the ECO revision's function. It gates
+the macro clocks and banks of registers inside the block, and every port
+behaves as in the ECO revision in every cycle, in reset and after it. Where
+this specification names the ECO revision, the low-power revision is meant
+too. Its ports, register map, latencies and rates are unchanged.
 
 Multicast loopback (ECO revision)
 =================================

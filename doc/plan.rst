@@ -774,6 +774,124 @@ M2 to M4. The new nets lie on M2 to M4, the two state nets are routed again
 there as they lay before, and every other wire is held. ``runs/mtu_eco.rst``
 gives the slack, transition and layers as built.
 
+Low-power revision at 850 MHz
+=============================
+
+The 850 MHz product is over its power budget, so it gets a low-power
+revision with the same function, pins and outline. It implements the ECO
+revision's function and is synthesized and laid out afresh in the released
+outline, with the released pins and pin order, like the 1 GHz grade. The
+base and ECO revisions stay as released. Its RTL change is ``lp/rtl.patch``,
+applied after the ECO's patches to a copy (``make lp-source``), and its
+build is ``make lp-TARGET`` into ``build/lp``, with the 850 MHz constraints
+and the layout settings of ``flow/lp.tcl`` (``LOW_POWER = 1``). Every port
+must behave as in the ECO revision in every cycle of every testbench run.
+
+Power budget
+------------
+
+Sign-off's power check on the ECO revision's released layout reads
+98.05 mW on the workload run (``runs/lp_survey.rst``). Of that, 39.0 mW are
+the 3 mW per macro that the limits add, which no change here can reduce.
+The macros' own Liberty power is 36.17 mW, and it is clock power: each
+macro clock pin takes 1.345 pJ on each edge, 2.287 mW at 850 MHz, whether
+or not the macro is enabled, and enabling one adds at most 0.008 mW. The
+standard cells take 22.88 mW, of which the 12,515 flops take 12.44 mW and
+the clock tree 5.16 mW.
+
+A gate on a macro clock pin saves the pin's power in the cycles in which
+its enable is low. Over the whole workload run the payload, cache and send
+context macros are enabled in 31% to 37% of the cycles, and the receive
+context, completion stage and both index files in 0.7% to 1.9%, the group
+table never:
+
+.. math::
+
+   P_{macro} = 2.287\ \mathrm{mW} \times \sum_{15\ \mathrm{pins}} (1 - r_{pin}) = 28.2\ \mathrm{mW}
+
+A register bank behind a gate saves the clock and sequential power of its
+flops, about 1.41 uW a flop (17.60 mW over 12,515 flops), in the cycles in
+which it does not load. The writer's ten replica contexts (0.1% load rate)
+and six output queue words (11%), the RX parser's two descriptor slots
+(0.5%) and its two header beats (0.9%), the cache's held fill (0.1%), the
+multicast table's ring access and staged words (0%) and the payload
+buffer's held write (55%) hold 5,900 flops in 26 banks and project about
+7.8 mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - Item
+     - Survey (mW)
+     - Saving (mW)
+     - Budget (mW)
+   * - ECO revision on the workload run
+     - 98.05
+     -
+     - 98.05
+   * - Macro clock gates (15 pins)
+     -
+     - 28.2
+     - 69.9
+   * - Register banks (5,900 flops)
+     -
+     - 7.8
+     - 62.0
+   * - Gates' own power, new tree
+     -
+     - -1.0
+     - 63.0
+   * - Goal
+     -
+     -
+     - 78.0
+
+The budget keeps 15 mW for the error in these estimates. Banks that load
+nearly every cycle (the RX skid and main stages, the DMA and TX output
+registers) save nothing and stay ungated, as do the reset synchronizers,
+the ring crossing's toggle, acknowledge, taken and synchronizer flops, and
+every register whose bank would be under 16 flops. The macro power rests on
+typical-only views, so every power figure here is an estimate.
+
+Gating rules
+------------
+
+A gate latches its enable while the clock is low, so a bank's enable is the
+combinational load condition of the same cycle, never a registered
+prediction. A register loses its recirculating multiplexer only when its
+bank's enable equals its own load condition, and banks are split by load
+condition and by reset. Every bank of this revision holds registers without
+reset, so no enable carries a reset term. A macro's gate is enabled by
+exactly the enable that its wrapper gives the macro (``ce & ~scan_en``, and
+for each register file ``ren`` and ``wen`` apart), and the macro holds its
+read data and contents while that enable is low, so gating its clock moves
+no cycle. In ``shift`` the test enable (``scan_en``) opens every gate.
+
+Clock tree
+----------
+
+An x1 gate into a 23 fF macro clock pin gives 134 ps of delay and a 268 ps
+transition at SS, against the macro's 227 ps limit, so the tree script
+finds every gated macro pin by query, puts its gate where the released tree
+puts the macro's own buffer (on the parent net of the nearest register's
+leaf buffer) and gives it the ``ICGx8DC`` cell, whose 35 ps and 38 ps at
+23 fF match the 12x clock buffer used there before. The claim loop starts
+at the index files' read clock, so its slack is recorded with the gates in
+place (``doc/claim_loop.rst``).
+
+Area
+----
+
+Gating removes the multiplexers of the gated banks, so synthesis gives
+8,219 cells and 834 um2 fewer than for the ECO revision, and utilization at
+global placement falls from the release's 48.81% to 46.92%, under the
+floorplan check's band of 48% +/- 1%. The outline is fixed by the chip's
+slot and no cell is added to reach a size, so the check lists the figure
+with its cause for this level (``lp/low_utilization.txt``) and still fails
+a value above the band. The 1 GHz grade's spare cells (16 clusters) are placed
+as in the grade, so this revision can take metal-only changes at 850 MHz.
+
 Verification
 ============
 

@@ -8,11 +8,14 @@ ASAP7 at 850 MHz (SS, 0.63 V, 100 C), with 13 SRAM macros and an L-shaped
 outline whose north-east notch belongs to the port's transport block. A
 second speed grade runs the same function at 1 GHz in the same outline, and
 its length-check revision, a metal-only ECO on the grade's spare cells,
-drops work requests above the 4 KB MTU.
+drops work requests above the 4 KB MTU. A low-power revision at 850 MHz
+gates the macro clocks and banks of registers and draws 62 mW on the
+workload run, against 98 mW for the released revisions.
 
 ![Floorplan of the routed block, routing hidden](runs/floorplan.png)
 
-**Status: release 1.2.** Four levels are signed off in the fixed outline:
+**Status: release 1.2, with the low-power revision signed off and release
+1.3 open.** Four levels are signed off in the fixed outline:
 the base revision and the functional ECO (block-multicast-loopback) at
 850 MHz, the 1 GHz speed grade, which implements the ECO revision's
 function from synthesis to GDS at 1.000 ns, and the grade's length-check
@@ -21,8 +24,10 @@ requests above 4,096 bytes. One `make signoff SIGNOFF_FLAGS=--release` from
 a clean checkout of commit `5a79d36` built all four and gave SIGNOFF PASS at
 the release bars for each, with the project's own checks passing on every
 final layout, in 96 minutes (`runs/signoff_release_1_2.rst`). The figures
-below come from that run. The commits after `5a79d36` change documents
-only.
+below come from that run, but for the low-power revision's column, which
+comes from the whole sign-off run on the working tree of commit `e0c6874`
+(SIGNOFF PASS, `runs/lp_layout.rst`). The low-power revision is a fifth
+level in the same outline, signed off but not yet in a release run.
 
 Releases are named by commit; the repository carries no tags.
 
@@ -43,27 +48,27 @@ cell added, moved or resized (`runs/mtu_eco.rst`). Slack figures
 are sign-off's, at SS for setup and FF for hold, with extracted parasitics
 and 5% OCV. Where the grade's target differs, the cell says so.
 
-| Target | Specification | Base revision | ECO revision | 1 GHz grade | Length check (1 GHz) |
-|---|---|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns); the grade 1 GHz (1.000 ns); SS, 5% OCV, 35 ps uncertainty | setup slack +117.6 ps (func), +757.5 ps (shift) | +117.8 ps (func), +736.3 ps (shift) | +89.9 ps (func), +552.1 ps (shift) | +90.4 ps (func), +552.1 ps (shift) |
-| Port budgets | 470 to 640 ps at 850 MHz; the grade's shares of 1 ns (40.0%, 50.2%, 54.5%, 45.1%) | met | met | met; worst port path `wr_valid` +89.9 ps | met; worst `wr_valid` +90.4 ps |
-| Hold, FF and SS | >= 0 with 8 ps uncertainty | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +5.8 ps at FF, +21.1 ps at SS |
-| RX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 |
-| TX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 |
-| Address-handle hit | <= 7 cycles accept to first header beat | 5 (asserted on every hit) | 5 | 5 | 5 |
-| Fixed outline | 250.614 x 224.1 um, `die_area_um2` <= 56,163 | 56,162.6 um2 | 56,162.6 um2 (frozen: outline, pins, pin order, clock tree, placement) | 56,162.6 um2 (frozen: outline, pins, pin order) | 56,162.6 um2 (frozen: base layers, clock tree, pins, pin order, outline, M5 to M7 and V4 to V6) |
-| Starting utilization | 48% of the L core (floorplan check: 48% +/- 1% at global placement) | 48.81% at global placement | as base | 48.78% (7,968.7 um2 of cells and taps) | as grade (no cell added) |
-| SLVT share | <= 28% of cells | 0% | 0% | 2.20% | 2.20% |
-| Routing layers | M1 to M7 | M1 to M7, no router violation, no DRC marker in the judged rules | same | same | same; the change on M2 to M4 |
-| Static IR drop | <= 2.5% per rail; 3 mW per macro, the grade 3.53 mW at 1 GHz activity | 2.21% (estimate: typical-only macro views) | 2.21% | 1.19% VDD, 1.08% VSS (2.60% on the released grid) | 1.19% VDD, 1.08% VSS |
-| Power on the workload run | recorded | 98.05 mW (estimate, as above) | 98.05 mW | 115.29 mW | 115.30 mW |
-| Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,945 placed with taps, fill, scan, tree and repair | 52,983 placed | 41,059 synthesized, 288 spare cells | 41,067 synthesized from its RTL (sign-off's `equiv` reference); layout: the grade's cells, 17 spares rewired |
-| Scan | shift through all 16 chains | 16 chains, 12,515 flops (own check) | same | same | same |
-| Equivalence | layout netlist equal to its RTL | sign-off `equiv` and `rtl` | also `make equivalence-eco` in two steps; the direct proof ended undecided | sign-off `equiv` and `rtl`, and `make grade-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make mtu-equivalence-final` (EQUIVALENT) |
-| ECO disturbance | <= 200 cells added or moved | | 39 added, 0 moved (0 resized, 1 removed, 96 nets rerouted) | | 0 added, 0 moved, 0 removed, 0 resized, 37 nets rerouted |
-| Claim loop | one cycle; recorded before and after each change | +132.2 ps on sign-off's extraction (`doc/claim_loop.rst`) | +132.3 ps | -43.7 ps on the released layout at 1 GHz, +130.6 ps in the grade | +130.6 ps |
-| Spare cells | about 1% of the logic, for metal-only changes | | | 288 in 16 clusters (`doc/integration.rst`) | 17 used (16 in cluster 9, 1 in cluster 2), 271 left |
-| Testbench | coverage and mutants | 12 runs, 99.8% of lines, 99.8% of branches, 29 of 30 and 18 of 20 mutants | same runs with the ECO's loopback checks, same figures | the ECO revision's testbench, same figures | the grade's testbench with the length checks (`mtu/tb.patch`), 99.8% of lines and branches, 29 of 30 and 18 of 20 mutants, 4 planted faults caught |
+| Target | Specification | Base revision | ECO revision | 1 GHz grade | Length check (1 GHz) | Low power (850 MHz) |
+|---|---|---|---|---|---|---|
+| Core clock | 850 MHz (1.176 ns); the grade 1 GHz (1.000 ns); SS, 5% OCV, 35 ps uncertainty | setup slack +117.6 ps (func), +757.5 ps (shift) | +117.8 ps (func), +736.3 ps (shift) | +89.9 ps (func), +552.1 ps (shift) | +90.4 ps (func), +552.1 ps (shift) | +127.4 ps (func), +760.4 ps (shift) |
+| Port budgets | 470 to 640 ps at 850 MHz; the grade's shares of 1 ns (40.0%, 50.2%, 54.5%, 45.1%) | met | met | met; worst port path `wr_valid` +89.9 ps | met; worst `wr_valid` +90.4 ps | met; port register skew 20.3 ps at SS |
+| Hold, FF and SS | >= 0 with 8 ps uncertainty | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +6.8 ps at FF, +18.3 ps at SS |
+| RX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 |
+| TX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 |
+| Address-handle hit | <= 7 cycles accept to first header beat | 5 (asserted on every hit) | 5 | 5 | 5 | 5 |
+| Fixed outline | 250.614 x 224.1 um, `die_area_um2` <= 56,163 | 56,162.6 um2 | 56,162.6 um2 (frozen: outline, pins, pin order, clock tree, placement) | 56,162.6 um2 (frozen: outline, pins, pin order) | 56,162.6 um2 (frozen: base layers, clock tree, pins, pin order, outline, M5 to M7 and V4 to V6) | 56,162.6 um2 (frozen: outline, pins, pin order) |
+| Starting utilization | 48% of the L core (floorplan check: 48% +/- 1% at global placement) | 48.81% at global placement | as base | 48.78% (7,968.7 um2 of cells and taps) | as grade (no cell added) | 46.92% (7,066.6 um2 of cells and taps), below the band and listed: gating removed the banks' multiplexers |
+| SLVT share | <= 28% of cells | 0% | 0% | 2.20% | 2.20% | 0% |
+| Routing layers | M1 to M7 | M1 to M7, no router violation, no DRC marker in the judged rules | same | same | same; the change on M2 to M4 | same |
+| Static IR drop | <= 2.5% per rail; 3 mW per macro, the grade 3.53 mW at 1 GHz activity | 2.21% (estimate: typical-only macro views) | 2.21% | 1.19% VDD, 1.08% VSS (2.60% on the released grid) | 1.19% VDD, 1.08% VSS | 0.92% VDD, 0.84% VSS |
+| Power on the workload run | recorded; the low-power revision at most 78.0 mW | 98.05 mW (estimate, as above) | 98.05 mW | 115.29 mW | 115.30 mW | 62.36 mW (goal at most 78.0 mW; estimate, typical-only macro views) |
+| Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,945 placed with taps, fill, scan, tree and repair | 52,983 placed | 41,059 synthesized, 288 spare cells | 41,067 synthesized from its RTL (sign-off's `equiv` reference); layout: the grade's cells, 17 spares rewired | 32,679 synthesized, 47,503 placed; 44 clock gates, 7,037 gated flops, 288 spare cells |
+| Scan | shift through all 16 chains | 16 chains, 12,515 flops (own check) | same | same | same | same |
+| Equivalence | layout netlist equal to its RTL | sign-off `equiv` and `rtl` | also `make equivalence-eco` in two steps; the direct proof ended undecided | sign-off `equiv` and `rtl`, and `make grade-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make mtu-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make lp-equivalence-final` (EQUIVALENT) |
+| ECO disturbance | <= 200 cells added or moved | | 39 added, 0 moved (0 resized, 1 removed, 96 nets rerouted) | | 0 added, 0 moved, 0 removed, 0 resized, 37 nets rerouted | |
+| Claim loop | one cycle; recorded before and after each change | +132.2 ps on sign-off's extraction (`doc/claim_loop.rst`) | +132.3 ps | -43.7 ps on the released layout at 1 GHz, +130.6 ps in the grade | +130.6 ps | +146.3 ps |
+| Spare cells | about 1% of the logic, for metal-only changes | | | 288 in 16 clusters (`doc/integration.rst`) | 17 used (16 in cluster 9, 1 in cluster 2), 271 left | 288 in 16 clusters, none used |
+| Testbench | coverage and mutants | 12 runs, 99.8% of lines, 99.8% of branches, 29 of 30 and 18 of 20 mutants | same runs with the ECO's loopback checks, same figures | the ECO revision's testbench, same figures | the grade's testbench with the length checks (`mtu/tb.patch`), 99.8% of lines and branches, 29 of 30 and 18 of 20 mutants, 4 planted faults caught | the ECO revision's testbench, 99.8% of lines and branches, 28 of 30 and 18 of 20 mutants; 6 planted faults caught by the testbench, the port trace or the crossing testbench |
 
 ## Using the repository
 
@@ -72,20 +77,24 @@ that each step needs, and their versions, are listed in
 [tools/README.rst](tools/README.rst). The project's sign-off is the
 installed `signoff` command, configured in `signoff/` with one configuration
 for each level: `rotorua_ude.toml` (base), `rotorua_ude_eco.toml` (ECO),
-`rotorua_ude_1000.toml` (1 GHz grade) and `rotorua_ude_1000_mtu.toml` (the
-grade's length-check revision).
+`rotorua_ude_1000.toml` (1 GHz grade), `rotorua_ude_1000_mtu.toml` (the
+grade's length-check revision) and `rotorua_ude_lp.toml` (the low-power
+revision).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench, coverage and mutants, placement, equivalence of the placed netlist, the early sign-off run, the floorplan and abstract checks and their fault cases, the ECO revision's testbench, the 1 GHz grade's testbench, placement, early run, floorplan and spare checks, and the length-check revision's testbench, its port trace against the grade with the fault case, and the base-layer digest's fault cases |
+| `make ci` | The test command: testbench, coverage and mutants, placement, equivalence of the placed netlist, the early sign-off run, the floorplan and abstract checks and their fault cases, the ECO revision's testbench, the 1 GHz grade's testbench, placement, early run, floorplan and spare checks, the length-check revision's testbench, its port trace against the grade with the fault case, and the base-layer digest's fault cases, and the low-power revision's testbench, port traces with their fault cases, placement, early run, floorplan and spare checks |
 | `make synth` | Synthesis into `build/synth/` |
 | `make place` | Floorplan, power grid, placement and scan into `build/flow/` |
 | `make handoff` | The base revision: clock tree, routing, GDS, LEF, Liberty, netlist, SPEF and SDC in `build/flow/` |
 | `make handoff-eco` | The ECO revision on the routed base database, with the same views in `build/eco/flow/` |
 | `make grade-handoff` | The 1 GHz grade from its own synthesis, with the same views in `build/g1000/flow/`; `make grade-TARGET` runs any target for the grade |
 | `make mtu-layout`, `make mtu-handoff` | The length-check revision: the base-layer digest check, the metal-only ECO on the grade's routed layout, and the same views in `build/g1000_mtu/flow/`; `make mtu-TARGET` runs any target with the revision's folders, and `make mtu-survey` surveys a layout before or after the change |
-| `make signoff` | All four levels from a clean checkout: the four whole sign-off runs, equivalence of the ECO, grade and length-check layouts, the length check's port trace, and the own checks on every final layout (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make lp-handoff` | The low-power revision from its own synthesis, with the same views in `build/lp/flow/`; `make lp-TARGET` runs any target for it, and `make lp-layout-clock-pins` writes its macro clock pin, port register and clock gate enable reports |
+| `make signoff` | All five levels from a clean checkout: the five whole sign-off runs, equivalence of the ECO, grade, length-check and low-power layouts, the length check's and the low-power revision's port traces, and the own checks on every final layout (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make checks` | Scan shift through every chain, unknowns after reset, SLVT share, port traces against the freeze candidate and of the ECO revision against the base |
+| `make check-trace-lp`, `make check-trace-lp-crossing` | The low-power RTL traced against the ECO revision's in every run of the testbench and of the crossing testbench (`tests/crossing`) |
+| `make power-survey` | Sign-off's power of a layout by macro and unit, the RTL's registers by class and the enables of the workload run (`runs/lp_survey.rst`) |
 | `make check-trace-mtu`, `make check-base-digest` | The length-check RTL traced against the grade's in every run up to its first request above 4,096 bytes, and the grade's layout held to the release 1.1 digest of its base layers |
 | `make closure-report` | Worst paths, electrical margins and the claim loop on a sign-off run's parasitics |
 | `make picture`, `make grade-picture`, `make mtu-picture` | The floorplan picture above, the grade's with its spare cells (`runs/floorplan_g1000.png`), and the length-check revision's with the spares it used (`runs/floorplan_g1000_mtu.png`) |
@@ -159,6 +168,32 @@ sign-off and the attempts before it.
 
 ![The length-check revision, routing hidden, the spare cells it uses in red](runs/floorplan_g1000_mtu.png)
 
+## Low-power revision
+
+The low-power revision (`signoff/rotorua_ude_lp.toml`, which includes the
+locked limits with a goal of at most 78.0 mW on the workload run) is the
+ECO revision's function at 850 MHz, synthesized and laid out afresh in the
+released outline with the released pins and pin order. Its RTL change is
+`lp/rtl.patch`, applied after the ECO's patches to a copy in
+`build/lp/source/`: a clock gate on every macro clock pin, enabled by the
+macro's own enable, and 26 banks of unreset registers (5,900 flops: the
+writer's replica contexts and output queue, the RX parser's header beats
+and descriptor slots, the cache's held fill, the multicast table's ring
+registers and the payload buffer's held write) behind clock gates enabled
+by their own load conditions. `make check-trace-lp` shows that every port
+behaves as in the ECO revision in every cycle of every run, and `make
+check-trace-lp-crossing` does so for directed resets of one side of the
+ring crossing. The tree script puts each macro gate where the released
+tree put the macro's buffer, with a 12x drive. The survey
+(`runs/lp_survey.rst`) measured where the 98.05 mW go and projected the
+savings; the layout record (`runs/lp_layout.rst`) has the attempts, power
+by group and macro before and after, the macro clock pins, gate enables and
+claim loop. Utilization at global placement is 46.92%, below the floorplan
+check's band, because the gates removed the banks' multiplexers; the check
+lists it for this level (`lp/low_utilization.txt`).
+
+![The low-power revision, routing hidden, clock gates in red](runs/floorplan_lp.png)
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the floorplan, clocking and the
@@ -169,7 +204,7 @@ sign-off and the attempts before it.
 - `doc/design_review.rst`: faults found in the plan and the runs that cover them.
 - `doc/integration.rst`: notes for chip integration, both revisions, the
   1 GHz grade with its port budgets and spare cells, its length-check
-  revision, and the hand-off views.
+  revision, the low-power revision, and the hand-off views.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Closed and open
@@ -191,10 +226,41 @@ cells, plan, integration notes and review rows; the grade's length-check
 revision as a metal-only ECO, with its RTL and testbench patches, directed
 checks and planted faults, port trace against the grade, base-layer digest,
 survey, own checks and review rows; release 1.2 of all four levels from a
-clean checkout. The signoff pending list is empty; the testbench's pending
-list is the locked one, and no testbench fault was found. Nothing is open.
+clean checkout; the low-power revision at 850 MHz with macro and register
+clock gating, from its RTL patch, port traces against the ECO revision,
+crossing testbench and planted faults to its survey, layout, sign-off
+(62.36 mW against the 78.0 mW goal), own checks and review rows. The
+signoff pending list is empty; the testbench's pending list is the locked
+one, and no testbench fault was found.
+
+Open: release 1.3, one `make signoff SIGNOFF_FLAGS=--release` of all five
+levels from a clean checkout. Until it has run, the low-power revision's
+figures come from the whole sign-off run on the working tree of commit
+`e0c6874` (`runs/lp_layout.rst`) and the other columns from release 1.2.
 
 Weaknesses, listed and left alone:
+
+- The low-power revision's utilization at global placement, 46.92%, lies
+  under the floorplan check's band of 48% +/- 1%, because gating removed
+  the banks' multiplexers in an outline that the chip fixes. The check
+  lists it for this level and still fails a value above the band.
+- Two mutants of sign-off's draw on the low-power RTL survive besides the
+  listed ones (the tag macro's enable stuck at 1, and the payload buffer's
+  `~write_held` stuck at 1 in a read select). By reading of the RTL, not by
+  proof, neither changes a port; both would only raise the power, and no
+  check of the project sees a macro enabled more often than it needs
+  (`runs/lp_layout.rst`).
+- The crossing testbench depends on timing: its ring reset must fall inside
+  the 64-cycle index clear after a core reset, and it checks index accesses
+  against the answer latency of its own fixed clocks. It covers only QP 9's
+  indices and no context, multicast or invalidate access through the
+  crossing. Its trace is seen failing only in sign-off's fault runs, not in
+  a fault case of its own.
+- The port trace does not record `ring_clk` edges; ring ports are sampled
+  at `clk` edges, three or more per ring cycle, which sees every change
+  only because every ring output is a flop.
+- Power is judged at the typical corner only, and its macro share rests on
+  typical-only views; no power figure at SS or FF was run.
 
 - Three mutants survive that no port-level test grounded in the
   specification sees (`runs/mutants.rst`). Two of them are taken as
