@@ -120,6 +120,13 @@ picture: $(FLOORPLAN_IMAGE)
 
 # Run what continuous integration runs
 ci:
+	$(MAKE) ci-base
+	$(MAKE) -j2 --output-sync=line ci-grade ci-lp
+
+# The grade's and the low-power revision's parts build in folders of their
+# own, so CI runs them side by side once the base and ECO parts are done.
+.PHONY: ci-base ci-grade ci-lp
+ci-base:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) layout-gates-case
@@ -130,6 +137,8 @@ ci:
 	$(MAKE) check-abstract-fault
 	$(MAKE) eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
+
+ci-grade:
 	$(MAKE) grade-source
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_g1000
 	$(MAKE) grade-place
@@ -141,6 +150,8 @@ ci:
 	signoff run $(MTU_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_g1000_mtu
 	$(MAKE) check-trace-mtu check-trace-mtu-fault
 	$(MAKE) check-base-digest-fault
+
+ci-lp:
 	$(MAKE) lp-source
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_lp
 	$(MAKE) check-trace-lp check-trace-lp-crossing check-trace-lp-fault

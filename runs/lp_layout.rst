@@ -358,4 +358,7 @@ project sees a macro enabled more often than it needs.
 
 Not run: a power check at SS or FF (sign-off's is at TT), and a
 cycle-exact comparison of the final netlist's ports with the RTL's (the
-netlist is proved equal instead).
+netlist is proved equal instead). The plan's third technique, recovering
+hold buffers and clock tree after gating and isolating operands, was not
+tried: the two gating techniques met the goal with 15.6 mW to spare, and
+the hold buffers now take 0.35 mW (0.22 mW before), the clock tree 3.11 mW.
