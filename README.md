@@ -101,12 +101,17 @@ revision).
 | `make model` | The Murphi models of the buffer-claim protocol, outside CI (needs the Debian package `rumur`) |
 
 `build/` may be a link to a folder elsewhere. Every result in it is rebuilt
-from committed files. `make ci` took 915 s on a clean clone of commit
-`5a79d36` with an empty home folder and a bare environment, alone on the
-machine. It runs the grade's testbench, placement, early run and floorplan
-and spare checks, and the length-check revision's testbench, port trace and
-digest fault cases; the grade's layout after placement, the length check's
-ECO stage and the whole sign-off runs are left to `make signoff`.
+from committed files. `make ci` took 1,636 s on a clean clone of commit
+`9d5dd78` with an empty home folder and a bare environment, beside the
+release run 1.3, which took most of the machine's cores; it had not been
+timed alone with the low-power part when these figures were written (915 s
+for release 1.2's CI alone on `5a79d36`). It runs the base and ECO parts,
+then the grade's part (testbench, placement, early run, floorplan and spare
+checks, the length-check revision's testbench, port trace and digest fault
+cases) and the low-power revision's part (testbench, port traces with their
+fault cases, synthesis, placement, early run, floorplan and spare checks)
+side by side; the layouts after placement, the length check's ECO stage
+and the whole sign-off runs are left to `make signoff`.
 
 ## RTL freeze and the ECO
 
