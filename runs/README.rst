@@ -257,6 +257,18 @@ of cells and taps (design review finding 15 of the grade's review).
      - +6.8
      - 7,066.6 (46.92%), listed below the band
      - 7,868.1
+   * - Release run 1.3 of all five levels from a clean checkout
+       (``signoff_release_1_3.rst``)
+     - ``b04be58``
+     - base, ECO, grade, length check and low power routed, GDS, SIGNOFF
+       PASS at the release bars
+     - +117.6 base, +117.8 ECO, +89.9 grade, +90.4 length check, +127.4
+       low power
+     - 0
+     - +5.8, low power +6.8
+     - 7,968.7 (48.78%) grade, 7,066.6 (46.92%) low power
+     - 8,431.7 base, 8,436.7 ECO, 8,487.0 grade and length check, 7,868.1
+       low power
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim

@@ -14,20 +14,19 @@ workload run, against 98 mW for the released revisions.
 
 ![Floorplan of the routed block, routing hidden](runs/floorplan.png)
 
-**Status: release 1.2, with the low-power revision signed off and release
-1.3 open.** Four levels are signed off in the fixed outline:
+**Status: release 1.3.** Five levels are signed off in the fixed outline:
 the base revision and the functional ECO (block-multicast-loopback) at
 850 MHz, the 1 GHz speed grade, which implements the ECO revision's
-function from synthesis to GDS at 1.000 ns, and the grade's length-check
+function from synthesis to GDS at 1.000 ns, the grade's length-check
 revision, a metal-only ECO of the grade's routed layout that drops work
-requests above 4,096 bytes. One `make signoff SIGNOFF_FLAGS=--release` from
-a clean checkout of commit `5a79d36` built all four and gave SIGNOFF PASS at
-the release bars for each, with the project's own checks passing on every
-final layout, in 96 minutes (`runs/signoff_release_1_2.rst`). The figures
-below come from that run, but for the low-power revision's column, which
-comes from the whole sign-off run on the working tree of commit `e0c6874`
-(SIGNOFF PASS, `runs/lp_layout.rst`). The low-power revision is a fifth
-level in the same outline, signed off but not yet in a release run.
+requests above 4,096 bytes, and the low-power revision at 850 MHz, which
+implements the ECO revision's function with macro and register clock
+gating from synthesis to GDS. One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit `b04be58` built all five and gave SIGNOFF
+PASS at the release bars for each, with the project's own checks passing on
+every final layout, in 212 minutes (`runs/signoff_release_1_3.rst`). The
+figures below come from that run. The commits after `b04be58` change
+documents and run the CI's grade and low-power parts side by side.
 
 Releases are named by commit; the repository carries no tags.
 
@@ -36,6 +35,7 @@ Releases are named by commit; the repository carries no tags.
 | 1.0 (base and ECO at 850 MHz) | `2a8e7c9` | release run on a clean checkout of `8e549ff` (`runs/signoff_release.rst`) |
 | 1.1 (adds the 1 GHz grade) | `fe51f65` | release run on a clean checkout of `fe51f65` (`runs/signoff_release_1_1.rst`) |
 | 1.2 (adds the grade's length-check revision) | `5a79d36` | release run on a clean checkout of `5a79d36` (`runs/signoff_release_1_2.rst`) |
+| 1.3 (adds the low-power revision) | `b04be58` | release run on a clean checkout of `b04be58` (`runs/signoff_release_1_3.rst`) |
 
 ## Targets and results
 
@@ -238,10 +238,8 @@ crossing testbench and planted faults to its survey, layout, sign-off
 signoff pending list is empty; the testbench's pending list is the locked
 one, and no testbench fault was found.
 
-Open: release 1.3, one `make signoff SIGNOFF_FLAGS=--release` of all five
-levels from a clean checkout. Until it has run, the low-power revision's
-figures come from the whole sign-off run on the working tree of commit
-`e0c6874` (`runs/lp_layout.rst`) and the other columns from release 1.2.
+Release 1.3 of all five levels from a clean checkout closes the list.
+Nothing is open.
 
 Weaknesses, listed and left alone:
 
