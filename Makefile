@@ -14,6 +14,11 @@ export SPEED_GRADE
 LOW_POWER ?= 0
 export LOW_POWER
 
+# Outline of the layout settings: L for the released levels, rect in the
+# compact derivative's make
+OUTLINE ?= L
+export OUTLINE
+
 # First RTL freeze candidate, against which every later RTL is traced
 TRACE_REFERENCE := 9c1ae694f62540b131596b230b3b201281468aa2
 
@@ -29,6 +34,17 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# Levels side by side
+# make -j N signoff runs the levels' sign-offs side by side, each as one
+# serial chain of steps: every make below the top level (or below
+# PARALLEL_AT, which CI sets) runs its targets in turn, because a level's
+# steps share folders.
+ifneq ($(MAKELEVEL),0)
+ifneq ($(MAKELEVEL),$(PARALLEL_AT))
+.NOTPARALLEL:
+endif
+endif
 
 include tools/tools.mk
 include tools/layout.mk
@@ -70,7 +86,8 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	    $(FLOORPLAN_FLAGS)
 
 check-floorplan-faults:
-	$(PYTHON) scripts/test_check_floorplan.py
+	$(PYTHON) scripts/test_check_floorplan.py --global-def $(LAYOUT_DIR)/3_1_global.def \
+	    --placed-def $(LAYOUT_DIR)/3_place.def --work $(LAYOUT_DIR)/check_cases
 
 # Hold the final layout to the spare cells that placement listed
 # The case leaves a spare flop's clock open, which the check must report.
@@ -107,6 +124,24 @@ check-abstract-fault:
 	grep -q "^cover: M6 leaves .*FAIL$$" $(CHECKS_DIR)/abstract_fault.out || { echo "abstract fault: the open column on M6 was not reported"; exit 1; }; \
 	echo "abstract fault: failed as expected, the notch obstructed on M4 and the west column open on M6"
 
+# The rectangle's case leaves M5 open over an east strip and obstructs M8,
+# and the L's case read as a rectangle must fail on its outline.
+.PHONY: check-abstract-rect-fault
+ABSTRACT_RECT_CASE := tests/cases/abstract_rect_open.lef
+check-abstract-rect-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "abstract fault: $(ABSTRACT_RECT_CASE), which must fail"
+	@$(PYTHON) scripts/check_abstract.py $(ABSTRACT_RECT_CASE) --def tests/cases/abstract_rect_def.txt --outline rect \
+	    --layers $(ABSTRACT_LAYERS) > $(CHECKS_DIR)/abstract_rect_fault.out; status=$$?; \
+	cat $(CHECKS_DIR)/abstract_rect_fault.out; \
+	if [ $$status -eq 0 ]; then echo "abstract fault: passed, expected a failure"; exit 1; fi; \
+	grep -q "^cover: M5 leaves .*FAIL$$" $(CHECKS_DIR)/abstract_rect_fault.out || { echo "abstract fault: the open strip on M5 was not reported"; exit 1; }; \
+	grep -q "^free: M8 obstructed above M7, FAIL$$" $(CHECKS_DIR)/abstract_rect_fault.out || { echo "abstract fault: the obstruction on M8 was not reported"; exit 1; }; \
+	$(PYTHON) scripts/check_abstract.py $(ABSTRACT_CASE) --def tests/cases/abstract_outline_def.txt --outline rect \
+	    --layers $(ABSTRACT_LAYERS) > $(CHECKS_DIR)/abstract_rect_shape.out; \
+	grep -q "^outline: 6 corners, not a plain rectangle, FAIL$$" $(CHECKS_DIR)/abstract_rect_shape.out || { echo "abstract fault: the L was taken for a rectangle"; exit 1; }; \
+	echo "abstract fault: failed as expected, M5 open, M8 obstructed and the L refused as a rectangle"
+
 # Draw the routed block without its routing
 FLOORPLAN_IMAGE = $(LAYOUT_DIR)/layout_floorplan.png
 $(FLOORPLAN_IMAGE): $(LAYOUT_DIR)/6_final.def scripts/floorplan_image.py
@@ -121,11 +156,13 @@ picture: $(FLOORPLAN_IMAGE)
 # Run what continuous integration runs
 ci:
 	$(MAKE) ci-base
-	$(MAKE) -j2 --output-sync=line ci-grade ci-lp
+	$(MAKE) lp-source rect-source
+	$(MAKE) -j3 --output-sync=line PARALLEL_AT=1 ci-grade ci-lp ci-rect
 
-# The grade's and the low-power revision's parts build in folders of their
-# own, so CI runs them side by side once the base and ECO parts are done.
-.PHONY: ci-base ci-grade ci-lp
+# The grade's, the low-power revision's and the derivative's parts build in
+# folders of their own, so CI runs them side by side once the base and ECO
+# parts are done and the two shared source copies are made.
+.PHONY: ci-base ci-grade ci-lp ci-rect
 ci-base:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
@@ -155,10 +192,23 @@ ci-lp:
 	$(MAKE) lp-source
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_lp
 	$(MAKE) check-trace-lp check-trace-lp-crossing check-trace-lp-fault
+	$(MAKE) check-macro-enables-lp check-macro-enables-lp-fault
 	$(MAKE) lp-place
 	$(MAKE) lp-early
 	$(MAKE) lp-check-floorplan
 	$(MAKE) lp-check-spares SPARES_DEF=$(LP_DIR)/flow/3_place.def
+
+# The derivative's bench is the low-power revision's byte for byte, so CI
+# runs it once, in ci-lp, and leaves the derivative's to make signoff.
+ci-rect:
+	$(MAKE) check-rect-source check-rect-source-fault
+	signoff run $(RECT_SIGNOFF_CONFIG) --only lock,design --out build/signoff/ci_rect
+	$(MAKE) rect-place
+	$(MAKE) rect-early
+	$(MAKE) rect-check-floorplan
+	$(MAKE) rect-check-floorplan-faults
+	$(MAKE) check-abstract-rect-fault
+	$(MAKE) rect-check-spares SPARES_DEF=$(RECT_DIR)/flow/3_place.def
 
 # Run the whole sign-off and the project's own checks on both revisions
 # The base revision is signed off first, and the ECO revision is then built
@@ -170,8 +220,8 @@ FINAL_CHECK_INPUTS = SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v XCHECK_NETLIST=$(LAYOU
 ECO_CHECK_INPUTS = SCAN_NETLIST=build/eco/flow/6_final.v XCHECK_NETLIST=build/eco/flow/6_final.v \
     SLVT_LAYOUT=build/eco/flow/6_final.def FLOORPLAN_DEF=build/eco/flow/6_final.def
 
-.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-lp
-signoff: signoff-base signoff-eco signoff-grade signoff-mtu signoff-lp
+.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-lp signoff-rect
+signoff: signoff-base signoff-eco signoff-grade signoff-mtu signoff-lp signoff-rect
 
 signoff-base: handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
@@ -369,8 +419,79 @@ signoff-lp: signoff-base
 	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) lp-equivalence-final
 	$(MAKE) check-trace-lp check-trace-lp-crossing
+	$(MAKE) check-macro-enables-lp check-macro-enables-lp-fault
 	$(MAKE) lp-check-scan-shift lp-check-xcheck-netlist lp-check-slvt lp-check-floorplan \
 	    lp-check-spares lp-check-spares-fault $(LP_CHECK_INPUTS)
+
+# Compact derivative in a rectangular outline
+# The derivative implements the low-power revision's RTL byte for byte in a
+# rectangle of its own. Its copy of the sources takes the low-power
+# revision's patches, and check-rect-source holds the copy to the low-power
+# revision's. make rect-TARGET runs TARGET in a make of its own with the
+# low-power settings, the rectangle's settings and its own folders.
+RECT_DIR := build/rect
+RECT_SOURCE := $(RECT_DIR)/source
+RECT_DESIGN := $(RECT_DIR)/design.json
+RECT_SIGNOFF_CONFIG := signoff/rotorua_ude_rect.toml
+
+$(RECT_DESIGN): $(call content,rect_source,$(LP_PATCHES) design.json $(wildcard rtl/*.v tb/*.sv macros/*.v) scripts/eco_design.py)
+	@echo "rect: applying $(words $(LP_PATCHES)) patches to a copy in $(RECT_SOURCE)"
+	@rm -rf $(RECT_SOURCE) && mkdir -p $(RECT_SOURCE)
+	@cp -r rtl tb macros design.json $(RECT_SOURCE)/
+	@for p in $(LP_PATCHES); do patch -p1 -s -N -d $(RECT_SOURCE) < $$p || { echo "rect: $$p does not apply"; exit 1; }; done
+	@$(PYTHON) scripts/eco_design.py $(RECT_SOURCE)/design.json $(RECT_SOURCE) $@
+
+RECT_MAKE = $(MAKE) --no-print-directory SPEED_GRADE=850 LOW_POWER=1 OUTLINE=rect SIGNATURE_DIR=$(RECT_DIR)/signatures \
+    SYNTH_DESIGN=$(RECT_DESIGN) SYNTH_DIR=$(RECT_DIR)/synth LAYOUT_DIR=$(RECT_DIR)/flow \
+    LAYOUT_NETLIST=$(RECT_DIR)/synth/$(TOP).v PLACED_NETLIST=$(RECT_DIR)/flow/3_place.v \
+    EQ_SYNTH_DIR=$(BUILD_REAL)/rect/synth/eq EQ_PLACED_DIR=$(BUILD_REAL)/rect/flow/eq \
+    EQ_FINAL_DIR=$(BUILD_REAL)/rect/flow/eq_final \
+    CHECKS_DIR=$(RECT_DIR)/checks SIGNOFF_CONFIG=$(RECT_SIGNOFF_CONFIG) EARLY_OUT=build/signoff/early_rect \
+    CLOSURE_SIGNOFF=build/signoff/rotorua_ude_rect PICTURE_OUT=runs/floorplan_rect.png \
+    PICTURE_MARK='--mark *_gate.u_icg --mark-label "clock gates"'
+
+.PHONY: rect-source check-rect-source check-rect-source-fault
+rect-source: $(RECT_DESIGN)
+
+rect-%: $(RECT_DESIGN) FORCE
+	@$(RECT_MAKE) $*
+
+# The derivative's copy of the sources equals the low-power revision's, file
+# for file, and its design description differs only in the copy's folder.
+# The fault case plants a one-character change in a copy of the copy.
+check-rect-source: $(LP_DESIGN) $(RECT_DESIGN)
+	$(PYTHON) scripts/source_copy.py $(LP_SOURCE) $(RECT_SOURCE) --designs $(LP_DESIGN) $(RECT_DESIGN)
+
+check-rect-source-fault: $(RECT_DESIGN)
+	@rm -rf $(RECT_DIR)/checks/source_fault && mkdir -p $(RECT_DIR)/checks/source_fault
+	@cp -r $(RECT_SOURCE) $(RECT_DIR)/checks/source_fault/source
+	@sed -i '0,/<=/s/<=/= /' $(RECT_DIR)/checks/source_fault/source/rtl/ude_claim.v
+	@echo "rect source fault: ude_claim.v changed in a copy, which must fail"
+	@$(PYTHON) scripts/source_copy.py $(LP_SOURCE) $(RECT_DIR)/checks/source_fault/source \
+	    > $(RECT_DIR)/checks/source_fault/out.txt; status=$$?; cat $(RECT_DIR)/checks/source_fault/out.txt; \
+	if [ $$status -eq 0 ]; then echo "rect source fault: passed, expected a failure"; exit 1; fi; \
+	grep -q "^differs: rtl/ude_claim.v" $(RECT_DIR)/checks/source_fault/out.txt || \
+	    { echo "rect source fault: the changed file was not named"; exit 1; }; \
+	echo "rect source fault: failed as expected, rtl/ude_claim.v differs"
+
+# Sign-off of the derivative and the project's checks on it
+# Its outline and pins are its own, so it needs no released layout and runs
+# beside the other levels. The low-power make makes its own copy of the
+# sources once, first, so that the copy is settled before it is compared.
+RECT_CHECK_INPUTS = SCAN_NETLIST=$(RECT_DIR)/flow/6_final.v SCAN_CHAINS=$(RECT_DIR)/flow/scan_chains.tsv \
+    XCHECK_NETLIST=$(RECT_DIR)/flow/6_final.v SLVT_LAYOUT=$(RECT_DIR)/flow/6_final.def \
+    FLOORPLAN_DEF=$(RECT_DIR)/flow/6_final.def
+
+.PHONY: signoff-rect
+signoff-rect: $(LP_DESIGN) $(RECT_DESIGN)
+	@$(LP_MAKE) $(LP_DESIGN)
+	$(MAKE) check-rect-source check-rect-source-fault
+	$(MAKE) rect-handoff rect-layout-clock-pins
+	signoff run $(RECT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) rect-equivalence-final
+	$(MAKE) rect-layout-stage-report REPORT_STAGE=6_final STAGE_SPEF=build/signoff/rotorua_ude_rect/parasitics/SS.spef
+	$(MAKE) rect-check-scan-shift rect-check-xcheck-netlist rect-check-slvt rect-check-floorplan \
+	    rect-check-spares rect-check-spares-fault $(RECT_CHECK_INPUTS)
 
 clean:
 	rm -rf build/*

@@ -20,6 +20,29 @@ set_dont_touch [get_nets scan_en_tree_*]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Buffer each input port again
+# Setup repair can take the buffer off a port with a single load (rst_n in
+# the compact derivative), and sign-off wants a buffer between every port
+# and the logic. Ports that kept theirs are left as they are.
+set rebuffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {[llength $loads]} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -buffer_name port_buffer -net_name port_net
+        lappend rebuffered [$bterm getName]
+    }
+}
+puts "ports: [llength $rebuffered] inputs buffered again [join $rebuffered]"
 detailed_placement
 
 # Fill the rows

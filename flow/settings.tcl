@@ -151,3 +151,17 @@ if {$low_power == 1} {
 } elseif {$low_power != 0} {
     error "LOW_POWER must be 0 or 1, not $low_power"
 }
+
+# Compact derivative
+# OUTLINE is L for the released outline and rect for the compact
+# derivative, which implements the low-power revision in a rectangle; its
+# changes to the settings above stand in rect.tcl.
+set outline_shape [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "L"}]
+if {$outline_shape eq "rect"} {
+    if {$low_power != 1} {
+        error "the compact derivative implements the low-power revision, so it needs LOW_POWER 1"
+    }
+    source [file join [file dirname [info script]] rect.tcl]
+} elseif {$outline_shape ne "L"} {
+    error "OUTLINE must be L or rect, not $outline_shape"
+}

@@ -44,7 +44,7 @@ puts "views: wrote rotorua_ude_$corner.lib"
 # would keep the transport block out of it. Its obstructions are replaced by
 # the south band and the west column of the L on the routing layers up to
 # M7. The layers above stay free for the chip's grid, and the pins stay as
-# written.
+# written. The derivative's rectangle is obstructed whole on the same layers.
 if {$corner eq "slow"} {
     set lef_file $results_dir/views/rotorua_ude.lef
     write_abstract_lef -bloat_occupied_layers $lef_file
@@ -54,17 +54,24 @@ if {$corner eq "slow"} {
     set dbu [$block getDbUnitsPerMicron]
     set width [expr {round($die_width * $dbu)}]
     set height [expr {round($die_height * $dbu)}]
-    set inner_x [expr {round($notch_x * $dbu)}]
-    set inner_y [expr {round($notch_y * $dbu)}]
-    set outline [list {0 0} [list 0 $height] [list $inner_x $height] [list $inner_x $inner_y] \
-                     [list $width $inner_y] [list $width 0]]
+    if {$outline_shape eq "rect"} {
+        # The derivative's abstract is a plain rectangle. A rectangular die
+        # comes back as a closed polygon.
+        set outline [list {0 0} [list $width 0] [list $width $height] [list 0 $height] {0 0}]
+        set rectangles [list [list 0 0 $width $height]]
+    } else {
+        set inner_x [expr {round($notch_x * $dbu)}]
+        set inner_y [expr {round($notch_y * $dbu)}]
+        set outline [list {0 0} [list 0 $height] [list $inner_x $height] [list $inner_x $inner_y] \
+                         [list $width $inner_y] [list $width 0]]
+        set rectangles [list [list 0 0 $width $inner_y] [list 0 $inner_y $inner_x $height]]
+    }
     set die_outline [[$block getDieAreaPolygon] getPoints]
     if {$die_outline ne $outline} {
-        error "views: the die outline $die_outline is not the floorplan's L $outline"
+        error "views: the die outline $die_outline is not the floorplan's outline $outline"
     }
 
-    # Obstruct the L on each routing layer
-    set rectangles [list [list 0 0 $width $inner_y] [list 0 $inner_y $inner_x $height]]
+    # Obstruct the outline on each routing layer
     set tech [ord::get_db_tech]
     set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
     set obstruction "  OBS\n"
@@ -96,5 +103,5 @@ if {$corner eq "slow"} {
     set lef_out [open $lef_file w]
     puts -nonewline $lef_out $lef_text
     close $lef_out
-    puts "views: wrote rotorua_ude.lef, the L obstructed on [join $obstructed {, }]"
+    puts "views: wrote rotorua_ude.lef, the $outline_shape obstructed on [join $obstructed {, }]"
 }
