@@ -2,6 +2,7 @@
 """Check the LEF abstract against the die outline of the layout."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -14,6 +15,8 @@ def parse_args():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the same layout")
     parser.add_argument("--layers", nargs="+", required=True,
                         help="layers whose obstructions must cover the whole outline")
+    parser.add_argument("--outline", choices=("L", "rect"), default=os.environ.get("OUTLINE", "L"),
+                        help="outline that the layout must have, by default the OUTLINE of the environment")
     return parser.parse_args()
 
 
@@ -178,6 +181,16 @@ def main():
         print(f"size: {size[0]} x {size[1]} um does not match the die, FAIL")
         faults += 1
 
+    # Hold the die to its outline
+    corners = outline.num_points_hull()
+    expected = 4 if args.outline == "rect" else 6
+    shape = "a plain rectangle" if args.outline == "rect" else "an L"
+    if corners == expected and outline.is_box() == (args.outline == "rect"):
+        print(f"outline: {corners} corners, {shape}")
+    else:
+        print(f"outline: {corners} corners, not {shape}, FAIL")
+        faults += 1
+
     # Keep the notch free on every layer
     for layer in sorted(obstructions):
         region = db.Region()
@@ -196,7 +209,21 @@ def main():
             print(f"notch: {layer} obstructs {outside.area() / units ** 2:.3f} um2 outside the die, FAIL")
             faults += 1
 
-    # Cover the L on each routing layer
+    # Leave the layers above the covered ones free for the chip
+    levels = [int(match.group(1)) for match in map(re.compile(r"M(\d+)$").match, args.layers) if match]
+    top = max(levels, default=0)
+    above = []
+    for layer in sorted(obstructions):
+        match = re.fullmatch(r"([MV])(\d+)", layer)
+        if match is None or int(match.group(2)) >= top + (match.group(1) == "M"):
+            above.append(layer)
+    if above:
+        print(f"free: {', '.join(above)} obstructed above M{top}, FAIL")
+        faults += 1
+    else:
+        print(f"free: no obstruction above M{top}")
+
+    # Cover the outline on each routing layer
     for layer in args.layers:
         region = db.Region()
         for values in obstructions.get(layer, []):

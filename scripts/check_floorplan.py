@@ -33,6 +33,30 @@ PIN_SIDES = [
     (("rx_",), "notch_south", 0.0, 1.0),
 ]
 
+# Targets of the compact derivative
+RECT_UTILIZATION_PCT = 60.0
+RECT_ASPECT_RATIO = (1.0, 1.25)
+RECT_DIE_AREA_UM2 = 38100.0
+SITE_WIDTH_UM = 0.054
+ROW_HEIGHT_UM = 0.27
+RECT_PIN_SIDES = [
+    (("wr_", "fill_"), "west", 0.0, 1.0),
+    (("db_",), "west", 0.0, 1.0),
+    (("dma_",), "west", 0.0, 1.0),
+    (("tx_",), "east", 0.0, 1.0),
+    (("rx_",), "east", 0.0, 1.0),
+    (("cq_",), "south", 0.0, 1.0),
+    (("ring_in_", "ring_out_"), "south", 0.0, 1.0),
+    (("scan_",), "south", 0.0, 1.0),
+    (("clk", "rst_n", "ring_clk", "ring_rst_n"), "south", 0.0, 1.0),
+]
+
+# Groups that share an edge, from north to south
+RECT_PIN_ORDER = [
+    ("west", [("wr_", "fill_"), ("db_",), ("dma_",)]),
+    ("east", [("tx_",), ("rx_",)]),
+]
+
 REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -348,7 +372,7 @@ def read_settings(path):
     """Evaluate the flow's settings in tclsh and return its variables."""
     names = ["platform_dir", "tech_lef", "cell_lefs", "macro_lefs", "die_width", "die_height",
              "min_routing_layer", "max_routing_layer", "notch_layers", "scan_chain_count",
-             "macro_halo", "ring_scan_chain"]
+             "macro_halo", "ring_scan_chain", "outline_shape"]
     script = "proc set_thread_count {args} {}\n"
     script += f"source {{{path}}}\n"
     for name in names:
@@ -378,9 +402,10 @@ def check_settings(report, settings):
     high = layer_number(settings["max_routing_layer"])
     report.check("settings.routing_layers", low is not None and high is not None and 1 <= low <= high <= 7,
                  f"signal routing on {settings['min_routing_layer']} to {settings['max_routing_layer']}, allowed M1 to M7")
-    covered = set(settings["notch_layers"].split())
-    report.check("settings.notch_layers", covered >= set(ALLOWED_LAYERS),
-                 f"the notch is obstructed on {' '.join(sorted(covered))}")
+    if settings["outline_shape"] != "rect":
+        covered = set(settings["notch_layers"].split())
+        report.check("settings.notch_layers", covered >= set(ALLOWED_LAYERS),
+                     f"the notch is obstructed on {' '.join(sorted(covered))}")
     report.check("settings.scan_chains", settings["scan_chain_count"] == str(SCAN_CHAINS),
                  f"{settings['scan_chain_count']} chains planned, {SCAN_CHAINS} required")
 
@@ -415,16 +440,46 @@ def outline(report, layout):
     return notch
 
 
-def utilization_verdict(value, listed):
+def rect_outline(report, layout):
+    xs = sorted({x for x, _ in layout.die})
+    ys = sorted({y for _, y in layout.die})
+    width = xs[-1] - xs[0]
+    height = ys[-1] - ys[0]
+    is_rect = len(layout.die) == 4 and len(xs) == 2 and len(ys) == 2 and width > 0 and height > 0
+    report.check("outline.shape", is_rect,
+                 f"die is {'a rectangle' if is_rect else f'not a rectangle but {len(layout.die)} corners'} "
+                 f"of {width / layout.dbu:.3f} x {height / layout.dbu:.3f} um")
+    if not is_rect:
+        return None
+
+    site = round(SITE_WIDTH_UM * layout.dbu)
+    row = round(ROW_HEIGHT_UM * layout.dbu)
+    off_grid = [x / layout.dbu for x in xs if x % site] + [y / layout.dbu for y in ys if y % row]
+    report.check("outline.grid", not off_grid,
+                 f"{width / site:g} sites of {SITE_WIDTH_UM} um by {height / row:g} rows of {ROW_HEIGHT_UM} um" +
+                 (f", {len(off_grid)} edges off the grid, such as {off_grid[0]:.3f} um" if off_grid else ""))
+
+    ratio = width / height
+    low, high = RECT_ASPECT_RATIO
+    report.check("outline.aspect_ratio", low <= ratio <= high,
+                 f"W/H is {ratio:.4f}, {low:.2f} to {high:.2f} required")
+
+    area = width * height / layout.dbu ** 2
+    report.check("outline.area", area <= RECT_DIE_AREA_UM2,
+                 f"die area {area:.1f} um2, at most {RECT_DIE_AREA_UM2:.0f} um2 required")
+    return (xs[0], ys[0], xs[-1], ys[-1])
+
+
+def utilization_verdict(value, listed, target=UTILIZATION_PCT):
     # Below the band is allowed only where a level lists its cause
-    if abs(value - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT:
+    if abs(value - target) <= UTILIZATION_TOLERANCE_PCT:
         return "PASS"
-    if value < UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT and listed:
+    if value < target - UTILIZATION_TOLERANCE_PCT and listed:
         return "LISTED"
     return "FAIL"
 
 
-def utilization(report, layout, masters, listed_cause=None):
+def utilization(report, layout, masters, listed_cause=None, target=UTILIZATION_PCT, area_name="L core"):
     core = polygon_area(layout.die) / layout.dbu ** 2
     cells = 0.0
     macros = 0.0
@@ -443,8 +498,8 @@ def utilization(report, layout, masters, listed_cause=None):
                  f"{len(unknown)} cell types without a LEF" + (f", such as {sorted(unknown)[0]}" if unknown else ""))
     value = 100.0 * (cells + macros) / core
     detail = (f"{value:.2f}% ({cells:.1f} um2 of cells and taps, {macros:.1f} um2 of macros, "
-              f"{core:.1f} um2 of L core), {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f}% required")
-    verdict = utilization_verdict(value, listed_cause is not None)
+              f"{core:.1f} um2 of {area_name}), {target:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f}% required")
+    verdict = utilization_verdict(value, listed_cause is not None, target)
     if verdict == "LISTED":
         report.listed("utilization.global_placement", f"{detail}; below the band, listed: {listed_cause}")
     else:
@@ -488,7 +543,10 @@ def keep_outs(report, layout, masters, sites, notch, halo):
 
     pins = [name for name, pin in layout.pins.items() for _, rect in pin["shapes"] if overlaps(rect, notch)]
     report.check("notch.pins", not pins, f"{len(pins)} pin shapes inside the notch" + (f", such as {pins[0]}" if pins else ""))
+    halo_keep_outs(report, layout, masters, halo, notch)
 
+
+def halo_keep_outs(report, layout, masters, halo, notch=None, die=None):
     # Keep cells out of the macro halos
     margin = round(halo * layout.dbu) - 1
     macro_boxes = []
@@ -510,12 +568,26 @@ def keep_outs(report, layout, masters, sites, notch, halo):
                  f"{len(crowded)} cells inside a {halo} um macro halo" + (f", such as {crowded[0][0]} at {crowded[0][1]}" if crowded else ""))
 
     clashes = [(a[0], b[0]) for i, a in enumerate(macro_boxes) for b in macro_boxes[i + 1:] if overlaps(a[2], b[2])]
-    outside = [name for name, _, box in macro_boxes if overlaps(box, notch)]
+    if notch is not None:
+        outside = [name for name, _, box in macro_boxes if overlaps(box, notch)]
+        where = "in the notch"
+    else:
+        outside = [name for name, _, box in macro_boxes
+                   if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]]
+        where = "outside the die"
     report.check("macros.overlap", not clashes and not outside,
-                 f"{len(clashes)} overlapping pairs, {len(outside)} in the notch")
+                 f"{len(clashes)} overlapping pairs, {len(outside)} {where}")
 
 
-def pin_sides(report, layout, notch):
+def port_of(name):
+    return re.sub(r"\[\d+\]$", "", name.replace("\\", ""))
+
+
+def matches(port, prefixes):
+    return any(port == prefix or (prefix.endswith("_") and port.startswith(prefix)) for prefix in prefixes)
+
+
+def pin_sides(report, layout, notch, rules=PIN_SIDES):
     xs = [x for x, _ in layout.die]
     ys = [y for _, y in layout.die]
     width = max(xs) - min(xs)
@@ -526,15 +598,8 @@ def pin_sides(report, layout, notch):
     for name, pin in layout.pins.items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
-        port = re.sub(r"\[\d+\]$", "", name.replace("\\", ""))
-        rule = None
-        for prefixes, edge, low, high in PIN_SIDES:
-            for prefix in prefixes:
-                if port == prefix or (prefix.endswith("_") and port.startswith(prefix)):
-                    rule = (edge, low, high)
-                    break
-            if rule:
-                break
+        port = port_of(name)
+        rule = next(((edge, low, high) for prefixes, edge, low, high in rules if matches(port, prefixes)), None)
         if rule is None:
             wrong.append(f"{name} has no side")
             continue
@@ -550,6 +615,8 @@ def pin_sides(report, layout, notch):
                 ok &= x0 == 0 and low * height <= cy <= high * height
             elif edge == "south":
                 ok &= y0 == 0 and low * width <= cx <= high * width
+            elif edge == "east":
+                ok &= x1 == max(xs) and low * height <= cy <= high * height
             elif edge == "notch_west":
                 span = notch[3] - notch[1]
                 ok &= x1 == notch[0] and notch[1] + low * span <= cy <= notch[1] + high * span
@@ -567,6 +634,40 @@ def pin_sides(report, layout, notch):
     supply_count = sum(1 for pin in layout.pins.values() if pin["use"] in ("POWER", "GROUND") and pin["shapes"])
     report.check("pins.supply", supply_count >= 2 and not supply,
                  f"{supply_count} supply pins, {len(supply)} shapes off {SUPPLY_PIN_LAYER}")
+
+
+def rect_pin_plan(report, layout, die):
+    north = [name for name, pin in layout.pins.items() if pin["use"] not in ("POWER", "GROUND")
+             for _, rect in pin["shapes"] if rect[1] <= die[3] <= rect[3]]
+    report.check("pins.north_edge", not north,
+                 f"{len(north)} signal pin shapes on the north edge, none allowed" + (f", such as {north[0]}" if north else ""))
+
+    # Compare the groups that share an edge, by pin centre
+    heights = {}
+    for name, pin in layout.pins.items():
+        if pin["use"] in ("POWER", "GROUND") or not pin["shapes"]:
+            continue
+        centre = sum((y0 + y1) / 2 for _, (_, y0, _, y1) in pin["shapes"]) / len(pin["shapes"])
+        for _, groups in RECT_PIN_ORDER:
+            for prefixes in groups:
+                if matches(port_of(name), prefixes):
+                    heights.setdefault(prefixes, []).append((centre, name))
+    faults = []
+    order = []
+    for edge, groups in RECT_PIN_ORDER:
+        order.append(f"{' over '.join('/'.join(prefixes) for prefixes in groups)} on the {edge} edge")
+        for prefixes in groups:
+            if prefixes not in heights:
+                faults.append(f"no {'/'.join(prefixes)} pin")
+        for upper, lower in zip(groups, groups[1:]):
+            if upper in heights and lower in heights:
+                low_pin = min(heights[upper])
+                high_pin = max(heights[lower])
+                if low_pin[0] <= high_pin[0]:
+                    faults.append(f"{high_pin[1]} at {high_pin[0] / layout.dbu:.3f} um is not south of "
+                                  f"{low_pin[1]} at {low_pin[0] / layout.dbu:.3f} um")
+    report.check("pins.order", not faults,
+                 ", ".join(order) + (f", {len(faults)} faults: {faults[0]}" if faults else ""))
 
 
 def layers(report, layout):
@@ -837,6 +938,17 @@ def main():
 
     print(f"reading {args.settings}", flush=True)
     settings = read_settings(args.settings)
+    shape = settings["outline_shape"]
+    if shape not in ("L", "rect"):
+        report.check("inputs", False, f"{args.settings} gives the outline as {shape}, not L or rect")
+        print(f"floorplan check: {len(report.failures)} failed", flush=True)
+        return 1
+    # The rectangle's band leaves no room for a listed shortfall
+    if shape == "rect" and listed_cause is not None:
+        report.check("inputs", False, "the rectangle's utilization band takes no listed cause")
+        print(f"floorplan check: {len(report.failures)} failed", flush=True)
+        return 1
+    print(f"outline {shape}", flush=True)
     check_settings(report, settings)
 
     masters = {}
@@ -854,15 +966,25 @@ def main():
 
     print(f"reading {args.global_def}", flush=True)
     global_layout = Layout(args.global_def)
-    utilization(report, global_layout, masters, listed_cause)
+    if shape == "rect":
+        utilization(report, global_layout, masters, None, RECT_UTILIZATION_PCT, "rectangle")
+    else:
+        utilization(report, global_layout, masters, listed_cause)
 
     print(f"reading {args.placed_def}", flush=True)
     layout = Layout(args.placed_def)
     placed(report, layout, masters)
-    notch = outline(report, layout)
-    if notch is not None:
-        keep_outs(report, layout, masters, sites, notch, float(settings["macro_halo"]))
-        pin_sides(report, layout, notch)
+    if shape == "rect":
+        die = rect_outline(report, layout)
+        if die is not None:
+            halo_keep_outs(report, layout, masters, float(settings["macro_halo"]), die=die)
+            pin_sides(report, layout, None, RECT_PIN_SIDES)
+            rect_pin_plan(report, layout, die)
+    else:
+        notch = outline(report, layout)
+        if notch is not None:
+            keep_outs(report, layout, masters, sites, notch, float(settings["macro_halo"]))
+            pin_sides(report, layout, notch)
     layers(report, layout)
 
     # Collect the nets of each macro, leaving out wide ones such as the clock

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import re
 import functools
 import struct
 import sys
@@ -31,6 +32,7 @@ ORIENTATIONS = {"N": db.Trans.R0, "W": db.Trans.R90, "S": db.Trans.R180, "E": db
 
 INK = 0x1a1a1a
 MARK = 0xd62728
+HOT = 0xff8c00
 
 
 def parse_args():
@@ -42,6 +44,7 @@ def parse_args():
     parser.add_argument("--mark", help="instance pattern to draw in red, such as spare_*, or @FILE for the "
                         "instances in the second column of a list such as an ECO's spares_used.tsv")
     parser.add_argument("--mark-label", default="spare cells", help="label of the marked instances")
+    parser.add_argument("--hot", help="congestion report of the global router, whose gcells are drawn in orange")
     return parser.parse_args()
 
 
@@ -204,15 +207,28 @@ def main():
     die = outline.bbox()
     notch = db.Region(die) - db.Region(outline)
     notch_box = notch.bbox()
-    layer_names = ["notch", "cells", "macros", "outline", "scale", "marked"] + [group[0] for group in PIN_GROUPS]
+    layer_names = ["notch", "cells", "macros", "outline", "scale", "marked", "hot"] + [group[0] for group in PIN_GROUPS]
     layers = {name: layout.layer(number, 0) for number, name in enumerate(layer_names)}
     labels = []
 
+    # Leave room for the east edge's labels, a third row of south labels
+    # and the band above a rectangle
+    if notch.is_empty():
+        picture_box = db.Box(die.left - 14 * um, die.bottom - 21 * um, die.right + 14 * um, die.top + 14 * um)
+    else:
+        picture_box = db.Box(die.left - 14 * um, die.bottom - 16 * um, die.right + 4 * um, die.top + 4 * um)
+    pixels_per_um = args.width * um / picture_box.width()
+
     # Draw the outline and the notch
+    # A rectangle has no notch, so its notes and scale bar stand in a band
+    # above the north edge, which carries no pins.
     top.shapes(layers["outline"]).insert(outline)
-    top.shapes(layers["notch"]).insert(notch)
-    labels.append(("notch", notch_box.center() + db.Vector(0, 14 * um), INK, False, True, None))
-    labels.append(("transport and ICRC block", notch_box.center() + db.Vector(0, 5 * um), INK, False, False, None))
+    if notch.is_empty():
+        note_band = die.top + 8 * um
+    else:
+        top.shapes(layers["notch"]).insert(notch)
+        labels.append(("notch", notch_box.center() + db.Vector(0, 14 * um), INK, False, True, None))
+        labels.append(("transport and ICRC block", notch_box.center() + db.Vector(0, 5 * um), INK, False, False, None))
 
     # Draw the cells, merged, and the macros with their names
     # Fill, decap and tap cells are left out, so the grey shows where logic
@@ -255,8 +271,29 @@ def main():
         clusters = marked.sized(2 * um).merged()
         top.shapes(layers["marked"]).insert(clusters)
         print(f"floorplan image: {args.mark} drawn as {clusters.count()} clusters")
-        labels.append((f"red: {args.mark_label}", notch_box.center() + db.Vector(0, -15 * um), MARK, False, False, None))
+        if notch.is_empty():
+            position = db.Point(die.left + 40 * um, note_band)
+        else:
+            position = notch_box.center() + db.Vector(0, -15 * um)
+        labels.append((f"red: {args.mark_label}", position, MARK, False, False, None))
     print(f"floorplan image: {macros} macros, standard cells merged into {cells.count()} polygons")
+
+    # Draw the router's congested gcells, widened so that they show
+    if args.hot:
+        hot = db.Region()
+        with open(args.hot) as report:
+            for line in report:
+                match = re.search(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)", line)
+                if match:
+                    x0, y0, x1, y1 = (round(float(value) * um) for value in match.groups())
+                    hot.insert(db.Box(x0, y0, x1, y1))
+        if hot.is_empty():
+            print(f"floorplan image: no gcell in {args.hot}")
+            return 1
+        print(f"floorplan image: {hot.count()} congested gcells from {args.hot}")
+        top.shapes(layers["hot"]).insert(hot.sized(um).merged())
+        position = db.Point(die.left + 40 * um, die.top + 3 * um) if notch.is_empty() else notch_box.center() + db.Vector(0, -22 * um)
+        labels.append(("orange: gcells over capacity", position, HOT, False, False, None))
 
     # Draw each pin as a bar out of its edge
     spans = {}
@@ -291,8 +328,11 @@ def main():
 
     # Label each group beside its stretch of edge
     # South labels alternate between two rows, because the clock group is
-    # too short for its name.
+    # too short for its name. The rectangle's south groups stand closer, so
+    # each of its labels takes the first of three rows where it clears the
+    # labels already placed.
     south_row = 0
+    south_rows = [[], [], []]
     for (index, dx, dy), (low, high, pin_bar) in sorted(spans.items(), key=lambda item: (item[0][1:], item[1][0])):
         group = PIN_GROUPS[index]
         middle = (low + high) // 2
@@ -301,17 +341,31 @@ def main():
         elif dx > 0:
             position, vertical = db.Point(pin_bar.right + 3 * um, middle), True
         elif dy < 0:
-            position, vertical = db.Point(middle, pin_bar.bottom - round((3.5 + 5 * (south_row % 2)) * um)), False
-            south_row += 1
+            if notch.is_empty():
+                half = round((text_pixels(group[0], False)[1] / pixels_per_um / 2 + 2) * um)
+                row = next((number for number, taken in enumerate(south_rows)
+                            if all(middle + half < left or middle - half > right for left, right in taken)),
+                           len(south_rows) - 1)
+                south_rows[row].append((middle - half, middle + half))
+            else:
+                row = south_row % 2
+                south_row += 1
+            position, vertical = db.Point(middle, pin_bar.bottom - round((3.5 + 5 * row) * um)), False
         else:
             position, vertical = db.Point(middle, pin_bar.top + 3 * um), False
         labels.append((group[0], position, group[2], vertical, False, None))
 
-    # Draw a scale bar in the notch
-    scale_left = notch_box.center().x - 25 * um
-    scale_bottom = notch_box.bottom + 25 * um
+    # Draw a scale bar in the notch, or above a rectangle with its label beside it
+    if notch.is_empty():
+        scale_left = die.right - 50 * um
+        scale_bottom = note_band - um // 2
+        scale_label = db.Point(scale_left - 8 * um, note_band)
+    else:
+        scale_left = notch_box.center().x - 25 * um
+        scale_bottom = notch_box.bottom + 25 * um
+        scale_label = db.Point(scale_left + 25 * um, scale_bottom - 3 * um)
     top.shapes(layers["scale"]).insert(db.Box(scale_left, scale_bottom, scale_left + 50 * um, scale_bottom + um))
-    labels.append(("50 um", db.Point(scale_left + 25 * um, scale_bottom - 3 * um), INK, False, False, None))
+    labels.append(("50 um", scale_label, INK, False, False, None))
 
     # Render the shapes
     view = lay.LayoutView()
@@ -327,6 +381,7 @@ def main():
         "outline": (0xffffff, 0x000000, 1, 2),
         "scale": (INK, INK, 0, 0),
         "marked": (MARK, MARK, 0, 1),
+        "hot": (HOT, HOT, 0, 1),
     }
     for group in PIN_GROUPS:
         styles[group[0]] = (group[2], group[2], 0, 0)
@@ -338,8 +393,7 @@ def main():
         node.dither_pattern = dither
         node.width = width
         view.insert_layer(view.end_layers(), node)
-    frame = db.Box(die.left - 14 * um, die.bottom - 16 * um, die.right + 4 * um, die.top + 4 * um)
-    target = frame.to_dtype(layout.dbu)
+    target = picture_box.to_dtype(layout.dbu)
     width = args.width
     height = round(width * target.height() / target.width())
     pixels = view.get_pixels_with_options(width, height, 0, 1, 1.0, target)

@@ -5,6 +5,7 @@ import argparse
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -60,6 +61,31 @@ def move_pin_west(text, layout, case):
     return text[:match.start()] + f"{match.group(1)}96 {height * 3 // 4}{match.group(4)}" + text[match.end():]
 
 
+def move_pin_north(text, layout, case):
+    xs = [x for x, _ in layout.die]
+    top = max(y for _, y in layout.die)
+    pin = layout.pins[case["pin"]]
+    reach = max(rect[3] for _, rect in pin["shapes"]) - pin["location"][1]
+    pattern = re.compile(rf"(- {re.escape(case['pin'])} \+ NET .*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))", re.S)
+    match = pattern.search(text)
+    return text[:match.start()] + f"{match.group(1)}{(min(xs) + max(xs)) // 2} {top - reach}{match.group(4)}" + text[match.end():]
+
+
+def move_pin_along(text, layout, case):
+    height = max(y for _, y in layout.die)
+    pattern = re.compile(rf"(- {re.escape(case['pin'])} \+ NET .*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))", re.S)
+    match = pattern.search(text)
+    return text[:match.start()] + f"{match.group(1)}{match.group(2)} {round(height * case['share'])}{match.group(4)}" + \
+        text[match.end():]
+
+
+def resize_placed_die(text, layout, case):
+    width = round(case["sites"] * check_floorplan.SITE_WIDTH_UM * layout.dbu)
+    height = round(case["rows"] * check_floorplan.ROW_HEIGHT_UM * layout.dbu)
+    match = re.search(r"^DIEAREA .* ;$", text, re.M)
+    return text[:match.start()] + f"DIEAREA ( 0 0 ) ( {width} {height} ) ;" + text[match.end():]
+
+
 def add_wire(text, layout, case):
     match = re.search(r"^(\s+- \S+ \( \S+ \S+ \) .*\+ USE SIGNAL) ;$", text, re.M)
     wire = f" + ROUTED {case['layer']} ( 10000 10000 ) ( 20000 10000 )"
@@ -89,6 +115,9 @@ PLACED_EDITS = {
     "move_pin_west": move_pin_west,
     "add_wire": add_wire,
     "move_clock_pin": move_clock_pin,
+    "move_pin_north": move_pin_north,
+    "move_pin_along": move_pin_along,
+    "resize_placed_die": resize_placed_die,
 }
 GLOBAL_EDITS = {"scale_global_die": scale_global_die}
 MASTERS = {}
@@ -99,17 +128,20 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--global-def", default="build/flow/3_1_global.def")
     parser.add_argument("--placed-def", default="build/flow/3_place.def")
-    parser.add_argument("--cases", default="tests/cases/floorplan_faults.json")
+    parser.add_argument("--cases", help="fault cases; by default those of the settings' outline")
     parser.add_argument("--work", default="build/flow/check_cases")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
-    # Verdicts on the utilization band, with and without a listed cause
-    verdicts = [(48.0, False, "PASS"), (46.9, False, "FAIL"), (46.9, True, "LISTED"), (49.2, True, "FAIL"),
-                (47.5, True, "PASS")]
-    for value, listed, expected in verdicts:
-        got = check_floorplan.utilization_verdict(value, listed)
-        print(f"utilization {value}% {'listed' if listed else 'not listed'}: {got}, {expected} expected", flush=True)
+    # Verdicts on the utilization bands, with and without a listed cause
+    rect = check_floorplan.RECT_UTILIZATION_PCT
+    verdicts = [(48.0, False, 48.0, "PASS"), (46.9, False, 48.0, "FAIL"), (46.9, True, 48.0, "LISTED"),
+                (49.2, True, 48.0, "FAIL"), (47.5, True, 48.0, "PASS"), (60.0, False, rect, "PASS"),
+                (58.9, False, rect, "FAIL"), (61.1, False, rect, "FAIL"), (48.0, False, rect, "FAIL")]
+    for value, listed, target, expected in verdicts:
+        got = check_floorplan.utilization_verdict(value, listed, target)
+        print(f"utilization {value}% against {target:g}% {'listed' if listed else 'not listed'}: "
+              f"{got}, {expected} expected", flush=True)
         if got != expected:
             print("0 passed, 1 failed")
             return 1
@@ -131,10 +163,13 @@ def main():
         settings_text = settings_file.read()
     layout = check_floorplan.Layout(args.placed_def)
     settings = check_floorplan.read_settings(args.settings)
+    cases_path = args.cases or {"L": "tests/cases/floorplan_faults.json",
+                                "rect": "tests/cases/floorplan_rect_faults.json"}[settings["outline_shape"]]
+    print(f"outline {settings['outline_shape']}, cases from {cases_path}", flush=True)
     for lef in [settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split():
         check_floorplan.read_lef(lef, MASTERS, {}, {})
 
-    with open(args.cases) as cases_file:
+    with open(cases_path) as cases_file:
         cases = json.load(cases_file)
     passed = 0
     failed = 0
@@ -159,6 +194,11 @@ def main():
                 raise RuntimeError(f"{args.settings} does not set {case['variable']} once")
             with open(settings, "w") as out:
                 out.write(edited)
+
+            # Copy the files that the settings source beside themselves
+            folder = os.path.dirname(os.path.abspath(args.settings))
+            for name in re.findall(r"\[file join \[file dirname \[info script\]\] (\S+?)\]", settings_text):
+                shutil.copy(os.path.join(folder, name), args.work)
         else:
             raise RuntimeError(f"unknown edit {case['edit']}")
 
