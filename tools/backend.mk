@@ -14,7 +14,7 @@ CTS_ARGS ?= -max_skew 30 -max_sink_slew 60
 POST_DETAIL_ROUTE_TCL ?= tools/route_checks.tcl
 BACKEND_ENV = RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
     CTS_ARGS="$(CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL)
-BACKEND_COMMON = flow/settings.tcl flow/grade_1000.tcl flow/lp.tcl flow/backend.tcl $(LAYOUT_SDC)
+BACKEND_COMMON = flow/settings.tcl flow/grade_1000.tcl flow/lp.tcl $(if $(filter rect,$(OUTLINE)),flow/rect.tcl) flow/backend.tcl $(LAYOUT_SDC)
 
 # $(1): stage script, $(2): log name, $(3): lines of the log to show,
 # $(4): more environment
@@ -33,7 +33,7 @@ $(LAYOUT_DIR)/4_cts.odb: $(call content,cts,flow/cts.tcl $(BACKEND_COMMON) $(LAY
 
 # Global route and repair on the routes
 $(LAYOUT_DIR)/5_1_grt.odb: $(call content,global_route,flow/global_route.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/4_cts.odb)
-	$(call run_backend,flow/global_route.tcl,5_1_grt,^slack |GRT-9010|GRT-0[0-9]*.*overflow|DPL-0001)
+	$(call run_backend,flow/global_route.tcl,5_1_grt,^slack |^ports: |GRT-9010|GRT-0[0-9]*.*overflow|DPL-0001)
 
 # Detailed route
 $(LAYOUT_DIR)/5_2_route.odb: $(call content,detail_route,flow/detail_route.tcl tools/route_checks.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/5_1_grt.odb)
@@ -46,7 +46,7 @@ $(LAYOUT_DIR)/5_2_route.odb: $(call content,detail_route,flow/detail_route.tcl t
 # the low-power revision's) are built here. The ECO revision's build/eco/flow brings its own final
 # database, so the hand-off rules below never start the flow there.
 BASE_LAYOUT_DIR := build/flow
-FLOW_LAYOUT_DIRS := $(BASE_LAYOUT_DIR) build/g1000/flow build/lp/flow
+FLOW_LAYOUT_DIRS := $(BASE_LAYOUT_DIR) build/g1000/flow build/lp/flow build/rect/flow
 ifneq ($(filter $(LAYOUT_DIR),$(FLOW_LAYOUT_DIRS)),)
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
 $(LAYOUT_DIR)/6_final.odb: $(call content,final,flow/finish.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/5_2_route.odb)

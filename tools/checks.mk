@@ -215,6 +215,60 @@ check-trace-lp-crossing: eco-source lp-source
 	          exit (runs == 0 || empty > 0 || failed > 0) }' \
 	    $(CHECKS_DIR)/trace_lp_crossing.out || { echo "trace lp crossing: a run compared no cycle or failed its checks"; exit 1; }
 
+# Macro enables of the low-power revision against the traffic at the ports
+# Every run of the revision's testbench counts the clk edges at which each
+# macro port is enabled out of reset, and holds each count to the accesses
+# that the run's traffic at the ports allows.
+MACRO_ENABLES_DIR = $(LP_DIR)/checks
+MACRO_ENABLES = $(PYTHON) scripts/macro_enables.py $(LP_SOURCE) --simulator '$(RTL_SIMULATOR)'
+
+.PHONY: check-macro-enables-lp check-macro-enables-lp-fault
+check-macro-enables-lp: lp-source
+	@mkdir -p $(MACRO_ENABLES_DIR)
+	@set -o pipefail; $(MACRO_ENABLES) --work $(MACRO_ENABLES_DIR)/macro_enables | tee $(MACRO_ENABLES_DIR)/macro_enables.out
+
+# Each case plants one of the draw's surviving mutants in a copy. An "over"
+# case must put its port over the bound, and no port but that one and its
+# pair. The read_here mutant cannot change any enable, because write_held
+# already enables the macro in every cycle in which the term differs, so its
+# counts must equal those of the unmodified copy in every run. Entries are
+# case:port:expected.
+MACRO_ENABLES_CASES := macro_enables_tag_ce:u_ah_tag:over \
+    macro_enables_pbuf1_even:u_pbuf1_even:over \
+    macro_enables_pbuf_read_held:u_pbuf0_even:same
+
+check-macro-enables-lp-fault: lp-source
+	@mkdir -p $(MACRO_ENABLES_DIR)
+	@echo "macro enables fault: unmodified copy"
+	@$(MACRO_ENABLES) --work $(MACRO_ENABLES_DIR)/macro_enables_reference > $(MACRO_ENABLES_DIR)/macro_enables_reference.out || \
+	    { cat $(MACRO_ENABLES_DIR)/macro_enables_reference.out; echo "macro enables fault: the unmodified copy failed"; exit 1; }
+	@tail -n 1 $(MACRO_ENABLES_DIR)/macro_enables_reference.out
+	@for entry in $(MACRO_ENABLES_CASES); do \
+	    IFS=: read -r name port expected <<< "$$entry"; \
+	    out=$(MACRO_ENABLES_DIR)/$$name.out; \
+	    echo "macro enables fault: tests/cases/$$name.patch, expected $$expected at $$port"; \
+	    $(MACRO_ENABLES) --patch tests/cases/$$name.patch --work $(MACRO_ENABLES_DIR)/$$name | tee $$out; \
+	    status=$${PIPESTATUS[0]}; \
+	    if [ $$expected = same ]; then \
+	        if [ $$status -ne 0 ]; then echo "macro enables fault: $$name failed, expected the unmodified counts"; exit 1; fi; \
+	        diff <(grep -E '^    (u_|[A-Z][a-z]?=)' $(MACRO_ENABLES_DIR)/macro_enables_reference.out) \
+	            <(grep -E '^    (u_|[A-Z][a-z]?=)' $$out) > /dev/null || \
+	            { echo "macro enables fault: $$name changes a count but stays within every bound"; exit 1; }; \
+	        echo "macro enables fault: $$name NOT SEEN, every count of every run equals the unmodified copy's (listed)"; \
+	        continue; \
+	    fi; \
+	    if [ $$status -eq 0 ]; then echo "macro enables fault: $$name passed, expected a failure"; exit 1; fi; \
+	    grep -Eq "^    $$port +[0-9]+ +[0-9]+ +[0-9]+  OVER$$" $$out || \
+	        { echo "macro enables fault: $$port is not over its bound"; exit 1; }; \
+	    others=$$(grep -E '^    u_.* OVER$$' $$out | awk '{ print $$1 }' | sort -u | \
+	        grep -Ev "^($$port|([a-z0-9_]+\+)?$$port(\+[a-z0-9_]+)?)$$" | tr '\n' ' '); \
+	    if [ -n "$$others" ]; then echo "macro enables fault: $$name also puts $$others over the bound"; exit 1; fi; \
+	    runs=$$(grep -Ec "^    $$port +[0-9]+ +[0-9]+ +[0-9]+  OVER$$" $$out); \
+	    grep -q 'unknown enables out of reset\|the bench failed' $$out && \
+	        { echo "macro enables fault: $$name failed for another reason too"; exit 1; }; \
+	    echo "macro enables fault: $$name failed as expected, $$port over its bound in $$runs runs"; \
+	done
+
 .PHONY: checks checks-faults
 checks: check-scan-shift check-xcheck check-xcheck-netlist check-slvt check-trace
 checks-faults: check-scan-shift-faults check-xcheck-fault check-slvt-fault check-trace-fault check-trace-eco-fault

@@ -5,7 +5,7 @@ LAYOUT_NETLIST ?= build/synth/rotorua_ude.v
 LAYOUT_SDC ?= constraints/rotorua_ude.sdc
 LAYOUT_ENV = RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
 # Every stage reads the settings, and the speed grade's changes to them
-LAYOUT_SETTINGS := flow/settings.tcl flow/grade_1000.tcl flow/lp.tcl
+LAYOUT_SETTINGS := flow/settings.tcl flow/grade_1000.tcl flow/lp.tcl $(if $(filter rect,$(OUTLINE)),flow/rect.tcl)
 
 # $(1): stage script, $(2): log name
 define run_layout
@@ -57,3 +57,19 @@ layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 layout-pdn: $(LAYOUT_DIR)/2_pdn.odb
 layout-place: $(LAYOUT_DIR)/3_place.odb
 layout-timing: $(LAYOUT_DIR)/3_place_timing.rpt $(LAYOUT_DIR)/3_place_claim_loop.rpt
+
+# Worst paths, congestion by layer and the header stages of one stage
+# REPORT_STAGE names the database; STAGE_SPEF may name sign-off's
+# extraction for the final one.
+REPORT_STAGE ?= 5_1_grt
+STAGE_SPEF ?=
+.PHONY: layout-stage-report
+layout-stage-report: $(LAYOUT_DIR)/$(REPORT_STAGE).odb
+	@echo "layout: paths and congestion of $(REPORT_STAGE), log in $(LAYOUT_DIR)/$(REPORT_STAGE)_paths.log"
+	@$(LAYOUT_ENV) REPORT_STAGE=$(REPORT_STAGE) laypnr -exit flow/stage_paths.tcl > $(LAYOUT_DIR)/$(REPORT_STAGE)_paths.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/$(REPORT_STAGE)_paths.log; exit 1; }
+	@grep -E "^(M[1-7]|Total) .*/" $(LAYOUT_DIR)/$(REPORT_STAGE)_paths.log
+	@grep -E "GRT-9011|^paths " $(LAYOUT_DIR)/$(REPORT_STAGE)_paths.log | head -16
+	@$(LAYOUT_ENV) REPORT_STAGE=$(REPORT_STAGE) $(if $(STAGE_SPEF),STAGE_SPEF=$(STAGE_SPEF)) laypnr -exit flow/header_stages.tcl \
+	    > $(LAYOUT_DIR)/$(REPORT_STAGE)_header_stages.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(REPORT_STAGE)_header_stages.log; exit 1; }
+	@grep -E "^header stage" $(LAYOUT_DIR)/$(REPORT_STAGE)_header_stages.log
