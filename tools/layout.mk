@@ -66,9 +66,9 @@ STAGE_SPEF ?=
 .PHONY: layout-stage-report
 layout-stage-report: $(LAYOUT_DIR)/$(REPORT_STAGE).odb
 	@echo "layout: paths and congestion of $(REPORT_STAGE), log in $(LAYOUT_DIR)/$(REPORT_STAGE)_paths.log"
-	@$(LAYOUT_ENV) REPORT_STAGE=$(REPORT_STAGE) laypnr -exit flow/stage_paths.tcl > $(LAYOUT_DIR)/$(REPORT_STAGE)_paths.log 2>&1 \
+	@$(LAYOUT_ENV) REPORT_STAGE=$(REPORT_STAGE) $(if $(STAGE_SPEF),STAGE_SPEF=$(STAGE_SPEF)) laypnr -exit flow/stage_paths.tcl > $(LAYOUT_DIR)/$(REPORT_STAGE)_paths.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/$(REPORT_STAGE)_paths.log; exit 1; }
-	@grep -E "^(M[1-7]|Total) .*/" $(LAYOUT_DIR)/$(REPORT_STAGE)_paths.log
+	@grep -E "^(M[1-7]|Total) .*/" $(LAYOUT_DIR)/$(REPORT_STAGE)_paths.log || true
 	@grep -E "GRT-9011|^paths " $(LAYOUT_DIR)/$(REPORT_STAGE)_paths.log | head -16
 	@$(LAYOUT_ENV) REPORT_STAGE=$(REPORT_STAGE) $(if $(STAGE_SPEF),STAGE_SPEF=$(STAGE_SPEF)) laypnr -exit flow/header_stages.tcl \
 	    > $(LAYOUT_DIR)/$(REPORT_STAGE)_header_stages.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(REPORT_STAGE)_header_stages.log; exit 1; }
