@@ -135,3 +135,30 @@ rotorua_ude_lp,setup_slack_ns,0.127429
 rotorua_ude_lp,synth_cells,32679
 rotorua_ude_lp,timed_endpoints,54051
 rotorua_ude_lp,wire_length_um,541523
+rotorua_ude_rect,bench_alt_dma_beats_per_kcycle,1000
+rotorua_ude_rect,bench_alt_rx_beats_per_kcycle,1000
+rotorua_ude_rect,bench_cycles,11992
+rotorua_ude_rect,bench_dma_beats_per_kcycle,1000
+rotorua_ude_rect,bench_mcast16_4k_write_port_cycles,2080
+rotorua_ude_rect,bench_mcast16_cycles,182
+rotorua_ude_rect,bench_mcast16_port_bound,160
+rotorua_ude_rect,bench_mcast16_write_port_cycles,160
+rotorua_ude_rect,bench_mcast1_cycles,32
+rotorua_ude_rect,bench_ring_index_flood_cycles,9
+rotorua_ude_rect,bench_ring_index_idle_cycles,7
+rotorua_ude_rect,bench_rx_beats_per_kcycle,1000
+rotorua_ude_rect,bench_tx_beats_per_kcycle,1000
+rotorua_ude_rect,bench_tx_burst_cycles_32_headers,64
+rotorua_ude_rect,cell_area_um2,7863.58
+rotorua_ude_rect,core_area_um2,38001.5
+rotorua_ude_rect,die_area_um2,38054.2
+rotorua_ude_rect,excepted_endpoints,616
+rotorua_ude_rect,exceptions,10
+rotorua_ude_rect,hold_slack_ns,0.005213
+rotorua_ude_rect,max_delays_ns,1.176
+rotorua_ude_rect,period_ns,1.176
+rotorua_ude_rect,power_mw,62.7647
+rotorua_ude_rect,setup_slack_ns,0.04867
+rotorua_ude_rect,synth_cells,32679
+rotorua_ude_rect,timed_endpoints,54051
+rotorua_ude_rect,wire_length_um,545419
