@@ -153,6 +153,14 @@ PICTURE_MARK ?=
 picture: $(FLOORPLAN_IMAGE)
 	cp $(FLOORPLAN_IMAGE) $(PICTURE_OUT)
 
+# Draw the placed block with the gcells that global route finds congested
+# at placement (make layout-stage-report REPORT_STAGE=3_place writes them)
+PLACED_PICTURE_OUT ?= $(LAYOUT_DIR)/placed_congestion.png
+.PHONY: picture-placed
+picture-placed: $(LAYOUT_DIR)/3_place.def
+	$(PYTHON) scripts/floorplan_image.py --def $(LAYOUT_DIR)/3_place.def $(addprefix --lef ,$(GDS_LEFS)) \
+	    --hot $(LAYOUT_DIR)/3_place_congestion_map.rpt --out $(PLACED_PICTURE_OUT)
+
 # Run what continuous integration runs
 ci:
 	$(MAKE) ci-base
@@ -448,6 +456,7 @@ RECT_MAKE = $(MAKE) --no-print-directory SPEED_GRADE=850 LOW_POWER=1 OUTLINE=rec
     EQ_FINAL_DIR=$(BUILD_REAL)/rect/flow/eq_final \
     CHECKS_DIR=$(RECT_DIR)/checks SIGNOFF_CONFIG=$(RECT_SIGNOFF_CONFIG) EARLY_OUT=build/signoff/early_rect \
     CLOSURE_SIGNOFF=build/signoff/rotorua_ude_rect PICTURE_OUT=runs/floorplan_rect.png \
+    PLACED_PICTURE_OUT=runs/rect_floorplan_gp.png \
     PICTURE_MARK='--mark *_gate.u_icg --mark-label "clock gates"'
 
 .PHONY: rect-source check-rect-source check-rect-source-fault
