@@ -269,6 +269,33 @@ of cells and taps (design review finding 15 of the grade's review).
      - 7,968.7 (48.78%) grade, 7,066.6 (46.92%) low power
      - 8,431.7 base, 8,436.7 ECO, 8,487.0 grade and length check, 7,868.1
        low power
+   * - Compact derivative, first floorplan at placement and global route
+       (``rect_floorplan.rst``)
+     - ``596b05e``
+     - global route, no overflow
+     - +24.4 (flow, routed stage)
+     - 0
+     - +6.1 (flow)
+     - 7,036.6 (59.94%)
+     - not run
+   * - Compact derivative, first routed layout (``rect_layout.rst``)
+     - working tree before ``6d30924``
+     - routed, GDS, sign-off stopped after ``ir``: ``electrical`` failed
+       on the unbuffered ``rst_n``
+     - +41.6 (flow)
+     - 0
+     - +6.1 (flow)
+     - 7,036.6 (59.94%)
+     - not recorded
+   * - Compact derivative with the port buffers, with ``--record``
+       (``rect_layout.rst``)
+     - ``596b05e``
+     - routed, GDS, SIGNOFF PASS, 62.76 mW
+     - +48.7
+     - 0
+     - +5.2
+     - 7,036.6 (59.94%)
+     - 7,863.6
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim
@@ -303,3 +330,7 @@ unit:
      - +130.6
    * - Low-power revision, gated index file clocks, sign-off's extraction (commit ``e0c6874``)
      - +146.3
+   * - Compact derivative, placement (commit ``596b05e``)
+     - +137.2
+   * - Compact derivative, sign-off's extraction (commit ``596b05e``)
+     - +99.0

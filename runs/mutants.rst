@@ -81,3 +81,63 @@ start of zeros, finds a difference within 9 cycles, but only on outputs in
 cycles where nothing reads them (``alloc_slot`` without ``alloc_valid``, and
 ``desc_se`` of a slot whose header was cut off by a reset). A proof would
 need the payload buffers and the writer around the module, and none was run.
+
+Macro enables of the low-power RTL
+----------------------------------
+
+On the low-power revision's RTL the draw keeps the base's survivors and
+adds two: the cache tag macro's ``ce`` stuck at 1, and ``~write_held``
+stuck at 1 in the payload buffer's read select of macro 0. A mutant that
+only adds macro accesses changes no port, but the specification states
+which accesses the traffic needs, so ``make check-macro-enables-lp``
+(``scripts/macro_enables.py``) runs the testbench's 12 runs on the
+low-power RTL, counts each of the 15 macro ports' enabled ``clk`` edges
+out of reset, and holds each count to a bound counted from the traffic at
+the ports. The tag macro gets one lookup a work request, one write a fill,
+one or 256 clears for each ``AH_INVALIDATE`` and 256 after each core reset
+(interface specification, Address-handle cache and fills, Registers,
+Resets); the entry macros one access a request or fill; the contexts,
+group table and index files one access a replica, doorbell, claim or ring
+access (Registers, Where requests meet, Multicast groups, and the plan's
+claim loop); each payload buffer pair one write an RX beat and one read a
+DMA beat of its parity, plus one buffer of reads for each core reset that
+cuts a replica short; the completion stage two accesses a replica. The
+specification does not say which buffer a packet takes, so each payload
+macro is held to its pair's bound, and it states no access during a core
+reset, so enables in reset are listed but not bounded.
+
+On the unmodified RTL all 12 runs pass, and 116 of the 204 counts equal
+their bound (the workload run's tag macro: 4,347 of 4,347).
+``make check-macro-enables-lp-fault`` applies each survivor as a patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (patch in ``tests/cases/``)
+     - Result
+   * - ``u_ah_tag.ce`` stuck at 1 (``macro_enables_tag_ce``)
+     - seen: the tag macro is over its bound in 12 of 12 runs (workload
+       11,927 against 4,347), and no other port is
+   * - ``u_pbuf1_even.macro_enable`` stuck at 1
+       (``macro_enables_pbuf1_even``, a parameter set on that instance
+       only, since the wrapper serves six)
+     - seen: the macro and its even pair are over their bound in 12 of 12
+       runs (11,927 against 7,726)
+   * - ``~write_held`` stuck at 1 in ``read_here`` of macro 0
+       (``macro_enables_pbuf_read_held``)
+     - not seen: every count of every run equals the unmodified copy's
+
+No test can see the last one. It changes ``read_here`` only while
+``write_held`` is 1, and then ``macro_ce[0] = write_held | write_new |
+read_here`` is 1 anyway, and the address, write enable and data select the
+held write, so every pin of ``u_pbuf0_even`` keeps its value in every
+cycle. A one-off equivalence proof of the two payload buffer versions, with
+the macro as a black box and ``read_here`` itself left out, found all other
+compared points equal; that proof is not part of the repository. The fault
+target requires the counts to stay equal, and fails if a count changes
+while every bound holds.
+
+The check reads the macro enable pins, not the gated clocks, so a fault
+inside a clock gate is left to the port traces. It does not bound enables
+during a core reset, and some bounds are loose: each replica skipped by the
+key checks and each core reset's 64 reads per parity add slack.
