@@ -209,3 +209,20 @@ against 16.2 ps and 3.1 ps after it in the rebuilt base layout
 closure report on the revision's sign-off extraction gives the loop
 +146.3 ps at SS in mode ``func`` (``make lp-closure-report``), against
 +132.3 ps in the ECO revision, so no gate was left out for the loop.
+
+Compact derivative
+==================
+
+The derivative has the low-power revision's RTL, so the loop's logic and
+its gated index file clocks are unchanged. Its claim cluster sits north of
+the midline on the east side, with the receive context facing the two
+index files across an 11 um channel. The closure report on the
+derivative's sign-off extraction gives the loop +99.0 ps at SS in mode
+``func`` (``make rect-closure-report``), against +146.3 ps in the
+low-power revision. The worst bit's last net into the consumer file's write
+data carries two hold buffers (73 ps), which a short path into the same pin
+needs for the file's 50 ps input hold at FF, and the consumer's write clock
+arrives 13 ps earlier than in the L. At global placement, with ideal
+clocks, the loop reads +137.2 ps (low-power layout +125.1 ps), so the
+cluster itself did not lengthen it (``runs/rect_floorplan.rst``,
+``runs/rect_layout.rst``).

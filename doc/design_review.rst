@@ -367,3 +367,67 @@ that covers it.
      - The port trace over the core_reset run, and the four-state check
        that no control output is unknown after reset on the synthesized,
        placed and final netlists
+
+
+Review of the compact derivative
+================================
+
+The plan's section on the compact derivative and its limits were read
+against the specification and the low-power revision's records, floorplan
+script and port list by one reader hunting faults against the budgets. The
+38,068 um2 outline at 60%, the rows left outside macros and halos (about
+18,300 um2), the pin counts by edge and the limits file, which equals the
+low-power one except for the die area, were recomputed and closed. Three
+faults were found, each fixed in the plan, and each names the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 26
+     - A send half and a receive half crowd the receive side. At 1:1 the
+       south half (19,043 um2) keeps 5,075 um2 of rows beside its nine
+       macros with halos (13,968 um2) for about 5,500 um2 of logic, while
+       the north half holds about 1,600 um2 of logic in 13,000 um2; at
+       1.4:1 the south half is lower than the receive context with its
+       halos.
+     - high
+     - Regions are drawn by area around the data flow: the claim cluster
+       and the multicast table north of the midline on the east side, the
+       payload buffers stacked in the south-west, an aspect ratio of 1:1,
+       and each region's free rows checked against its cell area at global
+       placement before routing.
+     - Cell area against free rows and density by region at global
+       placement (``scripts/region_areas.py``), congestion by layer and the
+       worst paths at placement and global route (``make
+       rect-layout-stage-report``), in ``runs/rect_floorplan.rst``
+   * - 27
+     - The header path was judged against a 7-cycle budget that the
+       derivative's RTL, the low-power revision's byte for byte, cannot
+       use: the hit is 5 cycles and no stage can be added, while the
+       256-bit path from the entry macros to the east edge grows to 123
+       to 170 um.
+     - medium
+     - The hit stays at 5 cycles. Each of the three stages after the cache
+       (job register to header slot, slot to ``tx_tdata``, ``tx_tdata``
+       to the pin) is reported on its own; a failing stage would move the
+       cache or the job registers east.
+     - ``flow/header_stages.tcl`` at placement, at global route and on
+       sign-off's extraction, in ``runs/rect_floorplan.rst`` and
+       ``runs/rect_layout.rst``; the testbench's check of the 5-cycle hit
+       on every hit
+   * - 28
+     - Scaling the IR drop by the average power density misses its peak,
+       which sits at the two index register files: a grid drawn afresh
+       with a wider pitch over them could exceed the scaled 1.2%.
+     - low
+     - The grid keeps the low-power layout's 5.4 um M5 strap pitch over
+       both index files, and the estimate follows that layout's 0.92%.
+     - Sign-off's ``ir`` of ``rotorua_ude_rect``, with its worst tiles and
+       macros (``scripts/ir_map.py``) in ``runs/rect_layout.rst``

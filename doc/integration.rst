@@ -474,10 +474,111 @@ in um, from ``build/lp/flow/spare_cells.tsv``:
 No spare is used, and ``make signoff`` checks that each stays placed as
 listed with its inputs tied low and its output open.
 
+Compact derivative
+==================
+
+The compact derivative is the low-power revision's RTL in a rectangle of
+195.21 x 194.94 um (38,054.2 um2), for a chip that puts the port's
+transport block along the east edge and another engine along the north
+edge. Its ports behave as the low-power revision's in every cycle, and its
+port budgets are unchanged; only the pins' places, the outline and the
+layout are new (``runs/rect_layout.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Edge
+     - Ports, in order
+     - Stretch (um from the south-west corner)
+     - Layer
+   * - West
+     - ``dma_`` (305), ``db_`` (26), ``wr_`` and ``fill_`` (438), south
+       to north, in the released order
+     - y 2 to 77.5, 81.5 to 95.5 and 99.5 to 192.9
+     - M4
+   * - East
+     - ``rx_`` (294) in the south part, ``tx_`` (332) in the north part
+     - y 2 to 95.5 and 152 to 192.9
+     - M4
+   * - South
+     - ``cq_`` (259), ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,
+       ``scan_`` (33), ``ring_in_`` and ``ring_out_`` (194), west to east
+     - x 98 to 140, 141 to 145, 146 to 153 and 155 to 193.2
+     - M5, clear of the straps
+   * - North
+     - none
+     -
+     -
+
+What the chip sees differently from the low-power revision:
+
+- A plain rectangular abstract, obstructed on M1 to M7 over the whole die,
+  with M8 and M9 free for the chip's grid. The supply pins are the M7
+  straps, as in the other levels.
+- The same function and timing budgets at every port. The mean clock
+  insertion delay at the registers is 275.9 ps at SS and 171.2 ps at FF
+  (low-power revision 304.0 and 184.9 ps), so use the derivative's own
+  timing views (``make rect-handoff``).
+- Power and current: 62.76 mW on the workload run (low-power revision
+  62.36 mW), and a static IR drop of 1.10% on VDD and 1.08% on VSS with
+  the limits' 3 mW per macro, worst at the claim unit's index files. Both
+  rest on typical-only macro views and are estimates. The power density
+  is about 29% above the low-power revision's, so plan the chip's bumps
+  over the block for 1.65 mW per 1,000 um2.
+- The grade's spare-cell set, 288 cells in 16 clusters, placed after
+  global placement in the 16 tiles of a 6 x 6 grid that hold the most
+  logic, so the derivative can take metal-only changes. Centres of the
+  clusters in um, from ``build/rect/flow/spare_cells.tsv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Cluster
+     - Centre x, y
+     - Cluster
+     - Centre x, y
+   * - 0
+     - 176.3, 82.1
+     - 8
+     - 109.9, 55.6
+   * - 1
+     - 146.0, 112.6
+     - 9
+     - 137.5, 181.7
+   * - 2
+     - 148.6, 80.8
+     - 10
+     - 170.6, 14.7
+   * - 3
+     - 113.1, 78.9
+     - 11
+     - 50.2, 106.9
+   * - 4
+     - 150.2, 53.1
+     - 12
+     - 6.3, 49.1
+   * - 5
+     - 14.0, 112.5
+     - 13
+     - 109.0, 107.4
+   * - 6
+     - 137.7, 145.3
+     - 14
+     - 56.0, 81.1
+   * - 7
+     - 172.8, 52.5
+     - 15
+     - 79.2, 106.8
+
+No spare is used, and ``make signoff`` checks that each stays placed as
+listed with its inputs tied low and its output open.
+
 Hand-off views
 ==============
 
-Each revision's folder, and the 1 GHz grade's, holds the same set of views.
+Each revision's folder, the 1 GHz grade's and the compact derivative's hold the same set of views.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +590,8 @@ Each revision's folder, and the 1 GHz grade's, holds the same set of views.
      - Layout with the standard cells merged, the SRAMs as abstracts
    * - ``views/rotorua_ude.lef``
      - Abstract with the bounding box as its size, every pin, and
-       obstructions on M1 to M7 over the L only
+       obstructions on M1 to M7 over the L only (over the whole rectangle
+       for the compact derivative)
    * - ``views/rotorua_ude_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing models at SS, TT and FF, each written in a session of its
        own, from the SDC without the input driving cells

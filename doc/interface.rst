@@ -1072,6 +1072,16 @@ behaves as in the ECO revision in every cycle, in reset and after it. Where
 this specification names the ECO revision, the low-power revision is meant
 too. Its ports, register map, latencies and rates are unchanged.
 
+Compact derivative
+==================
+
+The compact derivative is the low-power revision's RTL byte for byte, laid
+out in a rectangle for a two-port chip. Its ports, register map, latencies,
+rates and reset behaviour are the low-power revision's, and so the ECO
+revision's, in every cycle. Only the pins' places differ (see the
+integration notes), so where this specification names the ECO or the
+low-power revision, the derivative is meant too.
+
 Multicast loopback (ECO revision)
 =================================
 

@@ -892,6 +892,170 @@ with its cause for this level (``lp/low_utilization.txt``) and still fails
 a value above the band. The 1 GHz grade's spare cells (16 clusters) are placed
 as in the grade, so this revision can take metal-only changes at 850 MHz.
 
+Compact derivative in a rectangular outline
+===========================================
+
+A second chip, a two-port 400 Gb/s NIC, places the engine in a rectangle
+with its port's transport block along the east side and another engine to
+the north, and asks for the smallest area that closes. The derivative
+implements the low-power revision's RTL byte for byte, with no patch of its
+own, so its port behaviour, testbench and clock gating are the low-power
+revision's, and ``make check-rect-source`` holds its copy of the sources to
+the low-power revision's file for file. Everything from the floorplan on is
+new. Its build is ``make rect-TARGET`` into ``build/rect``, with the 850 MHz
+constraints, the low-power layout settings and those of ``flow/rect.tcl``
+(``OUTLINE = rect``). The five released levels keep their L.
+
+Outline
+-------
+
+The starting utilization is 60%, counted as for the base: standard cells,
+taps and macros at global placement over the outline. The low-power layout
+has 7,066.6 um2 of cells and taps at global placement and the 13 macros
+take 15,774 um2, so the rectangle is at most
+
+.. math::
+
+   A = \frac{7{,}066.6 + 15{,}774}{0.60} = 38{,}068\ \mathrm{um^2}
+
+and the limits hold ``die_area_um2`` to 38,100 um2. The height follows from
+the west column, which holds an 84 um tall cache macro over a stack of two
+payload buffers (2 x 46.8 um). With the stack on the macro grid at 2.16 um,
+a 2.88 um gap between the buffers and the north row 0.78 um under the die
+edge, a row of logic at least 7.5 um tall is left between the halos only
+for a height near 195 um:
+
+.. math::
+
+   H = 2.16 + 2 \times 46.8 + 2.88 + 11.52 + 84 + 0.78 = 194.94\ \mathrm{um}
+
+At 1.05:1 (190.4 um) that channel shrinks to about 3 um, and at 1.25:1
+(174.5 um) the stack no longer fits under the north row. The aspect ratio
+is therefore the lowest allowed, 1:1. On the row grid H is 722 rows of
+0.27 um and W is 3,615 sites of 0.054 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Derivative
+     - Low-power revision
+   * - Die
+     - 195.21 x 194.94 um, a rectangle
+     - 250.614 x 224.1 um box, an L
+   * - Die area
+     - 38,054.2 um2
+     - 56,162.6 um2 (box), 48,674.3 um2 (L)
+   * - Aspect ratio
+     - 1.0014
+     - 1.118 (box)
+   * - Utilization at global placement
+     - 59.94%
+     - 46.92%
+
+Taps scale with the area: the rectangle holds 7,036.6 um2 of cells and
+taps at global placement, 30 um2 fewer than the L.
+
+Regions
+-------
+
+The receive side is far larger than the send side: its nine macros with
+halos take about 13,970 um2, and its units hold about 10,100 of the 12,515
+flops. Splitting the die into a send half and a receive half would leave
+the south half with too few rows for its logic (design review, finding
+20), so the regions are drawn by area around the data flow:
+
+- Send side, north-west: the address-handle tag with its pins towards the
+  intake at the ``wr_`` and ``fill_`` pins, the two entry macros facing
+  each other across the cache's read channel, and the send context facing
+  east. The header builder ends at the ``tx_`` pins in the north-east
+  corner.
+- Claim cluster, north of the midline on the east side: the receive
+  context facing east, the claim unit's two index register files facing
+  it across the claim logic, and the multicast table at the east edge
+  with its pins towards the replicator.
+- Receive side, south: the RX parser behind the ``rx_`` pins in the
+  south-east, the four payload buffers in two facing pairs stacked in the
+  south-west between the RX side and the writer at the ``dma_`` pins, the
+  completion stage at the south edge by the ``cq_`` pins and the ring node
+  by the ring pins.
+
+The regions are not fences. ``scripts/region_areas.py`` measures each
+one's free rows against the cell area of the units drawn for it at global
+placement (``runs/rect_floorplan.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 12 18 18 20
+
+   * - Region
+     - Area (um2)
+     - Share
+     - Free rows (um2)
+     - Cells in it (um2)
+     - Density
+   * - Send
+     - 12,158
+     - 31.9%
+     - 5,976
+     - 1,763
+     - 29.5%
+   * - Claim cluster
+     - 6,434
+     - 16.9%
+     - 2,077
+     - 1,086
+     - 52.3%
+   * - Receive
+     - 19,462
+     - 51.1%
+     - 10,118
+     - 4,188
+     - 41.4%
+
+The receive side (claim cluster and south) takes 68% of the die and the
+send side 32%, the header corner included. Every region stays under the
+placer's target density of 60%.
+
+Pins
+----
+
+The ``rx_`` and ``tx_`` streams (294 and 332 pins) face the transport block
+on the east edge, ``tx_`` from 152 um up, north of the multicast table, and
+``rx_`` in the south half. The ``wr_``, ``fill_``, ``db_`` and ``dma_``
+ports (769 pins) keep the released order on the west edge, and ``cq_``,
+the clocks and resets, ``scan_`` and the ring (490 pins) stand on the
+south edge in that order from the west, ``cq_`` under the completion stage
+and the ring under the ring node. The north edge, which faces the other
+engine, has no pin. On M4 tracks at 0.048 um with two tracks a pin the
+stream pins need 60 um of the east edge and the host pins 74 um of the
+west edge; the south pins on M5 clear of the straps need about 53 um. Port
+budgets are unchanged.
+
+Header path
+-----------
+
+The hit stays at the released 5 cycles, because the RTL is the low-power
+revision's, so the 256-bit slot multiplexer from the entry macros to the
+east edge must fit the existing stages: job register to header slot, slot
+to ``tx_tdata``, and ``tx_tdata`` to the pin within its 470 ps. A failing
+stage would be fixed by moving the cache or the job registers east, never
+by a stage. The three stages and the ``tx_`` outputs are reported by
+``flow/header_stages.tcl`` at each stage of the layout.
+
+Grid, clock and spares
+----------------------
+
+The grid keeps the released layers and pitches, laid out afresh for the
+rectangle: M1 and M2 rails, M5 straps at 5.4 um and M6 straps at 5.4 um,
+M7 straps at 10.8 um as the supply pins. The worst drop of the released
+levels sits at the two index register files, so the grid keeps the
+low-power layout's 5.4 um strap pitch over them (design review, finding
+22), and the drop is expected near that layout's 0.92%. The clock tree,
+the macro clock gates and the grade's 288 spare cells are placed as in the
+low-power revision, by query over the new outline.
+
 Verification
 ============
 

@@ -10,7 +10,10 @@ second speed grade runs the same function at 1 GHz in the same outline, and
 its length-check revision, a metal-only ECO on the grade's spare cells,
 drops work requests above the 4 KB MTU. A low-power revision at 850 MHz
 gates the macro clocks and banks of registers and draws 62 mW on the
-workload run, against 98 mW for the released revisions.
+workload run, against 98 mW for the released revisions. A compact
+derivative lays out the low-power revision's RTL in a 195.21 x 194.94 um
+rectangle (38,054 um2, 32% less die than the L) for a two-port 400 Gb/s
+NIC that puts the transport block along its east edge.
 
 ![Floorplan of the routed block, routing hidden](runs/floorplan.png)
 
@@ -25,8 +28,11 @@ gating from synthesis to GDS. One `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout of commit `b04be58` built all five and gave SIGNOFF
 PASS at the release bars for each, with the project's own checks passing on
 every final layout, in 212 minutes (`runs/signoff_release_1_3.rst`). The
-figures below come from that run. The commits after `b04be58` change
-documents and run the CI's grade and low-power parts side by side.
+figures below come from that run, except the compact derivative's column,
+which comes from its record run on the tree of `596b05e` (SIGNOFF PASS,
+`runs/rect_layout.rst`). The derivative is the sixth level; release 1.4,
+one release run of all six levels, has not been run yet, so the
+derivative is open until it is.
 
 Releases are named by commit; the repository carries no tags.
 
@@ -48,27 +54,27 @@ cell added, moved or resized (`runs/mtu_eco.rst`). Slack figures
 are sign-off's, at SS for setup and FF for hold, with extracted parasitics
 and 5% OCV. Where the grade's target differs, the cell says so.
 
-| Target | Specification | Base revision | ECO revision | 1 GHz grade | Length check (1 GHz) | Low power (850 MHz) |
-|---|---|---|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns); the grade 1 GHz (1.000 ns); SS, 5% OCV, 35 ps uncertainty | setup slack +117.6 ps (func), +757.5 ps (shift) | +117.8 ps (func), +736.3 ps (shift) | +89.9 ps (func), +552.1 ps (shift) | +90.4 ps (func), +552.1 ps (shift) | +127.4 ps (func), +760.4 ps (shift) |
-| Port budgets | 470 to 640 ps at 850 MHz; the grade's shares of 1 ns (40.0%, 50.2%, 54.5%, 45.1%) | met | met | met; worst port path `wr_valid` +89.9 ps | met; worst `wr_valid` +90.4 ps | met; port register skew 20.3 ps at SS |
-| Hold, FF and SS | >= 0 with 8 ps uncertainty | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +6.8 ps at FF, +18.3 ps at SS |
-| RX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 |
-| TX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 |
-| Address-handle hit | <= 7 cycles accept to first header beat | 5 (asserted on every hit) | 5 | 5 | 5 | 5 |
-| Fixed outline | 250.614 x 224.1 um, `die_area_um2` <= 56,163 | 56,162.6 um2 | 56,162.6 um2 (frozen: outline, pins, pin order, clock tree, placement) | 56,162.6 um2 (frozen: outline, pins, pin order) | 56,162.6 um2 (frozen: base layers, clock tree, pins, pin order, outline, M5 to M7 and V4 to V6) | 56,162.6 um2 (frozen: outline, pins, pin order) |
-| Starting utilization | 48% of the L core (floorplan check: 48% +/- 1% at global placement) | 48.81% at global placement | as base | 48.78% (7,968.7 um2 of cells and taps) | as grade (no cell added) | 46.92% (7,066.6 um2 of cells and taps), below the band and listed: gating removed the banks' multiplexers |
-| SLVT share | <= 28% of cells | 0% | 0% | 2.20% | 2.20% | 0% |
-| Routing layers | M1 to M7 | M1 to M7, no router violation, no DRC marker in the judged rules | same | same | same; the change on M2 to M4 | same |
-| Static IR drop | <= 2.5% per rail; 3 mW per macro, the grade 3.53 mW at 1 GHz activity | 2.21% (estimate: typical-only macro views) | 2.21% | 1.19% VDD, 1.08% VSS (2.60% on the released grid) | 1.19% VDD, 1.08% VSS | 0.92% VDD, 0.84% VSS |
-| Power on the workload run | recorded; the low-power revision at most 78.0 mW | 98.05 mW (estimate, as above) | 98.05 mW | 115.29 mW | 115.30 mW | 62.36 mW (goal at most 78.0 mW; estimate, typical-only macro views) |
-| Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,945 placed with taps, fill, scan, tree and repair | 52,983 placed | 41,059 synthesized, 288 spare cells | 41,067 synthesized from its RTL (sign-off's `equiv` reference); layout: the grade's cells, 17 spares rewired | 32,679 synthesized, 47,503 placed; 44 clock gates, 7,037 gated flops, 288 spare cells |
-| Scan | shift through all 16 chains | 16 chains, 12,515 flops (own check) | same | same | same | same |
-| Equivalence | layout netlist equal to its RTL | sign-off `equiv` and `rtl` | also `make equivalence-eco` in two steps; the direct proof ended undecided | sign-off `equiv` and `rtl`, and `make grade-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make mtu-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make lp-equivalence-final` (EQUIVALENT) |
-| ECO disturbance | <= 200 cells added or moved | | 39 added, 0 moved (0 resized, 1 removed, 96 nets rerouted) | | 0 added, 0 moved, 0 removed, 0 resized, 37 nets rerouted | |
-| Claim loop | one cycle; recorded before and after each change | +132.2 ps on sign-off's extraction (`doc/claim_loop.rst`) | +132.3 ps | -43.7 ps on the released layout at 1 GHz, +130.6 ps in the grade | +130.6 ps | +146.3 ps |
-| Spare cells | about 1% of the logic, for metal-only changes | | | 288 in 16 clusters (`doc/integration.rst`) | 17 used (16 in cluster 9, 1 in cluster 2), 271 left | 288 in 16 clusters, none used |
-| Testbench | coverage and mutants | 12 runs, 99.8% of lines, 99.8% of branches, 29 of 30 and 18 of 20 mutants | same runs with the ECO's loopback checks, same figures | the ECO revision's testbench, same figures | the grade's testbench with the length checks (`mtu/tb.patch`), 99.8% of lines and branches, 29 of 30 and 18 of 20 mutants, 4 planted faults caught | the ECO revision's testbench, 99.8% of lines and branches, 28 of 30 and 18 of 20 mutants; 6 planted faults caught by the testbench, the port trace or the crossing testbench |
+| Target | Specification | Base revision | ECO revision | 1 GHz grade | Length check (1 GHz) | Low power (850 MHz) | Compact derivative (850 MHz, rectangle) |
+|---|---|---|---|---|---|---|---|
+| Core clock | 850 MHz (1.176 ns); the grade 1 GHz (1.000 ns); SS, 5% OCV, 35 ps uncertainty | setup slack +117.6 ps (func), +757.5 ps (shift) | +117.8 ps (func), +736.3 ps (shift) | +89.9 ps (func), +552.1 ps (shift) | +90.4 ps (func), +552.1 ps (shift) | +127.4 ps (func), +760.4 ps (shift) | +48.7 ps (func), +672.4 ps (shift) |
+| Port budgets | 470 to 640 ps at 850 MHz; the grade's shares of 1 ns (40.0%, 50.2%, 54.5%, 45.1%) | met | met | met; worst port path `wr_valid` +89.9 ps | met; worst `wr_valid` +90.4 ps | met; port register skew 20.3 ps at SS | met; port register skew 24.4 ps at SS; `tx_tdata` to the pin +182.1 ps of 470 ps |
+| Hold, FF and SS | >= 0 with 8 ps uncertainty | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +6.8 ps at FF, +18.3 ps at SS | +5.2 ps at FF, +24.0 ps at SS |
+| RX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
+| TX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
+| Address-handle hit | <= 7 cycles accept to first header beat | 5 (asserted on every hit) | 5 | 5 | 5 | 5 | 5; header stages +135.9, +730.2 and +182.1 ps |
+| Fixed outline | 250.614 x 224.1 um, `die_area_um2` <= 56,163 | 56,162.6 um2 | 56,162.6 um2 (frozen: outline, pins, pin order, clock tree, placement) | 56,162.6 um2 (frozen: outline, pins, pin order) | 56,162.6 um2 (frozen: base layers, clock tree, pins, pin order, outline, M5 to M7 and V4 to V6) | 56,162.6 um2 (frozen: outline, pins, pin order) | own rectangle: 195.21 x 194.94 um, 38,054.2 um2 (goal `die_area_um2` <= 38,100), aspect 1.0014 (1 to 1.25) |
+| Starting utilization | 48% of the L core (floorplan check: 48% +/- 1% at global placement) | 48.81% at global placement | as base | 48.78% (7,968.7 um2 of cells and taps) | as grade (no cell added) | 46.92% (7,066.6 um2 of cells and taps), below the band and listed: gating removed the banks' multiplexers | 59.94% at global placement (7,036.6 um2 of cells and taps; band 60% +/- 1%) |
+| SLVT share | <= 28% of cells | 0% | 0% | 2.20% | 2.20% | 0% | 0% |
+| Routing layers | M1 to M7 | M1 to M7, no router violation, no DRC marker in the judged rules | same | same | same; the change on M2 to M4 | same | same |
+| Static IR drop | <= 2.5% per rail; 3 mW per macro, the grade 3.53 mW at 1 GHz activity | 2.21% (estimate: typical-only macro views) | 2.21% | 1.19% VDD, 1.08% VSS (2.60% on the released grid) | 1.19% VDD, 1.08% VSS | 0.92% VDD, 0.84% VSS | 1.10% VDD, 1.08% VSS |
+| Power on the workload run | recorded; the low-power revision at most 78.0 mW | 98.05 mW (estimate, as above) | 98.05 mW | 115.29 mW | 115.30 mW | 62.36 mW (goal at most 78.0 mW; estimate, typical-only macro views) | 62.76 mW (goal at most 78.0 mW; estimate) |
+| Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,945 placed with taps, fill, scan, tree and repair | 52,983 placed | 41,059 synthesized, 288 spare cells | 41,067 synthesized from its RTL (sign-off's `equiv` reference); layout: the grade's cells, 17 spares rewired | 32,679 synthesized, 47,503 placed; 44 clock gates, 7,037 gated flops, 288 spare cells | 32,679 synthesized (the low-power netlist), 47,301 placed; 44 clock gates, 288 spare cells |
+| Scan | shift through all 16 chains | 16 chains, 12,515 flops (own check) | same | same | same | same | same |
+| Equivalence | layout netlist equal to its RTL | sign-off `equiv` and `rtl` | also `make equivalence-eco` in two steps; the direct proof ended undecided | sign-off `equiv` and `rtl`, and `make grade-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make mtu-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make lp-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make rect-equivalence-final` (EQUIVALENT) |
+| ECO disturbance | <= 200 cells added or moved | | 39 added, 0 moved (0 resized, 1 removed, 96 nets rerouted) | | 0 added, 0 moved, 0 removed, 0 resized, 37 nets rerouted | | |
+| Claim loop | one cycle; recorded before and after each change | +132.2 ps on sign-off's extraction (`doc/claim_loop.rst`) | +132.3 ps | -43.7 ps on the released layout at 1 GHz, +130.6 ps in the grade | +130.6 ps | +146.3 ps | +99.0 ps |
+| Spare cells | about 1% of the logic, for metal-only changes | | | 288 in 16 clusters (`doc/integration.rst`) | 17 used (16 in cluster 9, 1 in cluster 2), 271 left | 288 in 16 clusters, none used | 288 in 16 clusters, none used |
+| Testbench | coverage and mutants | 12 runs, 99.8% of lines, 99.8% of branches, 29 of 30 and 18 of 20 mutants | same runs with the ECO's loopback checks, same figures | the ECO revision's testbench, same figures | the grade's testbench with the length checks (`mtu/tb.patch`), 99.8% of lines and branches, 29 of 30 and 18 of 20 mutants, 4 planted faults caught | the ECO revision's testbench, 99.8% of lines and branches, 28 of 30 and 18 of 20 mutants; 6 planted faults caught by the testbench, the port trace or the crossing testbench | the low-power revision's testbench on the derivative's copy of the sources: 99.8% of lines and branches, 28 of 30 and 18 of 20 mutants; the copy equals the low-power sources file for file |
 
 ## Using the repository
 
@@ -78,12 +84,12 @@ that each step needs, and their versions, are listed in
 installed `signoff` command, configured in `signoff/` with one configuration
 for each level: `rotorua_ude.toml` (base), `rotorua_ude_eco.toml` (ECO),
 `rotorua_ude_1000.toml` (1 GHz grade), `rotorua_ude_1000_mtu.toml` (the
-grade's length-check revision) and `rotorua_ude_lp.toml` (the low-power
-revision).
+grade's length-check revision), `rotorua_ude_lp.toml` (the low-power
+revision) and `rotorua_ude_rect.toml` (the compact derivative).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench, coverage and mutants, placement, equivalence of the placed netlist, the early sign-off run, the floorplan and abstract checks and their fault cases, the ECO revision's testbench, the 1 GHz grade's testbench, placement, early run, floorplan and spare checks, the length-check revision's testbench, its port trace against the grade with the fault case, and the base-layer digest's fault cases, and the low-power revision's testbench, port traces with their fault cases, placement, early run, floorplan and spare checks |
+| `make ci` | The test command: testbench, coverage and mutants, placement, equivalence of the placed netlist, the early sign-off run, the floorplan and abstract checks and their fault cases, the ECO revision's testbench, the 1 GHz grade's testbench, placement, early run, floorplan and spare checks, the length-check revision's testbench, its port trace against the grade with the fault case, and the base-layer digest's fault cases, the low-power revision's testbench, port traces and macro enable counts with their fault cases, placement, early run, floorplan and spare checks, and the compact derivative's source-copy check and its fault case, placement, early run, floorplan check with its rectangle fault cases, the rectangle abstract's fault case and the spare check |
 | `make synth` | Synthesis into `build/synth/` |
 | `make place` | Floorplan, power grid, placement and scan into `build/flow/` |
 | `make handoff` | The base revision: clock tree, routing, GDS, LEF, Liberty, netlist, SPEF and SDC in `build/flow/` |
@@ -91,13 +97,15 @@ revision).
 | `make grade-handoff` | The 1 GHz grade from its own synthesis, with the same views in `build/g1000/flow/`; `make grade-TARGET` runs any target for the grade |
 | `make mtu-layout`, `make mtu-handoff` | The length-check revision: the base-layer digest check, the metal-only ECO on the grade's routed layout, and the same views in `build/g1000_mtu/flow/`; `make mtu-TARGET` runs any target with the revision's folders, and `make mtu-survey` surveys a layout before or after the change |
 | `make lp-handoff` | The low-power revision from its own synthesis, with the same views in `build/lp/flow/`; `make lp-TARGET` runs any target for it, and `make lp-layout-clock-pins` writes its macro clock pin, port register and clock gate enable reports |
-| `make signoff` | All five levels from a clean checkout: the five whole sign-off runs, equivalence of the ECO, grade, length-check and low-power layouts, the length check's and the low-power revision's port traces, and the own checks on every final layout (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make rect-handoff` | The compact derivative from its own copy of the sources, with the same views in `build/rect/flow/`; `make rect-TARGET` runs any target for it, `make check-rect-source` holds its copy to the low-power revision's, and `make rect-layout-stage-report REPORT_STAGE=3_place` (or `5_1_grt`, `6_final`) prints a stage's worst paths, congestion by layer and header stage slacks |
+| `make signoff` | All six levels from a clean checkout: the six whole sign-off runs, equivalence of the ECO, grade, length-check, low-power and derivative layouts, the length check's and the low-power revision's port traces and macro enable counts, and the own checks on every final layout (`SIGNOFF_FLAGS=--release` for the release bars). `make -j4 signoff` runs the levels side by side, each level's steps in turn |
 | `make checks` | Scan shift through every chain, unknowns after reset, SLVT share, port traces against the freeze candidate and of the ECO revision against the base |
 | `make check-trace-lp`, `make check-trace-lp-crossing` | The low-power RTL traced against the ECO revision's in every run of the testbench and of the crossing testbench (`tests/crossing`) |
+| `make check-macro-enables-lp` | Each macro port's enabled cycles in every run of the low-power testbench, held to the accesses that the run's traffic at the ports needs (`runs/rect_layout.rst` and `runs/mutants.rst`) |
 | `make power-survey` | Sign-off's power of a layout by macro and unit, the RTL's registers by class and the enables of the workload run (`runs/lp_survey.rst`) |
 | `make check-trace-mtu`, `make check-base-digest` | The length-check RTL traced against the grade's in every run up to its first request above 4,096 bytes, and the grade's layout held to the release 1.1 digest of its base layers |
 | `make closure-report` | Worst paths, electrical margins and the claim loop on a sign-off run's parasitics |
-| `make picture`, `make grade-picture`, `make mtu-picture` | The floorplan picture above, the grade's with its spare cells (`runs/floorplan_g1000.png`), and the length-check revision's with the spares it used (`runs/floorplan_g1000_mtu.png`) |
+| `make picture`, `make grade-picture`, `make mtu-picture`, `make rect-picture` | The floorplan picture above, the grade's with its spare cells (`runs/floorplan_g1000.png`), the length-check revision's with the spares it used (`runs/floorplan_g1000_mtu.png`), and the derivative's with its clock gates (`runs/floorplan_rect.png`); `make rect-picture-placed` draws the derivative's placement with the congested gcells (`runs/rect_floorplan_gp.png`) |
 | `make model` | The Murphi models of the buffer-claim protocol, outside CI (needs the Debian package `rumur`) |
 
 `build/` may be a link to a folder elsewhere. Every result in it is rebuilt
@@ -199,6 +207,31 @@ lists it for this level (`lp/low_utilization.txt`).
 
 ![The low-power revision, routing hidden, clock gates in red](runs/floorplan_lp.png)
 
+## Compact derivative
+
+The compact derivative (`signoff/rotorua_ude_rect.toml`, which includes the
+locked limits: every limit of the low-power revision and `die_area_um2` at
+most 38,100) implements the low-power revision's RTL byte for byte in a
+rectangle for a two-port chip. Its copy of the sources takes the low-power
+revision's patches in `build/rect/source/`, and `make check-rect-source`
+holds it to `build/lp/source/` file for file, with a planted difference
+that must fail. Its layout settings (`flow/rect.tcl`, `OUTLINE=rect`) give
+the outline, macro plan, pin plan and region table; the floorplan, grid,
+tree, spare and view scripts find the objects by query, so the L levels
+rebuild byte for byte. The outline is 195.21 x 194.94 um, 1:1 because the
+west column holds an entry macro over two stacked payload buffers, with
+59.94% utilization at global placement. The streams are on the east edge
+(`tx_` north, `rx_` south), the host ports on the west edge in the released
+order, the rest on the south edge, none on the north edge. The first
+floorplan was judged at global placement and global route (region
+densities of 30% to 52%, no overflow, every header stage with room,
+`runs/rect_floorplan.rst`) and routed unchanged; the first routed layout
+lost the `rst_n` port buffer to setup repair, which the global route stage
+now puts back (`runs/rect_layout.rst`). The plan (section Compact
+derivative in a rectangular outline) derives the outline, regions and pins.
+
+![The compact derivative, routing hidden, clock gates in red](runs/floorplan_rect.png)
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the floorplan, clocking and the
@@ -209,7 +242,8 @@ lists it for this level (`lp/low_utilization.txt`).
 - `doc/design_review.rst`: faults found in the plan and the runs that cover them.
 - `doc/integration.rst`: notes for chip integration, both revisions, the
   1 GHz grade with its port budgets and spare cells, its length-check
-  revision, the low-power revision, and the hand-off views.
+  revision, the low-power revision, the compact derivative's pins by edge,
+  abstract, power and spares, and the hand-off views.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Closed and open
@@ -234,12 +268,17 @@ survey, own checks and review rows; release 1.2 of all four levels from a
 clean checkout; the low-power revision at 850 MHz with macro and register
 clock gating, from its RTL patch, port traces against the ECO revision,
 crossing testbench and planted faults to its survey, layout, sign-off
-(62.36 mW against the 78.0 mW goal), own checks and review rows. The
-signoff pending list is empty; the testbench's pending list is the locked
-one, and no testbench fault was found.
+(62.36 mW against the 78.0 mW goal), own checks and review rows; the
+compact derivative in a rectangle, from its source-copy check, outline,
+regions, pin plan and first floorplan judged before routing to its layout,
+sign-off (38,054.2 um2 against 38,100, 62.76 mW), own checks, integration
+notes and review rows; a macro enable count that sees two of the low-power
+RTL's surviving mutants. The signoff pending list is empty; the testbench's
+pending list is the locked one, and no testbench fault was found.
 
-Release 1.3 of all five levels from a clean checkout closes the list.
-Nothing is open.
+Release 1.3 of all five levels from a clean checkout closed the list
+before the derivative. Open: release 1.4, the release run of all six levels
+from a clean checkout.
 
 Weaknesses, listed and left alone:
 
@@ -248,11 +287,24 @@ Weaknesses, listed and left alone:
   the banks' multiplexers in an outline that the chip fixes. The check
   lists it for this level and still fails a value above the band.
 - Two mutants of sign-off's draw on the low-power RTL survive besides the
-  listed ones (the tag macro's enable stuck at 1, and the payload buffer's
-  `~write_held` stuck at 1 in a read select). By reading of the RTL, not by
-  proof, neither changes a port; both would only raise the power, and no
-  check of the project sees a macro enabled more often than it needs
-  (`runs/lp_layout.rst`).
+  listed ones, as they must in sign-off, whose runs look only at ports:
+  the tag macro's enable stuck at 1, and the payload buffer's `~write_held`
+  stuck at 1 in a read select. `make check-macro-enables-lp` sees the first
+  (and the listed `u_pbuf1_even` survivor) as enables beyond what the
+  traffic needs. The second leaves every pin of the macro unchanged in
+  every cycle, because `write_held` already enables the macro whenever the
+  term differs, so no test can see it; this rests on reading of the RTL and
+  on a one-off proof that was not kept (`runs/mutants.rst`). The count does
+  not bound enables during a core reset.
+- The compact derivative's margins are smaller than the low-power
+  layout's: setup +48.7 ps (cache fill checksum, behind two hold buffers
+  for the entry macros' input hold), the claim loop +99.0 ps, the worst
+  macro input hold at FF +8.0 ps, and the IR drop 1.10% against the
+  estimate near 0.92% (`runs/rect_layout.rst`). Its outline sits 45.8 um2
+  under the 38,100 um2 goal and 0.0014 over the lowest aspect ratio.
+- The derivative's regions are measured at global placement, not fenced,
+  and its floorplan check holds the streams only as every `tx_` pin north
+  of every `rx_` pin, not as fixed halves of the east edge.
 - The crossing testbench depends on timing: its ring reset must fall inside
   the 64-cycle index clear after a core reset, and it checks index accesses
   against the answer latency of its own fixed clocks. It covers only QP 9's
