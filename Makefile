@@ -163,13 +163,16 @@ picture-placed: $(LAYOUT_DIR)/3_place.def
 
 # Run what continuous integration runs
 ci:
-	$(MAKE) ci-base
-	$(MAKE) lp-source rect-source
-	$(MAKE) -j3 --output-sync=line PARALLEL_AT=1 ci-grade ci-lp ci-rect
+	$(MAKE) eco-source grade-source mtu-source lp-source rect-source
+	@$(GRADE_MAKE) $(GRADE_DESIGN)
+	@$(LP_MAKE) $(LP_DESIGN)
+	@$(RECT_MAKE) $(RECT_DESIGN)
+	$(MAKE) -j4 --output-sync=line PARALLEL_AT=1 ci-base ci-grade ci-lp ci-rect
 
-# The grade's, the low-power revision's and the derivative's parts build in
-# folders of their own, so CI runs them side by side once the base and ECO
-# parts are done and the two shared source copies are made.
+# Each part builds in folders of its own, so CI runs the four side by side
+# once the copies of the sources are made. A level's own make makes its copy
+# again the first time it runs, so each one runs once here, ahead of the
+# parts that read the copies.
 .PHONY: ci-base ci-grade ci-lp ci-rect
 ci-base:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
