@@ -1,9 +1,10 @@
 Compact derivative: first floorplan, before routing
 ===================================================
 
-The low-power netlist (32,679 cells, byte for byte the low-power revision's,
-synthesized from the derivative's own copy of the sources) was placed in the
-first rectangle and judged at global placement and global route before any
+The low-power netlist (32,679 cells) was placed in the first rectangle. The
+derivative synthesizes its own copy of the sources, and the netlist it gets
+is byte for byte the low-power revision's (``cmp`` of the two
+``rotorua_ude.v``). It was judged at global placement and global route before any
 detailed routing. The figures come from the working tree of the commit that
 adds the derivative (``flow/rect.tcl``), with ``make rect-place``, ``make
 rect-layout-timing``, ``make rect-layout-stage-report REPORT_STAGE=3_place``
