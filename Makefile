@@ -204,6 +204,7 @@ ci-lp:
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_lp
 	$(MAKE) check-trace-lp check-trace-lp-crossing check-trace-lp-fault
 	$(MAKE) check-macro-enables-lp check-macro-enables-lp-fault
+	$(MAKE) check-macro-pins-read-held check-macro-pins-read-held-fault
 	$(MAKE) lp-place
 	$(MAKE) lp-early
 	$(MAKE) lp-check-floorplan
@@ -433,6 +434,38 @@ signoff-lp: signoff-base
 	$(MAKE) check-macro-enables-lp check-macro-enables-lp-fault
 	$(MAKE) lp-check-scan-shift lp-check-xcheck-netlist lp-check-slvt lp-check-floorplan \
 	    lp-check-spares lp-check-spares-fault $(LP_CHECK_INPUTS)
+
+# Payload macro pins under the read_here mutant
+# check-macro-enables-lp-fault shows that the mutant changes no enable count
+# in any bench run. This proof goes further, with Yosys. It cuts the payload
+# buffers at their flip-flops and at the macro wrappers and the clock gate,
+# and shows that the mutant leaves every output, every pin of those instances
+# and every next state equal in any state that both versions share.
+# The planted case enables a macro when no read is wanted, so it must fail on
+# a ce pin.
+MACRO_PINS_DIR = $(LP_DIR)/checks
+MACRO_PINS = $(PYTHON) scripts/prove_macro_pins.py $(LP_SOURCE) --module ude_payload_buf
+MACRO_PINS_CASE := tests/cases/macro_pins_read_without_valid.patch
+
+.PHONY: check-macro-pins-read-held check-macro-pins-read-held-fault
+check-macro-pins-read-held: lp-source
+	@mkdir -p $(MACRO_PINS_DIR)
+	@set -o pipefail; $(MACRO_PINS) --patch tests/cases/macro_enables_pbuf_read_held.patch \
+	    --work $(MACRO_PINS_DIR)/macro_pins_read_held | tee $(MACRO_PINS_DIR)/macro_pins_read_held.out
+
+check-macro-pins-read-held-fault: lp-source
+	@mkdir -p $(MACRO_PINS_DIR)
+	@echo "macro pins fault: $(MACRO_PINS_CASE), which must fail on a payload macro's ce pin"
+	@out=$(MACRO_PINS_DIR)/macro_pins_fault.out; \
+	$(MACRO_PINS) --patch $(MACRO_PINS_CASE) --work $(MACRO_PINS_DIR)/macro_pins_fault | tee $$out; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ]; then echo "macro pins fault: passed, expected a failure"; exit 1; fi; \
+	grep -q "^macro_pins: FAIL, .* changes " $$out || { echo "macro pins fault: the proof reached no verdict"; exit 1; }; \
+	pins=$$(grep -E "^    differs: " $$out | awk '{ print $$2 }' | sort -u | tr '\n' ' '); \
+	if [ -z "$$pins" ]; then echo "macro pins fault: no differing point was named"; exit 1; fi; \
+	others=$$(for pin in $$pins; do echo $$pin; done | grep -Ev '^u_pbuf[01]_(even|odd)\.ce$$' | tr '\n' ' '); \
+	if [ -n "$$others" ]; then echo "macro pins fault: $$others differ too, expected ce pins alone"; exit 1; fi; \
+	echo "macro pins fault: failed as expected, the planted case changes $${pins% }"
 
 # Compact derivative in a rectangular outline
 # The derivative implements the low-power revision's RTL byte for byte in a

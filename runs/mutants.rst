@@ -131,13 +131,23 @@ No test can see the last one. It changes ``read_here`` only while
 ``write_held`` is 1, and then ``macro_ce[0] = write_held | write_new |
 read_here`` is 1 anyway, and the address, write enable and data select the
 held write, so every pin of ``u_pbuf0_even`` keeps its value in every
-cycle. A one-off equivalence proof of the two payload buffer versions, with
-the macro as a black box and ``read_here`` itself left out, found all other
-compared points equal; that proof is not part of the repository. The fault
-target requires the counts to stay equal, and fails if a count changes
-while every bound holds.
+cycle. The count's fault target requires the counts to stay equal, and fails if
+a count changes while every bound holds.
 
-The check reads the macro enable pins, not the gated clocks, so a fault
+``make check-macro-pins-read-held`` proves this with Yosys
+(``scripts/prove_macro_pins.py``). It cuts ``ude_payload_buf`` at its
+flip-flops, its four payload macro wrappers and its clock gate, and shows with one SAT call that the mutant
+leaves every output, every input pin of those five instances and the next
+value of every flip-flop equal in any state that both versions share, so in
+every cycle once they start alike. Reset is not assumed, and the macros'
+read data and the gated clock are free inputs shared by both versions. The
+logic is two-valued, and with X modelled the versions differ while
+``held_valid`` is still X before the first reset (``u_pbuf0_even.ce`` is X
+in the original and 1 in the mutant). The proof passes in 6 s. Its fault
+target plants ``macro_pins_read_without_valid``, which drops ``rd_valid``
+from ``read_here``, and fails in 3 s on ``u_pbuf0_odd.ce``.
+
+The count reads the macro enable pins, not the gated clocks, so a fault
 inside a clock gate is left to the port traces. It does not bound enables
 during a core reset, and some bounds are loose: each replica skipped by the
 key checks and each core reset's 64 reads per parity add slack.

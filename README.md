@@ -101,7 +101,7 @@ revision) and `rotorua_ude_rect.toml` (the compact derivative).
 | `make signoff` | All six levels from a clean checkout: the six whole sign-off runs, equivalence of the ECO, grade, length-check, low-power and derivative layouts, the length check's and the low-power revision's port traces and macro enable counts, and the own checks on every final layout (`SIGNOFF_FLAGS=--release` for the release bars). `make -j4 signoff` runs the levels side by side, each level's steps in turn |
 | `make checks` | Scan shift through every chain, unknowns after reset, SLVT share, port traces against the freeze candidate and of the ECO revision against the base |
 | `make check-trace-lp`, `make check-trace-lp-crossing` | The low-power RTL traced against the ECO revision's in every run of the testbench and of the crossing testbench (`tests/crossing`) |
-| `make check-macro-enables-lp` | Each macro port's enabled cycles in every run of the low-power testbench, held to the accesses that the run's traffic at the ports needs (`runs/rect_layout.rst` and `runs/mutants.rst`) |
+| `make check-macro-enables-lp`, `make check-macro-pins-read-held` | Each macro port's enabled cycles in every run of the low-power testbench, held to the accesses that the run's traffic at the ports needs, and the proof that the unseen read-select mutant leaves every payload macro pin unchanged (`runs/mutants.rst`) |
 | `make power-survey` | Sign-off's power of a layout by macro and unit, the RTL's registers by class and the enables of the workload run (`runs/lp_survey.rst`) |
 | `make check-trace-mtu`, `make check-base-digest` | The length-check RTL traced against the grade's in every run up to its first request above 4,096 bytes, and the grade's layout held to the release 1.1 digest of its base layers |
 | `make closure-report` | Worst paths, electrical margins and the claim loop on a sign-off run's parasitics |
@@ -109,17 +109,20 @@ revision) and `rotorua_ude_rect.toml` (the compact derivative).
 | `make model` | The Murphi models of the buffer-claim protocol, outside CI (needs the Debian package `rumur`) |
 
 `build/` may be a link to a folder elsewhere. Every result in it is rebuilt
-from committed files. `make ci` took 1,636 s on a clean clone of commit
-`9d5dd78` with an empty home folder and a bare environment, beside the
-release run 1.3, which took most of the machine's cores; it had not been
-timed alone with the low-power part when these figures were written (915 s
-for release 1.2's CI alone on `5a79d36`). It runs the base and ECO parts,
-then the grade's part (testbench, placement, early run, floorplan and spare
-checks, the length-check revision's testbench, port trace and digest fault
-cases) and the low-power revision's part (testbench, port traces with their
-fault cases, synthesis, placement, early run, floorplan and spare checks)
-side by side; the layouts after placement, the length check's ECO stage
-and the whole sign-off runs are left to `make signoff`.
+from committed files. `make ci` took 834 s on a clean clone of commit
+`feedb36` with an empty home folder and a bare environment, alone on the
+machine. It makes the copies of the sources, then runs four parts side by
+side: the base and ECO part, the grade's part (testbench, placement, early
+run, floorplan and spare checks, the length-check revision's testbench,
+port trace and digest fault cases), the low-power revision's part
+(testbench, port traces and macro enable counts with their fault cases,
+synthesis, placement, early run, floorplan and spare checks) and the
+derivative's part (source-copy check and its fault case, synthesis,
+placement, early run, floorplan check with its rectangle fault cases, the
+rectangle abstract's fault case and the spare check). The derivative's
+testbench is the low-power revision's byte for byte, so CI runs it once,
+in the low-power part. The layouts after placement, the length check's ECO
+stage and the whole sign-off runs are left to `make signoff`.
 
 ## RTL freeze and the ECO
 
@@ -293,9 +296,11 @@ Weaknesses, listed and left alone:
   (and the listed `u_pbuf1_even` survivor) as enables beyond what the
   traffic needs. The second leaves every pin of the macro unchanged in
   every cycle, because `write_held` already enables the macro whenever the
-  term differs, so no test can see it; this rests on reading of the RTL and
-  on a one-off proof that was not kept (`runs/mutants.rst`). The count does
-  not bound enables during a core reset.
+  term differs, so no test can see it. `make check-macro-pins-read-held`
+  proves the macro pins equal from any state both versions share, in
+  two-valued logic; with X modelled they differ before the first reset
+  (`runs/mutants.rst`). The count does not bound enables during a core
+  reset.
 - The compact derivative's margins are smaller than the low-power
   layout's: setup +48.7 ps (cache fill checksum, behind two hold buffers
   for the entry macros' input hold), the claim loop +99.0 ps, the worst
