@@ -521,8 +521,9 @@ check-rect-source-fault: $(RECT_DESIGN)
 
 # Sign-off of the derivative and the project's checks on it
 # Its outline and pins are its own, so it needs no released layout and runs
-# beside the other levels. The low-power make makes its own copy of the
-# sources once, first, so that the copy is settled before it is compared.
+# beside the other levels. The low-power and derivative makes make their own
+# copies of the sources once, first, so that both are settled before they
+# are compared.
 RECT_CHECK_INPUTS = SCAN_NETLIST=$(RECT_DIR)/flow/6_final.v SCAN_CHAINS=$(RECT_DIR)/flow/scan_chains.tsv \
     XCHECK_NETLIST=$(RECT_DIR)/flow/6_final.v SLVT_LAYOUT=$(RECT_DIR)/flow/6_final.def \
     FLOORPLAN_DEF=$(RECT_DIR)/flow/6_final.def
@@ -530,6 +531,7 @@ RECT_CHECK_INPUTS = SCAN_NETLIST=$(RECT_DIR)/flow/6_final.v SCAN_CHAINS=$(RECT_D
 .PHONY: signoff-rect
 signoff-rect: $(LP_DESIGN) $(RECT_DESIGN)
 	@$(LP_MAKE) $(LP_DESIGN)
+	@$(RECT_MAKE) $(RECT_DESIGN)
 	$(MAKE) check-rect-source check-rect-source-fault
 	$(MAKE) rect-handoff rect-layout-clock-pins
 	signoff run $(RECT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
