@@ -233,7 +233,10 @@ ECO_CHECK_INPUTS = SCAN_NETLIST=build/eco/flow/6_final.v XCHECK_NETLIST=build/ec
     SLVT_LAYOUT=build/eco/flow/6_final.def FLOORPLAN_DEF=build/eco/flow/6_final.def
 
 .PHONY: signoff signoff-base signoff-eco signoff-grade signoff-lp signoff-rect
-signoff: signoff-base signoff-eco signoff-grade signoff-mtu signoff-lp signoff-rect
+# In make -j 2 signoff the long chain (base, grade, length check) goes first
+# and the derivative takes the second slot from the start. Three sign-off
+# runs side by side took more than the machine's 47 GB.
+signoff: signoff-base signoff-grade signoff-mtu signoff-rect signoff-eco signoff-lp
 
 signoff-base: handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
