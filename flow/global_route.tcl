@@ -23,8 +23,9 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Buffer each input port again
 # Setup repair can take the buffer off a port with a single load (rst_n in
-# the compact derivative), and sign-off wants a buffer between every port
-# and the logic. Ports that kept theirs are left as they are.
+# the compact derivative), and sign-off wants a buffer or an inverter
+# between every port and the logic. Ports that kept one are left as they
+# are, so the released levels' layouts do not change.
 set rebuffered {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -33,7 +34,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ![string match BUF* $master] && ![string match INV* $master]} {
             lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }
