@@ -149,16 +149,16 @@ rotorua_ude_rect,bench_ring_index_idle_cycles,7
 rotorua_ude_rect,bench_rx_beats_per_kcycle,1000
 rotorua_ude_rect,bench_tx_beats_per_kcycle,1000
 rotorua_ude_rect,bench_tx_burst_cycles_32_headers,64
-rotorua_ude_rect,cell_area_um2,7863.58
+rotorua_ude_rect,cell_area_um2,7863.5
 rotorua_ude_rect,core_area_um2,38001.5
 rotorua_ude_rect,die_area_um2,38054.2
 rotorua_ude_rect,excepted_endpoints,616
 rotorua_ude_rect,exceptions,10
-rotorua_ude_rect,hold_slack_ns,0.005213
+rotorua_ude_rect,hold_slack_ns,0.004703
 rotorua_ude_rect,max_delays_ns,1.176
 rotorua_ude_rect,period_ns,1.176
-rotorua_ude_rect,power_mw,62.7647
-rotorua_ude_rect,setup_slack_ns,0.04867
+rotorua_ude_rect,power_mw,62.7666
+rotorua_ude_rect,setup_slack_ns,0.049011
 rotorua_ude_rect,synth_cells,32679
 rotorua_ude_rect,timed_endpoints,54051
-rotorua_ude_rect,wire_length_um,545419
+rotorua_ude_rect,wire_length_um,545764
