@@ -217,12 +217,13 @@ The derivative has the low-power revision's RTL, so the loop's logic and
 its gated index file clocks are unchanged. Its claim cluster sits north of
 the midline on the east side, with the receive context facing the two
 index files across an 11 um channel. The closure report on the
-derivative's sign-off extraction gives the loop +99.0 ps at SS in mode
+derivative's sign-off extraction gives the loop +99.6 ps at SS in mode
 ``func`` (``make rect-closure-report``), against +146.3 ps in the
-low-power revision. The worst bit's last net into the consumer file's write
-data carries two hold buffers (73 ps), which a short path into the same pin
-needs for the file's 50 ps input hold at FF, and the consumer's write clock
-arrives 13 ps earlier than in the L. At global placement, with ideal
+low-power revision. The worst path runs from the forwarding register
+``s2_forward`` to the consumer file's write data, whose last net carries two
+hold buffers (73 ps) that a short path into the same pin needs for the
+file's 50 ps input hold at FF, and the consumer's write clock arrives about
+13 ps earlier than in the L. At global placement, with ideal
 clocks, the loop reads +137.2 ps (low-power layout +125.1 ps), so the
 cluster itself did not lengthen it (``runs/rect_floorplan.rst``,
 ``runs/rect_layout.rst``).

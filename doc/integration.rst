@@ -517,10 +517,10 @@ What the chip sees differently from the low-power revision:
   with M8 and M9 free for the chip's grid. The supply pins are the M7
   straps, as in the other levels.
 - The same function and timing budgets at every port. The mean clock
-  insertion delay at the registers is 275.9 ps at SS and 171.2 ps at FF
+  insertion delay at the registers is 276.0 ps at SS and 171.3 ps at FF
   (low-power revision 304.0 and 184.9 ps), so use the derivative's own
   timing views (``make rect-handoff``).
-- Power and current: 62.76 mW on the workload run (low-power revision
+- Power and current: 62.77 mW on the workload run (low-power revision
   62.36 mW), and a static IR drop of 1.10% on VDD and 1.08% on VSS with
   the limits' 3 mW per macro, worst at the claim unit's index files. Both
   rest on typical-only macro views and are estimates. The power density

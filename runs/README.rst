@@ -287,8 +287,8 @@ of cells and taps (design review finding 15 of the grade's review).
      - +6.1 (flow)
      - 7,036.6 (59.94%)
      - not recorded
-   * - Compact derivative with the port buffers, with ``--record``
-       (``rect_layout.rst``)
+   * - Compact derivative, ``rst_n`` and ``db_qp[7]`` buffered again,
+       with ``--record`` (``rect_layout.rst``)
      - ``596b05e``
      - routed, GDS, SIGNOFF PASS, 62.76 mW
      - +48.7
@@ -296,6 +296,15 @@ of cells and taps (design review finding 15 of the grade's review).
      - +5.2
      - 7,036.6 (59.94%)
      - 7,863.6
+   * - Compact derivative, ``rst_n`` buffered again (an inverter counts as
+       a port buffer), with ``--record`` (``rect_layout.rst``)
+     - ``835ce5b`` with the rule's fix
+     - routed, GDS, SIGNOFF PASS, 62.77 mW
+     - +49.0
+     - 0
+     - +4.7
+     - 7,036.6 (59.94%)
+     - 7,863.5
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim
@@ -334,3 +343,5 @@ unit:
      - +137.2
    * - Compact derivative, sign-off's extraction (commit ``596b05e``)
      - +99.0
+   * - Compact derivative, ``rst_n`` alone buffered again, sign-off's extraction
+     - +99.6

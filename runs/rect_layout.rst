@@ -3,9 +3,10 @@ Compact derivative: layout and sign-off
 
 The compact derivative is the low-power revision's netlist laid out in a
 195.21 x 194.94 um rectangle (38,054.2 um2, 59.94% utilization at global
-placement). Sign-off passes every check with setup +48.7 ps at SS, hold
-+5.2 ps at FF and 62.76 mW on the workload run. The figures come from the
-working tree of commit ``596b05e`` and from ``signoff run
+placement). Sign-off passes every check with setup +49.0 ps at SS, hold
++4.7 ps at FF and 62.77 mW on the workload run. The figures come from the
+working tree of commit ``835ce5b`` with the port buffer rule of the next
+commit (buffers or inverters count), and from ``signoff run
 signoff/rotorua_ude_rect.toml --record`` on it (SIGNOFF PASS, 28 checks
 passed), with ``make rect-closure-report``, ``make rect-layout-clock-pins``,
 ``make rect-layout-stage-report REPORT_STAGE=6_final
@@ -34,20 +35,32 @@ Attempts
      - every sign-off check up to ``ir`` passed except ``electrical``:
        ``rst_n`` met the reset synchronizer with no buffer between; the
        run was stopped before its timing audit
-   * - Same floorplan, global route stage buffers each unbuffered input
-       port again
+   * - Same floorplan, global route stage buffers each input port that
+       meets logic other than a buffer (``rst_n``, ``db_qp[7]``)
      - 59.94%
      - +48.7
      - +5.2
+     - SIGNOFF PASS (record run on the tree of ``596b05e``); the rule also
+       buffered two ``scan_in`` ports of the 1 GHz grade behind their
+       inverters, which would have moved the grade's released layout
+   * - Same floorplan, an inverter counts as a port buffer too (``rst_n``
+       only)
+     - 59.94%
+     - +49.0
+     - +4.7
      - SIGNOFF PASS
 
 Setup and hold are sign-off's, at SS in ``func`` and at FF, unless marked
 as the flow's. Setup repair after the tree had taken the port buffer of
 ``rst_n``, whose only load is the reset synchronizer's first flop. The
 global route stage now inserts a ``BUFx2`` before the loads of any input
-port whose net reaches logic directly; in the derivative it buffered
-``rst_n`` and ``db_qp[7]``, and in the L levels it finds none, so their
-layouts rebuild byte for byte.
+port whose net reaches a cell other than a buffer or an inverter, as
+sign-off's port buffer check reads it. In the derivative it buffers
+``rst_n``, and in the L levels it finds none, so their layouts rebuild byte
+for byte (base, ECO, grade and low-power final DEFs compared). The first
+form of the rule counted only buffers, and in the release run's first
+attempts it buffered the grade's ``scan_in[0]`` and ``scan_in[1]``, whose
+released loads are inverters; that run was stopped (``README.md``).
 
 Before and after
 ----------------
@@ -70,62 +83,62 @@ Before and after
      - 59.94%
    * - Cell area (sign-off)
      - 7,868.1 um2
-     - 7,863.6 um2
+     - 7,863.5 um2
    * - Placed cells
      - 47,503
-     - 47,301
+     - 47,300
    * - Wire length
      - 541,523 um
-     - 545,419 um
+     - 545,764 um
    * - Clock tree buffers, hold buffers, other buffers and inverters
        (final netlist, by name and cell)
      - 972, 7,537, 12,307
-     - 724, 7,472, 12,452
+     - 724, 7,472, 12,451
    * - Setup, SS, ``func`` and ``shift``
      - +127.4 ps, +760.4 ps
-     - +48.7 ps, +672.4 ps
+     - +49.0 ps, +692.7 ps
    * - Hold, FF and SS
      - +6.8 ps, +18.3 ps
-     - +5.2 ps, +24.0 ps
+     - +4.7 ps, +23.9 ps
    * - Job register to header slot (sign-off's extraction)
      - +176.5 ps
-     - +135.9 ps
+     - +134.4 ps
    * - Header slot to ``tx_tdata``
      - +764.6 ps
-     - +730.2 ps
+     - +719.4 ps
    * - ``tx_tdata`` to the pin, every ``tx_`` output
      - +279.0 ps
-     - +182.1 ps
+     - +197.8 ps
    * - Claim loop (``make closure-report``)
      - +146.3 ps
-     - +99.0 ps
+     - +99.6 ps
    * - Power on the workload run
      - 62.36 mW
-     - 62.76 mW
+     - 62.77 mW
    * - Static IR drop, VDD and VSS
      - 0.92%, 0.84%
      - 1.10%, 1.08%
    * - Port register skew at SS (sign-off, bound 58.8 ps)
      - 20.3 ps
-     - 24.4 ps
+     - 24.6 ps
    * - Mean clock insertion at the registers, SS and FF
      - 304.0 ps, 184.9 ps
-     - 275.9 ps, 171.2 ps
+     - 276.0 ps, 171.3 ps
 
 The worst setup path is the cache fill checksum (``fill_held_entry`` to
-``fill_sum``, +48.1 ps in the closure report): its held-entry flops also
+``fill_sum``, +48.5 ps in the closure report): its held-entry flops also
 drive the entry macros' write data, so two hold buffers for the macros'
 50 ps input hold sit on its first net. The next groups are the ``wr_valid``
-input to the intake request (+72.3 ps), the DMA outputs (+82.6 ps) and the
-claim loop (+99.0 ps). The worst hold at FF is a scan input of the writer's
-replica contexts fed from the cache's held entry (+5.2 ps).
+input to the intake request (+81.7 ps), the ``dma_wqe_index`` outputs
+(+95.3 ps) and the claim loop (+99.6 ps). The worst hold at FF is on a
+scan input (+4.7 ps).
 
 Header stages
 -------------
 
 The hit stays at 5 cycles and every stage has room on sign-off's
 extraction, so neither the cache nor the job registers moved. The
-``tx_tdata`` flops lie further from their pins than in the L (+182.1 ps
+``tx_tdata`` flops lie further from their pins than in the L (+197.8 ps
 against +279.0 ps of the 470 ps budget), because the 332 ``tx_`` pins are
 spread over 41 um of the east edge beside the multicast table rather than
 over the notch's 90 um west edge.
@@ -146,23 +159,23 @@ build/signoff/rotorua_ude_rect``, in mW:
      - Change
    * - Total, with 39.0 mW for the macros from the limits
      - 62.362
-     - 62.765
-     - +0.402
+     - 62.767
+     - +0.404
    * - Macros (Liberty)
      - 7.998
-     - 8.066
-     - +0.068
+     - 8.065
+     - +0.067
    * - Clock tree buffers
      - 3.108
-     - 3.277
-     - +0.169
+     - 3.280
+     - +0.173
    * - Other cells at the top (port and repair buffers)
      - 2.343
-     - 2.766
-     - +0.423
+     - 2.764
+     - +0.421
    * - Unit flops and logic
-     - 9.559
-     - 9.393
+     - 9.492
+     - 9.326
      - -0.166
    * - Hold buffers
      - 0.351
@@ -193,27 +206,27 @@ their local rails carry more current from the logic around them.
 Clocks
 ------
 
-Macro clock pins arrive 282.8 to 298.8 ps at SS, 6.9 to 22.9 ps after the
-register mean of 275.9 ps (low-power layout -9.1 to +17.5 ps), with
+Macro clock pins arrive 282.2 to 300.0 ps at SS, 6.2 to 24.0 ps after the
+register mean of 276.0 ps (low-power layout -9.1 to +17.5 ps), with
 transitions of at most 34.3 ps, and the worst hold at FF on a macro input
-is +8.0 ps at the send context (low-power layout +14.4 ps). Every clock
+is +10.2 ps at the send context (low-power layout +14.4 ps). Every clock
 gate enable meets setup and hold in both modes: in ``func`` at least
-+221.1 ps setup at SS and +80.5 ps hold at FF, in ``shift`` at least
-+9,045.1 ps and +89.6 ps (``make rect-layout-clock-pins``). The project's
++221.6 ps setup at SS and +80.1 ps hold at FF, in ``shift`` at least
++9,045.6 ps and +89.4 ps (``make rect-layout-clock-pins``). The project's
 port register report gives every port group within 26.4 ps of the register
-mean at SS except one ``fill_`` input register pin at 180.9 ps (the
+mean at SS except one ``fill_`` input register pin at 180.7 ps (the
 low-power layout's report shows the same pin at 202.8 ps); sign-off's port
-skew check reads 24.4 ps against 58.8 ps.
+skew check reads 24.6 ps against 58.8 ps.
 
 Claim loop
 ----------
 
-The closure report on sign-off's extraction gives +99.0 ps at SS in
-``func`` (low-power layout +146.3 ps). The worst bit runs from the producer
-file's read port through the compare and increment to the consumer file's
-write data, and its last net carries two hold buffers (73 ps) that a short
-path into the same pin needs for the file's 50 ps input hold at FF. The
-consumer's write clock also arrives 13 ps earlier than in the L. The loop
+The closure report on sign-off's extraction gives +99.6 ps at SS in
+``func`` (low-power layout +146.3 ps). The worst path runs from the
+forwarding register ``s2_forward`` to the consumer file's write data, and
+the last net into that pin carries two hold buffers (73 ps) that a short
+path needs for the file's 50 ps input hold at FF. The consumer's write
+clock also arrives about 13 ps earlier than in the L. The loop
 still closes in one cycle with the hit unchanged (``doc/claim_loop.rst``).
 
 Verification
@@ -240,28 +253,28 @@ The check lines of the record run, times left out:
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed
    PASS  size         2 of 2 items passed
    PASS  structure    7 of 7 items passed
    PASS  grid         7 of 7 items passed
+   PASS  design       14 of 14 items passed
    PASS  bench        16 of 16 items passed
    PASS  crossings    7 of 7 items passed
-   PASS  design       14 of 14 items passed
-   PASS  equiv        6 of 6 items passed
    PASS  coverage     3 of 3 items passed
+   PASS  macros       19 of 19 items passed
+   PASS  equiv        6 of 6 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  electrical   13 of 13 items passed
+   PASS  rtl          6 of 6 items passed
    PASS  corners      11 of 11 items passed
    PASS  slack        33 of 33 items passed
-   PASS  macros       19 of 19 items passed
    PASS  lvs          7 of 7 items passed
-   PASS  rtl          6 of 6 items passed
-   PASS  gatesim      24 of 24 items passed
    PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
    PASS  power        4 of 4 items passed
    PASS  mutants      2 of 2 items passed
    PASS  drc          3 of 3 items passed

@@ -29,10 +29,22 @@ from a clean checkout of commit `b04be58` built all five and gave SIGNOFF
 PASS at the release bars for each, with the project's own checks passing on
 every final layout, in 212 minutes (`runs/signoff_release_1_3.rst`). The
 figures below come from that run, except the compact derivative's column,
-which comes from its record run on the tree of `596b05e` (SIGNOFF PASS,
-`runs/rect_layout.rst`). The derivative is the sixth level; release 1.4,
-one release run of all six levels, has not been run yet, so the
-derivative is open until it is.
+which comes from its record run (SIGNOFF PASS, `runs/rect_layout.rst`).
+
+Release 1.4, one release run of all six levels, is open. Its first
+attempt (`make -j4 signoff SIGNOFF_FLAGS=--release` on a clean clone of
+`feedb36`) signed off the base and the derivative at the release bars,
+but with the ECO, grade and low-power sign-offs side by side the machine
+ran out of memory and two were killed. The second (`make -j2`, on
+`835ce5b`) was stopped when its rebuilt grade layout differed from the
+released one: the global route stage's new port buffer rule had buffered
+two `scan_in` ports behind their inverters, which would have failed the
+length-check revision's base-layer digest. The rule now counts an inverter
+as a buffer; the base, ECO, grade and low-power final layouts rebuild
+byte for byte (the length-check revision, an ECO of the grade's layout,
+was not rebuilt), and the derivative was signed off again on that rule. A release run
+of six levels takes more than two hours two at a time, so it starts at
+the beginning of the next session.
 
 Releases are named by commit; the repository carries no tags.
 
@@ -56,23 +68,23 @@ and 5% OCV. Where the grade's target differs, the cell says so.
 
 | Target | Specification | Base revision | ECO revision | 1 GHz grade | Length check (1 GHz) | Low power (850 MHz) | Compact derivative (850 MHz, rectangle) |
 |---|---|---|---|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns); the grade 1 GHz (1.000 ns); SS, 5% OCV, 35 ps uncertainty | setup slack +117.6 ps (func), +757.5 ps (shift) | +117.8 ps (func), +736.3 ps (shift) | +89.9 ps (func), +552.1 ps (shift) | +90.4 ps (func), +552.1 ps (shift) | +127.4 ps (func), +760.4 ps (shift) | +48.7 ps (func), +672.4 ps (shift) |
-| Port budgets | 470 to 640 ps at 850 MHz; the grade's shares of 1 ns (40.0%, 50.2%, 54.5%, 45.1%) | met | met | met; worst port path `wr_valid` +89.9 ps | met; worst `wr_valid` +90.4 ps | met; port register skew 20.3 ps at SS | met; port register skew 24.4 ps at SS; `tx_tdata` to the pin +182.1 ps of 470 ps |
-| Hold, FF and SS | >= 0 with 8 ps uncertainty | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +6.8 ps at FF, +18.3 ps at SS | +5.2 ps at FF, +24.0 ps at SS |
+| Core clock | 850 MHz (1.176 ns); the grade 1 GHz (1.000 ns); SS, 5% OCV, 35 ps uncertainty | setup slack +117.6 ps (func), +757.5 ps (shift) | +117.8 ps (func), +736.3 ps (shift) | +89.9 ps (func), +552.1 ps (shift) | +90.4 ps (func), +552.1 ps (shift) | +127.4 ps (func), +760.4 ps (shift) | +49.0 ps (func), +692.7 ps (shift) |
+| Port budgets | 470 to 640 ps at 850 MHz; the grade's shares of 1 ns (40.0%, 50.2%, 54.5%, 45.1%) | met | met | met; worst port path `wr_valid` +89.9 ps | met; worst `wr_valid` +90.4 ps | met; port register skew 20.3 ps at SS | met; port register skew 24.6 ps at SS; `tx_tdata` to the pin +197.8 ps of 470 ps |
+| Hold, FF and SS | >= 0 with 8 ps uncertainty | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +6.8 ps at FF, +18.3 ps at SS | +4.7 ps at FF, +23.9 ps at SS |
 | RX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
 | TX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
-| Address-handle hit | <= 7 cycles accept to first header beat | 5 (asserted on every hit) | 5 | 5 | 5 | 5 | 5; header stages +135.9, +730.2 and +182.1 ps |
+| Address-handle hit | <= 7 cycles accept to first header beat | 5 (asserted on every hit) | 5 | 5 | 5 | 5 | 5; header stages +134.4, +719.4 and +197.8 ps |
 | Fixed outline | 250.614 x 224.1 um, `die_area_um2` <= 56,163 | 56,162.6 um2 | 56,162.6 um2 (frozen: outline, pins, pin order, clock tree, placement) | 56,162.6 um2 (frozen: outline, pins, pin order) | 56,162.6 um2 (frozen: base layers, clock tree, pins, pin order, outline, M5 to M7 and V4 to V6) | 56,162.6 um2 (frozen: outline, pins, pin order) | own rectangle: 195.21 x 194.94 um, 38,054.2 um2 (goal `die_area_um2` <= 38,100), aspect 1.0014 (1 to 1.25) |
 | Starting utilization | 48% of the L core (floorplan check: 48% +/- 1% at global placement) | 48.81% at global placement | as base | 48.78% (7,968.7 um2 of cells and taps) | as grade (no cell added) | 46.92% (7,066.6 um2 of cells and taps), below the band and listed: gating removed the banks' multiplexers | 59.94% at global placement (7,036.6 um2 of cells and taps; band 60% +/- 1%) |
 | SLVT share | <= 28% of cells | 0% | 0% | 2.20% | 2.20% | 0% | 0% |
 | Routing layers | M1 to M7 | M1 to M7, no router violation, no DRC marker in the judged rules | same | same | same; the change on M2 to M4 | same | same |
 | Static IR drop | <= 2.5% per rail; 3 mW per macro, the grade 3.53 mW at 1 GHz activity | 2.21% (estimate: typical-only macro views) | 2.21% | 1.19% VDD, 1.08% VSS (2.60% on the released grid) | 1.19% VDD, 1.08% VSS | 0.92% VDD, 0.84% VSS | 1.10% VDD, 1.08% VSS |
-| Power on the workload run | recorded; the low-power revision at most 78.0 mW | 98.05 mW (estimate, as above) | 98.05 mW | 115.29 mW | 115.30 mW | 62.36 mW (goal at most 78.0 mW; estimate, typical-only macro views) | 62.76 mW (goal at most 78.0 mW; estimate) |
-| Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,945 placed with taps, fill, scan, tree and repair | 52,983 placed | 41,059 synthesized, 288 spare cells | 41,067 synthesized from its RTL (sign-off's `equiv` reference); layout: the grade's cells, 17 spares rewired | 32,679 synthesized, 47,503 placed; 44 clock gates, 7,037 gated flops, 288 spare cells | 32,679 synthesized (the low-power netlist), 47,301 placed; 44 clock gates, 288 spare cells |
+| Power on the workload run | recorded; the low-power revision at most 78.0 mW | 98.05 mW (estimate, as above) | 98.05 mW | 115.29 mW | 115.30 mW | 62.36 mW (goal at most 78.0 mW; estimate, typical-only macro views) | 62.77 mW (goal at most 78.0 mW; estimate) |
+| Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,945 placed with taps, fill, scan, tree and repair | 52,983 placed | 41,059 synthesized, 288 spare cells | 41,067 synthesized from its RTL (sign-off's `equiv` reference); layout: the grade's cells, 17 spares rewired | 32,679 synthesized, 47,503 placed; 44 clock gates, 7,037 gated flops, 288 spare cells | 32,679 synthesized (the low-power netlist), 47,300 placed; 44 clock gates, 288 spare cells |
 | Scan | shift through all 16 chains | 16 chains, 12,515 flops (own check) | same | same | same | same | same |
 | Equivalence | layout netlist equal to its RTL | sign-off `equiv` and `rtl` | also `make equivalence-eco` in two steps; the direct proof ended undecided | sign-off `equiv` and `rtl`, and `make grade-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make mtu-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make lp-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make rect-equivalence-final` (EQUIVALENT) |
 | ECO disturbance | <= 200 cells added or moved | | 39 added, 0 moved (0 resized, 1 removed, 96 nets rerouted) | | 0 added, 0 moved, 0 removed, 0 resized, 37 nets rerouted | | |
-| Claim loop | one cycle; recorded before and after each change | +132.2 ps on sign-off's extraction (`doc/claim_loop.rst`) | +132.3 ps | -43.7 ps on the released layout at 1 GHz, +130.6 ps in the grade | +130.6 ps | +146.3 ps | +99.0 ps |
+| Claim loop | one cycle; recorded before and after each change | +132.2 ps on sign-off's extraction (`doc/claim_loop.rst`) | +132.3 ps | -43.7 ps on the released layout at 1 GHz, +130.6 ps in the grade | +130.6 ps | +146.3 ps | +99.6 ps |
 | Spare cells | about 1% of the logic, for metal-only changes | | | 288 in 16 clusters (`doc/integration.rst`) | 17 used (16 in cluster 9, 1 in cluster 2), 271 left | 288 in 16 clusters, none used | 288 in 16 clusters, none used |
 | Testbench | coverage and mutants | 12 runs, 99.8% of lines, 99.8% of branches, 29 of 30 and 18 of 20 mutants | same runs with the ECO's loopback checks, same figures | the ECO revision's testbench, same figures | the grade's testbench with the length checks (`mtu/tb.patch`), 99.8% of lines and branches, 29 of 30 and 18 of 20 mutants, 4 planted faults caught | the ECO revision's testbench, 99.8% of lines and branches, 28 of 30 and 18 of 20 mutants; 6 planted faults caught by the testbench, the port trace or the crossing testbench | the low-power revision's testbench on the derivative's copy of the sources: 99.8% of lines and branches, 28 of 30 and 18 of 20 mutants; the copy equals the low-power sources file for file |
 
@@ -98,7 +110,7 @@ revision) and `rotorua_ude_rect.toml` (the compact derivative).
 | `make mtu-layout`, `make mtu-handoff` | The length-check revision: the base-layer digest check, the metal-only ECO on the grade's routed layout, and the same views in `build/g1000_mtu/flow/`; `make mtu-TARGET` runs any target with the revision's folders, and `make mtu-survey` surveys a layout before or after the change |
 | `make lp-handoff` | The low-power revision from its own synthesis, with the same views in `build/lp/flow/`; `make lp-TARGET` runs any target for it, and `make lp-layout-clock-pins` writes its macro clock pin, port register and clock gate enable reports |
 | `make rect-handoff` | The compact derivative from its own copy of the sources, with the same views in `build/rect/flow/`; `make rect-TARGET` runs any target for it, `make check-rect-source` holds its copy to the low-power revision's, and `make rect-layout-stage-report REPORT_STAGE=3_place` (or `5_1_grt`, `6_final`) prints a stage's worst paths, congestion by layer and header stage slacks |
-| `make signoff` | All six levels from a clean checkout: the six whole sign-off runs, equivalence of the ECO, grade, length-check, low-power and derivative layouts, the length check's and the low-power revision's port traces and macro enable counts, and the own checks on every final layout (`SIGNOFF_FLAGS=--release` for the release bars). `make -j4 signoff` runs the levels side by side, each level's steps in turn |
+| `make signoff` | All six levels from a clean checkout: the six whole sign-off runs, equivalence of the ECO, grade, length-check, low-power and derivative layouts, the length check's and the low-power revision's port traces and macro enable counts, and the own checks on every final layout (`SIGNOFF_FLAGS=--release` for the release bars). `make -j2 signoff` runs two levels side by side, each level's steps in turn (three sign-off runs at once need more than 47 GB) |
 | `make checks` | Scan shift through every chain, unknowns after reset, SLVT share, port traces against the freeze candidate and of the ECO revision against the base |
 | `make check-trace-lp`, `make check-trace-lp-crossing` | The low-power RTL traced against the ECO revision's in every run of the testbench and of the crossing testbench (`tests/crossing`) |
 | `make check-macro-enables-lp`, `make check-macro-pins-read-held` | Each macro port's enabled cycles in every run of the low-power testbench, held to the accesses that the run's traffic at the ports needs, and the proof that the unseen read-select mutant leaves every payload macro pin unchanged (`runs/mutants.rst`) |
@@ -274,14 +286,14 @@ crossing testbench and planted faults to its survey, layout, sign-off
 (62.36 mW against the 78.0 mW goal), own checks and review rows; the
 compact derivative in a rectangle, from its source-copy check, outline,
 regions, pin plan and first floorplan judged before routing to its layout,
-sign-off (38,054.2 um2 against 38,100, 62.76 mW), own checks, integration
+sign-off (38,054.2 um2 against 38,100, 62.77 mW), own checks, integration
 notes and review rows; a macro enable count that sees two of the low-power
 RTL's surviving mutants. The signoff pending list is empty; the testbench's
 pending list is the locked one, and no testbench fault was found.
 
 Release 1.3 of all five levels from a clean checkout closed the list
 before the derivative. Open: release 1.4, the release run of all six levels
-from a clean checkout.
+from a clean checkout (two attempts stopped, see Status).
 
 Weaknesses, listed and left alone:
 
@@ -302,9 +314,9 @@ Weaknesses, listed and left alone:
   (`runs/mutants.rst`). The count does not bound enables during a core
   reset.
 - The compact derivative's margins are smaller than the low-power
-  layout's: setup +48.7 ps (cache fill checksum, behind two hold buffers
-  for the entry macros' input hold), the claim loop +99.0 ps, the worst
-  macro input hold at FF +8.0 ps, and the IR drop 1.10% against the
+  layout's: setup +49.0 ps (cache fill checksum, behind two hold buffers
+  for the entry macros' input hold), the claim loop +99.6 ps, the worst
+  macro input hold at FF +10.2 ps, and the IR drop 1.10% against the
   estimate near 0.92% (`runs/rect_layout.rst`). Its outline sits 45.8 um2
   under the 38,100 um2 goal and 0.0014 over the lowest aspect ratio.
 - The derivative's regions are measured at global placement, not fenced,
