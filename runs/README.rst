@@ -298,7 +298,7 @@ of cells and taps (design review finding 15 of the grade's review).
      - 7,863.6
    * - Compact derivative, ``rst_n`` buffered again (an inverter counts as
        a port buffer), with ``--record`` (``rect_layout.rst``)
-     - ``835ce5b`` with the rule's fix
+     - ``d6ec7a1``
      - routed, GDS, SIGNOFF PASS, 62.77 mW
      - +49.0
      - 0
@@ -343,5 +343,5 @@ unit:
      - +137.2
    * - Compact derivative, sign-off's extraction (commit ``596b05e``)
      - +99.0
-   * - Compact derivative, ``rst_n`` alone buffered again, sign-off's extraction
+   * - Compact derivative, ``rst_n`` alone buffered again, sign-off's extraction (commit ``d6ec7a1``)
      - +99.6

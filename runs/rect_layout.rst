@@ -5,8 +5,8 @@ The compact derivative is the low-power revision's netlist laid out in a
 195.21 x 194.94 um rectangle (38,054.2 um2, 59.94% utilization at global
 placement). Sign-off passes every check with setup +49.0 ps at SS, hold
 +4.7 ps at FF and 62.77 mW on the workload run. The figures come from the
-working tree of commit ``835ce5b`` with the port buffer rule of the next
-commit (buffers or inverters count), and from ``signoff run
+working tree of commit ``d6ec7a1`` (an input port meeting logic other than
+a buffer or an inverter is buffered again), and from ``signoff run
 signoff/rotorua_ude_rect.toml --record`` on it (SIGNOFF PASS, 28 checks
 passed), with ``make rect-closure-report``, ``make rect-layout-clock-pins``,
 ``make rect-layout-stage-report REPORT_STAGE=6_final
