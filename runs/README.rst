@@ -305,6 +305,19 @@ of cells and taps (design review finding 15 of the grade's review).
      - +4.7
      - 7,036.6 (59.94%)
      - 7,863.5
+   * - Release run 1.4 of all six levels from a clean checkout
+       (``signoff_release_1_4.rst``)
+     - ``6d6d372``
+     - base, ECO, grade, length check, low power and derivative routed,
+       GDS, SIGNOFF PASS at the release bars
+     - +117.6 base, +117.8 ECO, +89.9 grade, +90.4 length check, +127.4
+       low power, +49.0 derivative
+     - 0
+     - +5.8, low power +6.8, derivative +4.7
+     - 7,968.7 (48.78%) grade, 7,066.6 (46.92%) low power, 7,036.6
+       (59.94%) derivative
+     - 8,431.7 base, 8,436.7 ECO, 8,487.0 grade and length check, 7,868.1
+       low power, 7,863.5 derivative
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim

@@ -60,7 +60,8 @@ sign-off's port buffer check reads it. In the derivative it buffers
 for byte (base, ECO, grade and low-power final DEFs compared). The first
 form of the rule counted only buffers, and in the release run's first
 attempts it buffered the grade's ``scan_in[0]`` and ``scan_in[1]``, whose
-released loads are inverters; that run was stopped (``README.md``).
+released loads are inverters; that run was stopped
+(``signoff_release_1_4.rst``).
 
 Before and after
 ----------------

@@ -17,34 +17,23 @@ NIC that puts the transport block along its east edge.
 
 ![Floorplan of the routed block, routing hidden](runs/floorplan.png)
 
-**Status: release 1.3.** Five levels are signed off in the fixed outline:
-the base revision and the functional ECO (block-multicast-loopback) at
-850 MHz, the 1 GHz speed grade, which implements the ECO revision's
+**Status: release 1.4.** Six levels are signed off: in the fixed L
+outline, the base revision and the functional ECO (block-multicast-loopback)
+at 850 MHz, the 1 GHz speed grade, which implements the ECO revision's
 function from synthesis to GDS at 1.000 ns, the grade's length-check
 revision, a metal-only ECO of the grade's routed layout that drops work
 requests above 4,096 bytes, and the low-power revision at 850 MHz, which
 implements the ECO revision's function with macro and register clock
-gating from synthesis to GDS. One `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of commit `b04be58` built all five and gave SIGNOFF
-PASS at the release bars for each, with the project's own checks passing on
-every final layout, in 212 minutes (`runs/signoff_release_1_3.rst`). The
-figures below come from that run, except the compact derivative's column,
-which comes from its record run (SIGNOFF PASS, `runs/rect_layout.rst`).
-
-Release 1.4, one release run of all six levels, is open. Its first
-attempt (`make -j4 signoff SIGNOFF_FLAGS=--release` on a clean clone of
-`feedb36`) signed off the base and the derivative at the release bars,
-but with the ECO, grade and low-power sign-offs side by side the machine
-ran out of memory and two were killed. The second (`make -j2`, on
-`835ce5b`) was stopped when its rebuilt grade layout differed from the
-released one: the global route stage's new port buffer rule had buffered
-two `scan_in` ports behind their inverters, which would have failed the
-length-check revision's base-layer digest. The rule now counts an inverter
-as a buffer; the base, ECO, grade and low-power final layouts rebuild
-byte for byte (the length-check revision, an ECO of the grade's layout,
-was not rebuilt), and the derivative was signed off again on that rule. A release run
-of six levels takes more than two hours two at a time, so it starts at
-the beginning of the next session.
+gating from synthesis to GDS; and in its own 195.21 x 194.94 um rectangle,
+the compact derivative, which lays out the low-power revision's RTL at 60%
+utilization. One `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit `6d6d372` built all six and gave SIGNOFF PASS at the
+release bars for each, with the project's own checks passing on every final
+layout, in 146 minutes (`runs/signoff_release_1_4.rst`). The figures below
+come from that run; the `record` check passed on each level, so they equal
+the recorded figures named in each level's run notes. Two earlier attempts
+at this release were stopped (out of memory at `-j4`, and a grade layout
+moved by a first form of the port buffer rule); the release note says how.
 
 Releases are named by commit; the repository carries no tags.
 
@@ -54,6 +43,7 @@ Releases are named by commit; the repository carries no tags.
 | 1.1 (adds the 1 GHz grade) | `fe51f65` | release run on a clean checkout of `fe51f65` (`runs/signoff_release_1_1.rst`) |
 | 1.2 (adds the grade's length-check revision) | `5a79d36` | release run on a clean checkout of `5a79d36` (`runs/signoff_release_1_2.rst`) |
 | 1.3 (adds the low-power revision) | `b04be58` | release run on a clean checkout of `b04be58` (`runs/signoff_release_1_3.rst`) |
+| 1.4 (adds the compact derivative) | `6d6d372` | release run on a clean checkout of `6d6d372` (`runs/signoff_release_1_4.rst`) |
 
 ## Targets and results
 
@@ -291,9 +281,8 @@ notes and review rows; a macro enable count that sees two of the low-power
 RTL's surviving mutants. The signoff pending list is empty; the testbench's
 pending list is the locked one, and no testbench fault was found.
 
-Release 1.3 of all five levels from a clean checkout closed the list
-before the derivative. Open: release 1.4, the release run of all six levels
-from a clean checkout (two attempts stopped, see Status).
+Release 1.4 of all six levels from a clean checkout closes the list:
+nothing is open.
 
 Weaknesses, listed and left alone:
 
