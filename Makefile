@@ -167,7 +167,17 @@ ci:
 	@$(GRADE_MAKE) $(GRADE_DESIGN)
 	@$(LP_MAKE) $(LP_DESIGN)
 	@$(RECT_MAKE) $(RECT_DESIGN)
+	$(MAKE) ci-mutants
 	$(MAKE) -j4 --output-sync=line PARALLEL_AT=1 ci-base ci-grade ci-lp ci-rect
+
+# The base's mutants run alone, before the four parts. Sign-off writes each
+# run's time-limit script and starts it while its other threads start
+# processes; on a machine loaded with the four parts, one such process once
+# still held the script open when it was started, and the check ended with
+# "Text file busy" (README, Closed and open).
+.PHONY: ci-mutants
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,mutants --out build/signoff/ci_mutants
 
 # Each part builds in folders of its own, so CI runs the four side by side
 # once the copies of the sources are made. A level's own make makes its copy
@@ -175,7 +185,7 @@ ci:
 # parts that read the copies.
 .PHONY: ci-base ci-grade ci-lp ci-rect
 ci-base:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) layout-gates-case
 	$(MAKE) equivalence-placed

@@ -113,8 +113,9 @@ revision) and `rotorua_ude_rect.toml` (the compact derivative).
 `build/` may be a link to a folder elsewhere. Every result in it is rebuilt
 from committed files. `make ci` took 734 s on a clean clone of commit
 `928edba` with an empty home folder and a bare environment, alone on the
-machine (834 s on `feedb36`, before the macro pin proof joined it). It makes the copies of the sources, then runs four parts side by
-side: the base and ECO part, the grade's part (testbench, placement, early
+machine (834 s on `feedb36`, before the macro pin proof joined it). It makes the copies of the sources, runs the base's mutants check
+alone (see the sign-off fault under Closed and open), then runs four parts
+side by side: the base and ECO part, the grade's part (testbench, placement, early
 run, floorplan and spare checks, the length-check revision's testbench,
 port trace and digest fault cases), the low-power revision's part
 (testbench, port traces and macro enable counts with their fault cases,
@@ -322,6 +323,16 @@ Weaknesses, listed and left alone:
   only because every ring output is a flop.
 - Power is judged at the typical corner only, and its macro share rests on
   typical-only views; no power figure at SS or FF was run.
+- Sign-off 1.6d's mutants check can fail to start a run with "Text file
+  busy": it writes each run's time-limit script and starts it while its
+  other threads start processes, and a process started in that window may
+  still hold the script open for writing. It happened once, in `make ci`
+  on a clean clone of `2100980` with the four CI parts side by side (exit 2
+  after 589 s); the release runs and the CI runs of the landed commits
+  passed it. CI now runs the base's mutants check alone before the four
+  parts, which narrows the window but cannot close it; nothing retries a
+  failed run. It is not a pending row, since no check fails in a run that
+  starts its benches.
 
 - Three mutants survive that no port-level test grounded in the
   specification sees (`runs/mutants.rst`). Two of them are taken as
