@@ -111,9 +111,10 @@ revision) and `rotorua_ude_rect.toml` (the compact derivative).
 | `make model` | The Murphi models of the buffer-claim protocol, outside CI (needs the Debian package `rumur`) |
 
 `build/` may be a link to a folder elsewhere. Every result in it is rebuilt
-from committed files. `make ci` took 734 s on a clean clone of commit
-`928edba` with an empty home folder and a bare environment, alone on the
-machine (834 s on `feedb36`, before the macro pin proof joined it). It makes the copies of the sources, runs the base's mutants check
+from committed files. `make ci` took 867 s on a clean clone of commit
+`ae82af2` with an empty home folder and a bare environment, alone on the
+machine (734 s on `928edba`, before the base's mutants check ran by itself,
+and 834 s on `feedb36`, before the macro pin proof joined it). It makes the copies of the sources, runs the base's mutants check
 alone (see the sign-off fault under Closed and open), then runs four parts
 side by side: the base and ECO part, the grade's part (testbench, placement, early
 run, floorplan and spare checks, the length-check revision's testbench,
