@@ -19,6 +19,11 @@ export LOW_POWER
 OUTLINE ?= L
 export OUTLINE
 
+# Address-handle cache entries of the layout settings: 512 in the make of
+# the derivative with the larger cache, 256 for the others
+CACHE_ENTRIES ?= 256
+export CACHE_ENTRIES
+
 # First RTL freeze candidate, against which every later RTL is traced
 TRACE_REFERENCE := 9c1ae694f62540b131596b230b3b201281468aa2
 
@@ -85,9 +90,10 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --global-def $(LAYOUT_DIR)/3_1_global.def --placed-def $(FLOORPLAN_DEF) \
 	    $(FLOORPLAN_FLAGS)
 
+FLOORPLAN_CASES ?=
 check-floorplan-faults:
 	$(PYTHON) scripts/test_check_floorplan.py --global-def $(LAYOUT_DIR)/3_1_global.def \
-	    --placed-def $(LAYOUT_DIR)/3_place.def --work $(LAYOUT_DIR)/check_cases
+	    --placed-def $(LAYOUT_DIR)/3_place.def --work $(LAYOUT_DIR)/check_cases $(if $(FLOORPLAN_CASES),--cases $(FLOORPLAN_CASES))
 
 # Hold the final layout to the spare cells that placement listed
 # The case leaves a spare flop's clock open, which the check must report.
@@ -552,6 +558,42 @@ signoff-rect: $(LP_DESIGN) $(RECT_DESIGN)
 	$(MAKE) rect-layout-stage-report REPORT_STAGE=6_final STAGE_SPEF=build/signoff/rotorua_ude_rect/parasitics/SS.spef
 	$(MAKE) rect-check-scan-shift rect-check-xcheck-netlist rect-check-slvt rect-check-floorplan \
 	    rect-check-spares rect-check-spares-fault $(RECT_CHECK_INPUTS)
+
+# Derivative with a 512-entry address-handle cache
+# The derivative implements the low-power revision's function with a cache
+# of two banks, synthesized and laid out afresh in the released outline.
+# Its copy of the sources takes the low-power revision's patches and then
+# those in ah512/, and make ah512-TARGET runs TARGET in a make of its own
+# with the low-power settings, the level's layout settings and its own
+# folders.
+AH512_DIR := build/ah512
+AH512_SOURCE := $(AH512_DIR)/source
+AH512_PATCHES := $(LP_PATCHES) $(sort $(wildcard ah512/*.patch))
+AH512_DESIGN := $(AH512_DIR)/design.json
+AH512_SIGNOFF_CONFIG := signoff/rotorua_ude_ah512.toml
+
+$(AH512_DESIGN): $(call content,ah512_source,$(AH512_PATCHES) design.json $(wildcard rtl/*.v tb/*.sv macros/*.v) scripts/eco_design.py)
+	@echo "ah512: applying $(words $(AH512_PATCHES)) patches to a copy in $(AH512_SOURCE)"
+	@rm -rf $(AH512_SOURCE) && mkdir -p $(AH512_SOURCE)
+	@cp -r rtl tb macros design.json $(AH512_SOURCE)/
+	@for p in $(AH512_PATCHES); do patch -p1 -s -N -d $(AH512_SOURCE) < $$p || { echo "ah512: $$p does not apply"; exit 1; }; done
+	@$(PYTHON) scripts/eco_design.py $(AH512_SOURCE)/design.json $(AH512_SOURCE) $@
+
+AH512_MAKE = $(MAKE) --no-print-directory SPEED_GRADE=850 LOW_POWER=1 CACHE_ENTRIES=512 SIGNATURE_DIR=$(AH512_DIR)/signatures \
+    SYNTH_DESIGN=$(AH512_DESIGN) SYNTH_DIR=$(AH512_DIR)/synth LAYOUT_DIR=$(AH512_DIR)/flow \
+    LAYOUT_NETLIST=$(AH512_DIR)/synth/$(TOP).v PLACED_NETLIST=$(AH512_DIR)/flow/3_place.v \
+    EQ_SYNTH_DIR=$(BUILD_REAL)/ah512/synth/eq EQ_PLACED_DIR=$(BUILD_REAL)/ah512/flow/eq \
+    EQ_FINAL_DIR=$(BUILD_REAL)/ah512/flow/eq_final \
+    CHECKS_DIR=$(AH512_DIR)/checks SIGNOFF_CONFIG=$(AH512_SIGNOFF_CONFIG) EARLY_OUT=build/signoff/early_ah512 \
+    CLOSURE_SIGNOFF=build/signoff/rotorua_ude_ah512 PICTURE_OUT=runs/floorplan_ah512.png \
+    PLACED_PICTURE_OUT=runs/ah512_floorplan_gp.png FLOORPLAN_CASES=tests/cases/floorplan_ah512_faults.json \
+    PICTURE_MARK='--mark *_gate.u_icg --mark-label "clock gates"'
+
+.PHONY: ah512-source
+ah512-source: $(AH512_DESIGN)
+
+ah512-%: $(AH512_DESIGN) FORCE
+	@$(AH512_MAKE) $*
 
 clean:
 	rm -rf build/*
