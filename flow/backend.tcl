@@ -61,6 +61,50 @@ proc report_slack {stage} {
     puts [format "slack %s: setup TNS %.1f ps, hold TNS %.1f ps" $stage $setup_tns $hold_tns]
 }
 
+# Put macro inputs on branches of their own before hold repair
+# Where a macro input shares its net with other loads, hold repair can pad
+# the shared stem and slow every path through it. A buffer in front of the
+# macro pins alone gives the padding a branch of its own. The pins are
+# named by instance and pin pattern, such as *u_ah_entry*/wd_in*.
+proc branch_macro_inputs {patterns cell} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} {
+                continue
+            }
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    dict lappend nets [$net getName] $name
+                    break
+                }
+            }
+        }
+    }
+    set branched 0
+    dict for {net_name pins} $nets {
+        set net [$block findNet $net_name]
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+                incr others
+            }
+        }
+        if {$others == 0} {
+            continue
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name macro_branch -net_name macro_branch_net
+        incr branched
+    }
+    puts "macro branches: [dict size $nets] nets reach [join $patterns { }], $branched of them shared and given a branch"
+}
+
 # Global route
 set routing_adjustment 0.25
 

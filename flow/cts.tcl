@@ -208,6 +208,9 @@ set_dont_touch [get_nets scan_en_tree_*]
 
 # Repair setup, then hold at both corners
 repair_design
+if {[llength $macro_hold_branch_pins]} {
+    branch_macro_inputs $macro_hold_branch_pins BUFx2_ASAP7_75t_R
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

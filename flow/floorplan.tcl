@@ -55,8 +55,8 @@ proc snap {value grid} {
     expr {floor($value / $grid + 1e-6) * $grid}
 }
 
-# The released L's plan stands here; the derivative's settings bring their own.
-if {$outline_shape ne "rect"} {
+# The released L's plan stands here; the derivatives' settings bring their own.
+if {![info exists macro_plan]} {
     set north_row [expr {$die_height - 84.0}]
     set macro_plan [list \
         *u_ah_tag/*       R0  24.0                        [expr {$die_height - 42.0}] \

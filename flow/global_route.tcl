@@ -18,6 +18,9 @@ global_route -start_incremental
 set_dont_touch [get_cells scan_en_buffer_*]
 set_dont_touch [get_nets scan_en_tree_*]
 repair_design
+if {[llength $macro_hold_branch_pins]} {
+    branch_macro_inputs $macro_hold_branch_pins BUFx2_ASAP7_75t_R
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -37,12 +37,29 @@ proc registers_matching {pattern} {
     return $cells
 }
 
-# The three stages of an address-handle hit after the cache, and the stream
+# Entry macros of the cache, the read that starts a hit's last stages
+proc macros_matching {pattern} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend cells [get_cells [$inst getName]]
+        }
+    }
+    if {[llength $cells] == 0} {
+        error "no macro matches $pattern"
+    }
+    return $cells
+}
+
+# The macro read and the three stages of an address-handle hit after the
+# cache, and the stream
+set entry_macros [macros_matching u_ah_cache.u_ah_entry*]
 set job_registers [registers_matching u_ah_cache.job_*]
 set slot_registers [registers_matching u_hdr_build.g_slot*.data*]
 set data_registers [registers_matching u_hdr_build.tx_tdata*]
 set stream_ports [get_ports tx_*]
 set stages [list \
+    "macro read to job" [list -from $entry_macros -to $job_registers] \
     "job to slot"      [list -from $job_registers -to $slot_registers] \
     "slot to tx_tdata" [list -from $slot_registers -to $data_registers] \
     "tx_tdata to pin"  [list -from $data_registers -to [get_ports tx_tdata*]] \

@@ -55,6 +55,13 @@ set macro_grid_y 2.160
 set macro_halo 2.0
 set pin_length 0.192
 
+# Floorplan check
+# Utilization at global placement that the check holds the level to, +/- 1%,
+# and a listing of the released pins that it compares, where a level keeps
+# them; the rectangle's check has targets of its own.
+set floorplan_utilization_pct 48.0
+set released_pins ""
+
 # Power grid
 # M5 straps come in pairs, VSS then VDD, centred at offset + k * pitch and
 # one width and spacing further. M5 pins keep clear of them.
@@ -133,6 +140,7 @@ set claim_loop_macros {}
 set pdn_dense_macro_cells {}
 set pdn_dense_macro_pitch 0
 set macro_gate_cell {}
+set macro_hold_branch_pins {}
 if {$speed_grade == 1000} {
     source [file join [file dirname [info script]] grade_1000.tcl]
 } elseif {$speed_grade != 850} {
@@ -164,4 +172,18 @@ if {$outline_shape eq "rect"} {
     source [file join [file dirname [info script]] rect.tcl]
 } elseif {$outline_shape ne "L"} {
     error "OUTLINE must be L or rect, not $outline_shape"
+}
+
+# Derivative with a 512-entry cache
+# CACHE_ENTRIES is 256 for every other level and 512 for the derivative,
+# which implements the low-power revision with a larger cache in the
+# released outline; its changes to the settings above stand in ah512.tcl.
+set cache_entries [expr {[info exists ::env(CACHE_ENTRIES)] ? $::env(CACHE_ENTRIES) : 256}]
+if {$cache_entries == 512} {
+    if {$low_power != 1 || $outline_shape ne "L"} {
+        error "the 512-entry derivative implements the low-power revision in the L, so it needs LOW_POWER 1 and OUTLINE L"
+    }
+    source [file join [file dirname [info script]] ah512.tcl]
+} elseif {$cache_entries != 256} {
+    error "CACHE_ENTRIES must be 256 or 512, not $cache_entries"
 }

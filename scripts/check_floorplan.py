@@ -372,7 +372,7 @@ def read_settings(path):
     """Evaluate the flow's settings in tclsh and return its variables."""
     names = ["platform_dir", "tech_lef", "cell_lefs", "macro_lefs", "die_width", "die_height",
              "min_routing_layer", "max_routing_layer", "notch_layers", "scan_chain_count",
-             "macro_halo", "ring_scan_chain", "outline_shape"]
+             "macro_halo", "ring_scan_chain", "outline_shape", "floorplan_utilization_pct", "released_pins"]
     script = "proc set_thread_count {args} {}\n"
     script += f"source {{{path}}}\n"
     for name in names:
@@ -498,7 +498,7 @@ def utilization(report, layout, masters, listed_cause=None, target=UTILIZATION_P
                  f"{len(unknown)} cell types without a LEF" + (f", such as {sorted(unknown)[0]}" if unknown else ""))
     value = 100.0 * (cells + macros) / core
     detail = (f"{value:.2f}% ({cells:.1f} um2 of cells and taps, {macros:.1f} um2 of macros, "
-              f"{core:.1f} um2 of {area_name}), {target:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f}% required")
+              f"{core:.1f} um2 of {area_name}), {target:g} +/- {UTILIZATION_TOLERANCE_PCT:.0f}% required")
     verdict = utilization_verdict(value, listed_cause is not None, target)
     if verdict == "LISTED":
         report.listed("utilization.global_placement", f"{detail}; below the band, listed: {listed_cause}")
@@ -668,6 +668,26 @@ def rect_pin_plan(report, layout, die):
                                   f"{low_pin[1]} at {low_pin[0] / layout.dbu:.3f} um")
     report.check("pins.order", not faults,
                  ", ".join(order) + (f", {len(faults)} faults: {faults[0]}" if faults else ""))
+
+
+def released_pins(report, layout, path):
+    # Compare every signal pin's layer and shape with the released listing
+    try:
+        with open(path) as listing:
+            released = {line.strip() for line in listing if line.strip() and not line.startswith("#")}
+    except OSError as error:
+        report.check("pins.released", False, f"cannot read {path}: {error.strerror}")
+        return
+    current = set()
+    for name, pin in layout.pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, (x0, y0, x1, y1) in pin["shapes"]:
+            current.add(f"{name} {layer} {x0} {y0} {x1} {y1}")
+    moved = sorted({line.split()[0] for line in released ^ current})
+    report.check("pins.released", released and not moved,
+                 f"{len(current)} signal pin shapes against {len(released)} released in {path}, {len(moved)} pins differ"
+                 + (f", such as {moved[0]}" if moved else ""))
 
 
 def layers(report, layout):
@@ -969,7 +989,7 @@ def main():
     if shape == "rect":
         utilization(report, global_layout, masters, None, RECT_UTILIZATION_PCT, "rectangle")
     else:
-        utilization(report, global_layout, masters, listed_cause)
+        utilization(report, global_layout, masters, listed_cause, float(settings["floorplan_utilization_pct"]))
 
     print(f"reading {args.placed_def}", flush=True)
     layout = Layout(args.placed_def)
@@ -985,6 +1005,8 @@ def main():
         if notch is not None:
             keep_outs(report, layout, masters, sites, notch, float(settings["macro_halo"]))
             pin_sides(report, layout, notch)
+            if settings["released_pins"]:
+                released_pins(report, layout, settings["released_pins"])
     layers(report, layout)
 
     # Collect the nets of each macro, leaving out wide ones such as the clock

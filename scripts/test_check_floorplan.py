@@ -79,6 +79,26 @@ def move_pin_along(text, layout, case):
         text[match.end():]
 
 
+def shift_pin(text, layout, case):
+    pattern = re.compile(rf"(- {re.escape(case['pin'])} \+ NET .*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))", re.S)
+    match = pattern.search(text)
+    x = int(match.group(2)) + case.get("dx", 0)
+    y = int(match.group(3)) + case.get("dy", 0)
+    return text[:match.start()] + f"{match.group(1)}{x} {y}{match.group(4)}" + text[match.end():]
+
+
+def stack_macro(text, layout, case):
+    # Put one macro at the place of another
+    def component(part):
+        return next(name for name, item in layout.components.items()
+                    if part in name and MASTERS.get(item["master"], {}).get("class", "").startswith("BLOCK"))
+    mover = component(case["macro"])
+    target = layout.components[component(case["onto"])]["location"]
+    pattern = re.compile(rf"^(\s+- {re.escape(mover)} \S+ \+ (?:FIXED|PLACED|FIRM) \( )-?\d+ -?\d+( \) \w+ ;)$", re.M)
+    match = pattern.search(text)
+    return text[:match.start()] + f"{match.group(1)}{target[0]} {target[1]}{match.group(2)}" + text[match.end():]
+
+
 def resize_placed_die(text, layout, case):
     width = round(case["sites"] * check_floorplan.SITE_WIDTH_UM * layout.dbu)
     height = round(case["rows"] * check_floorplan.ROW_HEIGHT_UM * layout.dbu)
@@ -118,6 +138,8 @@ PLACED_EDITS = {
     "move_pin_north": move_pin_north,
     "move_pin_along": move_pin_along,
     "resize_placed_die": resize_placed_die,
+    "shift_pin": shift_pin,
+    "stack_macro": stack_macro,
 }
 GLOBAL_EDITS = {"scale_global_die": scale_global_die}
 MASTERS = {}
