@@ -19,6 +19,8 @@ HEX_VALUE = re.compile(r"^[0-9a-fA-FxXzZ]+$")
 # Payload length field of wr_data, from the interface specification
 LENGTH_FIELD = (103, 88)
 
+CACHE_OUTCOME = re.compile(r"^TRACE cache_outcome_differs (?:edge ([1-9][0-9]*)|none)$")
+
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire|reg|logic)?\s*(?:signed\s+)?(\[[^\]]+\])?\s*(\w+)\s*,?\s*(//.*)?$")
 
 
@@ -161,6 +163,21 @@ def off_edge_changes(log_path):
         if len(fields) == 3 and fields[:2] == ["TRACE", "request_changes_off_edge"] and fields[2].isdigit():
             count = int(fields[2])
     return count
+
+
+def cache_outcome_edge(log_path):
+    # Read the clk edge that the bench names for its first lookup whose
+    # outcome differs between 256 and 512 entries, None for none
+    lines = [line.strip() for line in open(log_path, errors="replace")
+             if line.split()[:2] == ["TRACE", "cache_outcome_differs"]]
+    if len(lines) != 1:
+        return None, f"{len(lines)} lines 'TRACE cache_outcome_differs' in {log_path.name}, expected one"
+    match = CACHE_OUTCOME.match(lines[0])
+    if not match:
+        return None, f"cannot read '{lines[0]}' in {log_path.name}"
+    if match.group(1) is None:
+        return None, None
+    return int(match.group(1)), None
 
 
 def compare(reference_path, candidate_path, ports):
@@ -310,6 +327,123 @@ def report_cut_run(run, verdicts, reference_path, candidate_path, ports, limit):
     return 0
 
 
+def compare_to_edge(reference_path, candidate_path, ports, edge):
+    # Compare line by line up to line edge - 1, which holds the values that
+    # edge samples, or whole where edge is None. Both traces are read to the
+    # end, so that a broken trace fails.
+    result = {"cycles": 0, "mismatch": None, "mismatch_cycle": None, "error": None}
+    names = [name for name, _, _ in ports]
+    for name in ("wr_valid", "wr_ready"):
+        if name not in names:
+            result["error"] = f"the top has no port {name}"
+            return result
+    valid = names.index("wr_valid")
+    ready = names.index("wr_ready")
+    header = "cycle " + " ".join(f"{name}:{direction}{width}" for name, direction, width in ports)
+    for path in (reference_path, candidate_path):
+        with open(path) as trace:
+            if trace.readline().strip() != header:
+                result["error"] = f"{path.name} does not list the ports of the top"
+                return result
+
+    last = None if edge is None else edge - 1
+    reference = trace_lines(reference_path, len(names))
+    candidate = trace_lines(candidate_path, len(names))
+    comparing = True
+    accepted = None
+    try:
+        while True:
+            reference_line = next(reference, None)
+            candidate_line = next(candidate, None)
+            if reference_line is None and candidate_line is None:
+                break
+            if not comparing:
+                continue
+            if reference_line is None or candidate_line is None:
+                shorter = "reference" if reference_line is None else "candidate"
+                result["mismatch"] = f"the {shorter} trace ends after cycle {result['cycles']}"
+                result["mismatch_cycle"] = result["cycles"] + 1
+                comparing = False
+                continue
+            cycle, reference_values = reference_line
+            candidate_values = candidate_line[1]
+            if last is not None and cycle > last:
+                comparing = False
+                continue
+            if reference_values != candidate_values:
+                differences = [f"    {name}: reference {reference_values[index]}, "
+                               f"candidate {candidate_values[index]}"
+                               for index, name in enumerate(names)
+                               if reference_values[index] != candidate_values[index]]
+                result["mismatch"] = f"first mismatch at clk cycle {cycle}\n" + "\n".join(differences)
+                result["mismatch_cycle"] = cycle
+                comparing = False
+                continue
+            result["cycles"] = cycle
+            if cycle == last:
+                accepted = (reference_values[valid], reference_values[ready])
+    except ValueError as error:
+        result["error"] = str(error)
+        return result
+
+    # Hold the cut to a request that the traces show accepted at that edge
+    if result["mismatch"] or last is None:
+        return result
+    if result["cycles"] < last:
+        result["error"] = f"the traces end after cycle {result['cycles']}, before the cut at clk edge {edge}"
+    elif accepted != ("1", "1"):
+        result["error"] = (f"cycle {last} shows wr_valid {accepted[0] if accepted else '-'} and wr_ready "
+                           f"{accepted[1] if accepted else '-'}, so clk edge {edge} accepts no work request")
+    return result
+
+
+def report_outcome_run(run, verdicts, outcomes, reference_path, candidate_path, ports):
+    # Print the run's row and return 1 where it differs or cannot be cut.
+    # Where the two logs name different edges, the earlier one is the cut.
+    cut = "-"
+    result = {"cycles": "-", "mismatch": None, "error": None}
+    disagree = None
+    errors = [error for _, error in outcomes.values() if error]
+    if errors:
+        result["error"] = "; ".join(errors)
+    else:
+        named = {side: "none" if edge is None else f"edge {edge}" for side, (edge, _) in outcomes.items()}
+        known = [edge for edge, _ in outcomes.values() if edge is not None]
+        edge = min(known) if known else None
+        cut = "none" if edge is None else f"edge {edge}"
+        if named["reference"] != named["candidate"]:
+            disagree = (f"the reference log names {named['reference']} and the candidate log "
+                        f"{named['candidate']}")
+        result = compare_to_edge(reference_path, candidate_path, ports, edge)
+        if disagree and not result["mismatch"] and not result["error"]:
+            result["error"] = f"{disagree}, though the traces match up to {cut}"
+            disagree = None
+    if result["error"]:
+        stopped = "-"
+        outcome = "ERROR"
+    elif result["mismatch"]:
+        stopped = f"cycle {result['mismatch_cycle']}"
+        outcome = "MISMATCH"
+    else:
+        stopped = "end" if cut == "none" else cut
+        outcome = "PASS"
+    print(f"{run:<24} {verdicts['reference']:>10} {verdicts['candidate']:>10} {cut:>12} {stopped:>12} "
+          f"{result['cycles']:>8}  {outcome}")
+    if cut.startswith("edge"):
+        edge = int(cut.split()[1])
+        print(f"trace_compare: {run}: the work request of the first lookup whose outcome differs is accepted at "
+              f"clk edge {edge}, so at most cycles 1 to {edge - 1} are compared")
+    if disagree:
+        print(f"trace_compare: {run}: {disagree}")
+    if result["error"]:
+        print(f"trace_compare: {run}: {result['error']}")
+        return 1
+    if result["mismatch"]:
+        print(f"trace_compare: {run}: {result['mismatch']}")
+        return 1
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the full testbench of the current tree, or of --bench, on a "
                                                  "candidate RTL (the "
@@ -331,7 +465,12 @@ def main():
     parser.add_argument("--cut-above-length", type=int, metavar="BYTES",
                         help="compare each run only up to the first clk edge that accepts a work request whose "
                              "payload length is above BYTES, and whole where it posts none")
+    parser.add_argument("--cut-at-cache-outcome", action="store_true",
+                        help="compare each run only up to the clk edge that the testbench names in its line "
+                             "'TRACE cache_outcome_differs edge N', and whole where it names none")
     args = parser.parse_args()
+    if args.cut_above_length is not None and args.cut_at_cache_outcome:
+        fail("--cut-above-length and --cut-at-cache-outcome exclude each other")
     start = time.time()
 
     # Read the bench from the current tree or the named folder
@@ -407,7 +546,7 @@ def main():
         ports = top_ports(tree, tree_design)
         recorder = work / f"{side}_recorder.sv"
         write_recorder(recorder, bench["top"], ports, args.force_low,
-                       watch_requests=args.cut_above_length is not None)
+                       watch_requests=args.cut_above_length is not None or args.cut_at_cache_outcome)
         file_list = work / f"{side}_files.f"
         file_list.write_text("\n".join(str(path) for path in models + sources + bench_files + [recorder]) + "\n")
         sides[side] = (file_list, ports)
@@ -420,7 +559,13 @@ def main():
 
     # Run every bench run on both trees and compare
     cut = args.cut_above_length
-    if cut is None:
+    if args.cut_at_cache_outcome:
+        print("trace_compare: each run is compared up to the clk edge that accepts the work request of its first "
+              "lookup whose outcome differs between 256 and 512 entries, as the testbench names it, and whole "
+              "where it names none")
+        print(f"{'run':<24} {'reference':>10} {'candidate':>10} {'cut':>12} {'stopped':>12} {'cycles':>8}"
+              f"  result")
+    elif cut is None:
         print(f"{'run':<24} {'reference':>10} {'candidate':>10} {'cycles':>8}  result")
     else:
         print(f"trace_compare: each run is compared up to the first clk edge that accepts a work request above "
@@ -431,6 +576,7 @@ def main():
     for run in runs:
         name = re.sub(r"[^A-Za-z0-9_]+", "_", run.lstrip("+"))
         verdicts = {}
+        outcomes = {}
         for side, (file_list, _) in sides.items():
             trace = work / f"{side}_{name}.trace"
             log_path = work / f"{side}_{name}.log"
@@ -442,13 +588,19 @@ def main():
                 print(f"trace_compare: {command}")
                 fail(f"{side} run {run} did not reach the end of the bench (exit {status}), log in {log_path}")
             verdicts[side] = verdict
-            if cut is not None:
+            if cut is not None or args.cut_at_cache_outcome:
                 changes = off_edge_changes(log_path)
                 if changes is None:
                     fail(f"{side} run {run} left no count of work request changes between clk edges, log in {log_path}")
                 if changes:
                     fail(f"{side} run {run} changed wr_valid or wr_data {changes} times between clk edges, so the "
                          f"trace does not show what each edge accepts")
+            if args.cut_at_cache_outcome:
+                outcomes[side] = cache_outcome_edge(log_path)
+        if args.cut_at_cache_outcome:
+            failures += report_outcome_run(run, verdicts, outcomes, work / f"reference_{name}.trace",
+                                           work / f"candidate_{name}.trace", ports)
+            continue
         if cut is not None:
             failures += report_cut_run(run, verdicts, work / f"reference_{name}.trace",
                                        work / f"candidate_{name}.trace", ports, cut)
@@ -462,6 +614,14 @@ def main():
             failures += 1
 
     elapsed = time.time() - start
+    if failures and args.cut_at_cache_outcome:
+        print(f"trace_compare: FAIL, {failures} of {len(runs)} runs differ at the ports before their first lookup "
+              f"whose outcome differs, or cannot be cut there ({elapsed:.0f} s)")
+        return 1
+    if args.cut_at_cache_outcome:
+        print(f"trace_compare: PASS, {len(runs)} runs match at every port up to their first lookup whose outcome "
+              f"differs between 256 and 512 entries ({elapsed:.0f} s)")
+        return 0
     if failures and cut is not None:
         print(f"trace_compare: FAIL, {failures} of {len(runs)} runs differ at the ports before their first work "
               f"request above {cut} bytes ({elapsed:.0f} s)")
