@@ -14,7 +14,7 @@ CTS_ARGS ?= -max_skew 30 -max_sink_slew 60
 POST_DETAIL_ROUTE_TCL ?= tools/route_checks.tcl
 BACKEND_ENV = RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
     CTS_ARGS="$(CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL)
-BACKEND_COMMON = flow/settings.tcl flow/grade_1000.tcl flow/lp.tcl $(if $(filter rect,$(OUTLINE)),flow/rect.tcl) flow/backend.tcl $(LAYOUT_SDC)
+BACKEND_COMMON = flow/settings.tcl flow/grade_1000.tcl flow/lp.tcl $(if $(filter rect,$(OUTLINE)),flow/rect.tcl) $(if $(filter 512,$(CACHE_ENTRIES)),flow/ah512.tcl) flow/backend.tcl $(LAYOUT_SDC)
 
 # $(1): stage script, $(2): log name, $(3): lines of the log to show,
 # $(4): more environment
@@ -46,7 +46,7 @@ $(LAYOUT_DIR)/5_2_route.odb: $(call content,detail_route,flow/detail_route.tcl t
 # the low-power revision's) are built here. The ECO revision's build/eco/flow brings its own final
 # database, so the hand-off rules below never start the flow there.
 BASE_LAYOUT_DIR := build/flow
-FLOW_LAYOUT_DIRS := $(BASE_LAYOUT_DIR) build/g1000/flow build/lp/flow build/rect/flow
+FLOW_LAYOUT_DIRS := $(BASE_LAYOUT_DIR) build/g1000/flow build/lp/flow build/rect/flow build/ah512/flow
 ifneq ($(filter $(LAYOUT_DIR),$(FLOW_LAYOUT_DIRS)),)
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
 $(LAYOUT_DIR)/6_final.odb: $(call content,final,flow/finish.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/5_2_route.odb)
@@ -63,7 +63,8 @@ layout_signature = $(if $(filter $(BASE_LAYOUT_DIR),$(LAYOUT_DIR)),$(1),$(1)_$(s
 ASAP7_GDS_VT := R L SL
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(ASAP7_GDS_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-    $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x32.lef fakeram_256x128.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
+    $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x32.lef fakeram_256x128.lef fakeram7_64x256.lef fakeregfile_64x64.lef \
+    $(if $(filter 512,$(CACHE_ENTRIES)),fakeram7_256x256.lef))
 GDS_LIBRARIES := $(foreach vt,$(ASAP7_GDS_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(LAYOUT_DIR)/6_final.gds: $(call content,$(call layout_signature,gds),scripts/merge_gds.py $(LAYOUT_DIR)/6_final.def)

@@ -215,6 +215,52 @@ check-trace-lp-crossing: eco-source lp-source
 	          exit (runs == 0 || empty > 0 || failed > 0) }' \
 	    $(CHECKS_DIR)/trace_lp_crossing.out || { echo "trace lp crossing: a run compared no cycle or failed its checks"; exit 1; }
 
+# Port trace of the 512-entry derivative against the low-power revision
+# Both copies run the derivative's testbench, which names in every run the
+# clk edge that accepts the work request of the first lookup whose outcome
+# differs between 256 and 512 entries. Each run is compared up to that edge,
+# where the two revisions part, and whole where the testbench names none.
+# The low-power copy fails the testbench's checks after a cut, so only the
+# derivative's verdict is held to PASS.
+AH512_CHECKS_DIR = $(AH512_DIR)/checks
+AH512_TRACE = $(PYTHON) scripts/trace_compare.py $(LP_SOURCE) --candidate $(AH512_SOURCE) --bench $(AH512_SOURCE) \
+    --cut-at-cache-outcome --simulator '$(RTL_SIMULATOR)'
+
+.PHONY: check-trace-ah512 check-trace-ah512-fault
+check-trace-ah512: lp-source ah512-source
+	@mkdir -p $(AH512_CHECKS_DIR)
+	@set -o pipefail; $(AH512_TRACE) --work $(AH512_CHECKS_DIR)/trace_ah512 | tee $(AH512_CHECKS_DIR)/trace_ah512.out
+	@awk '/^\+/ { runs++; cycles += $$(NF-1); if ($$(NF-1) == 0) empty++; if ($$4 == "edge") cut++; if ($$3 != "PASS") failed++ } \
+	    END { printf "trace ah512: %d runs, %d clk cycles compared, %d cut at a lookup whose outcome differs, %d whole, " \
+	                 "%d failed on the derivative\n", runs, cycles, cut, runs - cut, failed; \
+	          exit (runs == 0 || empty > 0 || failed > 0) }' \
+	    $(AH512_CHECKS_DIR)/trace_ah512.out || { echo "trace ah512: a run compared no cycle or failed on the derivative"; exit 1; }
+
+# Each case plants a difference in the candidate that the named run must
+# show in a cycle before its cut. Entries are case:run.
+AH512_TRACE_CASES := trace_ah512_clear_by_bank:cache trace_ah512_lookup_after_fill:mixed
+
+check-trace-ah512-fault: lp-source ah512-source
+	@mkdir -p $(AH512_CHECKS_DIR)
+	@for entry in $(AH512_TRACE_CASES); do \
+	    IFS=: read -r name run <<< "$$entry"; \
+	    out=$(AH512_CHECKS_DIR)/$$name.out; \
+	    echo "trace ah512 fault: tests/cases/$$name.patch, which the $$run run must show before its cut"; \
+	    $(AH512_TRACE) --patch tests/cases/$$name.patch --work $(AH512_CHECKS_DIR)/$$name > $$out; status=$$?; \
+	    cat $$out; \
+	    if [ $$status -eq 0 ]; then echo "trace ah512 fault: $$name passed, expected a failure"; exit 1; fi; \
+	    grep -Eq "^\+test=$$run .*MISMATCH$$" $$out || { echo "trace ah512 fault: the $$run run did not differ"; exit 1; }; \
+	    cycle=$$(sed -n "s/^trace_compare: +test=$$run: first mismatch at clk cycle \([0-9]*\)$$/\1/p" $$out); \
+	    edge=$$(sed -n "s/^trace_compare: +test=$$run: .* accepted at clk edge \([0-9]*\), so .*/\1/p" $$out); \
+	    if [ -z "$$cycle" ] || [ -z "$$edge" ]; then \
+	        echo "trace ah512 fault: the $$run run names no mismatch cycle or no cut"; exit 1; \
+	    fi; \
+	    if [ $$cycle -ge $$edge ]; then \
+	        echo "trace ah512 fault: the $$run run first differs in cycle $$cycle, not before its cut at clk edge $$edge"; exit 1; \
+	    fi; \
+	    echo "trace ah512 fault: $$name failed as expected, the $$run run differs in cycle $$cycle, before its cut at clk edge $$edge"; \
+	done
+
 # Macro enables of the low-power revision against the traffic at the ports
 # Every run of the revision's testbench counts the clk edges at which each
 # macro port is enabled out of reset, and holds each count to the accesses

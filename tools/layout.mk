@@ -5,7 +5,7 @@ LAYOUT_NETLIST ?= build/synth/rotorua_ude.v
 LAYOUT_SDC ?= constraints/rotorua_ude.sdc
 LAYOUT_ENV = RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
 # Every stage reads the settings, and the speed grade's changes to them
-LAYOUT_SETTINGS := flow/settings.tcl flow/grade_1000.tcl flow/lp.tcl $(if $(filter rect,$(OUTLINE)),flow/rect.tcl)
+LAYOUT_SETTINGS := flow/settings.tcl flow/grade_1000.tcl flow/lp.tcl $(if $(filter rect,$(OUTLINE)),flow/rect.tcl) $(if $(filter 512,$(CACHE_ENTRIES)),flow/ah512.tcl)
 
 # $(1): stage script, $(2): log name
 define run_layout

@@ -21,7 +21,8 @@ slow_liberty = $(foreach vt,$(1), \
     $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 STD_LIBERTY := $(call slow_liberty,$(SYNTH_VT))
-MACRO_LIBERTY := $(addprefix $(ASAP7_LIB)/,fakeram7_256x32.lib fakeram_256x128.lib fakeram7_64x256.lib fakeregfile_64x64.lib)
+MACRO_LIBERTY := $(addprefix $(ASAP7_LIB)/,fakeram7_256x32.lib fakeram_256x128.lib fakeram7_64x256.lib fakeregfile_64x64.lib \
+    $(if $(filter 512,$(CACHE_ENTRIES)),fakeram7_256x256.lib))
 LEF_FILES := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
     $(foreach vt,$(SYNTH_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
