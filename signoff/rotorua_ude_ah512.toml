@@ -187,3 +187,47 @@ reason = "keep is contiguous from byte 0 and every beat holds a byte, so bit 0 i
 
 [power]
 workload = "test=workload"
+
+# Planted faults in the two-bank cache
+# Each changes which bank a lookup, fill or clear reaches, and the cache
+# run's two-bank checks or the released cache checks must catch it.
+
+[[fault]]
+name = "cache_bank_by_ah7"
+build = "patch -s -p1 build/ah512/source/rtl/ude_ah_cache.v tests/faults/ah512_bank_bit7.patch"
+fails = "bench"
+
+[[fault]]
+name = "cache_bank_by_ah9"
+build = "patch -s -p1 build/ah512/source/rtl/ude_ah_cache.v tests/faults/ah512_bank_bit9.patch"
+fails = "bench"
+
+[[fault]]
+name = "cache_clear_all_bank0_only"
+build = "patch -s -p1 build/ah512/source/rtl/ude_ah_cache.v tests/faults/ah512_clear_all_bank0.patch"
+fails = "bench"
+
+[[fault]]
+name = "cache_invalidate_all_bank0_only"
+build = "patch -s -p1 build/ah512/source/rtl/ude_ah_cache.v tests/faults/ah512_invalidate_all_bank0.patch"
+fails = "bench"
+
+[[fault]]
+name = "cache_reset_clear_bank0_only"
+build = "patch -s -p1 build/ah512/source/rtl/ude_ah_cache.v tests/faults/ah512_reset_clear_bank0.patch"
+fails = "bench"
+
+[[fault]]
+name = "cache_invalidate_one_bank0"
+build = "patch -s -p1 build/ah512/source/rtl/ude_ah_cache.v tests/faults/ah512_invalidate_one_bank0.patch"
+fails = "bench"
+
+[[fault]]
+name = "cache_invalidate_one_both_banks"
+build = "patch -s -p1 build/ah512/source/rtl/ude_ah_cache.v tests/faults/ah512_invalidate_one_both_banks.patch"
+fails = "bench"
+
+[[fault]]
+name = "cache_fill_both_banks"
+build = "patch -s -p1 build/ah512/source/rtl/ude_ah_cache.v tests/faults/ah512_fill_both_banks.patch"
+fails = "bench"
