@@ -169,12 +169,13 @@ picture-placed: $(LAYOUT_DIR)/3_place.def
 
 # Run what continuous integration runs
 ci:
-	$(MAKE) eco-source grade-source mtu-source lp-source rect-source
+	$(MAKE) eco-source grade-source mtu-source lp-source rect-source ah512-source
 	@$(GRADE_MAKE) $(GRADE_DESIGN)
 	@$(LP_MAKE) $(LP_DESIGN)
 	@$(RECT_MAKE) $(RECT_DESIGN)
+	@$(AH512_MAKE) $(AH512_DESIGN)
 	$(MAKE) ci-mutants
-	$(MAKE) -j4 --output-sync=line PARALLEL_AT=1 ci-base ci-grade ci-lp ci-rect
+	$(MAKE) -j4 --output-sync=line PARALLEL_AT=1 ci-base ci-grade ci-lp ci-rect ci-ah512
 
 # The base's mutants run alone, before the four parts. Sign-off writes each
 # run's time-limit script and starts it while its other threads start
@@ -189,7 +190,7 @@ ci-mutants:
 # once the copies of the sources are made. A level's own make makes its copy
 # again the first time it runs, so each one runs once here, ahead of the
 # parts that read the copies.
-.PHONY: ci-base ci-grade ci-lp ci-rect
+.PHONY: ci-base ci-grade ci-lp ci-rect ci-ah512
 ci-base:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/ci
 	$(MAKE) place
@@ -238,6 +239,18 @@ ci-rect:
 	$(MAKE) check-abstract-rect-fault
 	$(MAKE) rect-check-spares SPARES_DEF=$(RECT_DIR)/flow/3_place.def
 
+# The 512-entry derivative: its testbench, the trace against the low-power
+# copy and its fault cases, and the layout up to placement
+ci-ah512:
+	$(MAKE) lp-source ah512-source
+	signoff run $(AH512_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_ah512
+	$(MAKE) check-trace-ah512 check-trace-ah512-fault
+	$(MAKE) ah512-place
+	$(MAKE) ah512-early
+	$(MAKE) ah512-check-floorplan
+	$(MAKE) ah512-check-floorplan-faults
+	$(MAKE) ah512-check-spares SPARES_DEF=$(AH512_DIR)/flow/3_place.def
+
 # Run the whole sign-off and the project's own checks on both revisions
 # The base revision is signed off first, and the ECO revision is then built
 # on its routed database. SIGNOFF_FLAGS=--release runs the release bars.
@@ -250,9 +263,9 @@ ECO_CHECK_INPUTS = SCAN_NETLIST=build/eco/flow/6_final.v XCHECK_NETLIST=build/ec
 
 .PHONY: signoff signoff-base signoff-eco signoff-grade signoff-lp signoff-rect
 # In make -j 2 signoff the long chain (base, grade, length check) goes first
-# and the derivative takes the second slot from the start. Three sign-off
-# runs side by side took more than the machine's 47 GB.
-signoff: signoff-base signoff-grade signoff-mtu signoff-rect signoff-eco signoff-lp
+# and the compact derivative takes the second slot from the start. Three
+# sign-off runs side by side took more than the machine's 47 GB.
+signoff: signoff-base signoff-grade signoff-mtu signoff-rect signoff-eco signoff-lp signoff-ah512
 
 signoff-base: handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
@@ -594,6 +607,27 @@ ah512-source: $(AH512_DESIGN)
 
 ah512-%: $(AH512_DESIGN) FORCE
 	@$(AH512_MAKE) $*
+
+# Sign-off of the derivative and the project's checks on it
+# Its [frozen] table compares its pins and outline with the routed base
+# layout, so the base is built first. The low-power and derivative makes
+# make their own copies of the sources once, first, because the trace reads
+# both.
+AH512_CHECK_INPUTS = SCAN_NETLIST=$(AH512_DIR)/flow/6_final.v SCAN_CHAINS=$(AH512_DIR)/flow/scan_chains.tsv \
+    XCHECK_NETLIST=$(AH512_DIR)/flow/6_final.v SLVT_LAYOUT=$(AH512_DIR)/flow/6_final.def \
+    FLOORPLAN_DEF=$(AH512_DIR)/flow/6_final.def
+
+.PHONY: signoff-ah512
+signoff-ah512: signoff-base
+	@$(LP_MAKE) $(LP_DESIGN)
+	@$(AH512_MAKE) $(AH512_DESIGN)
+	$(MAKE) ah512-handoff ah512-layout-clock-pins
+	signoff run $(AH512_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) ah512-equivalence-final
+	$(MAKE) ah512-layout-stage-report REPORT_STAGE=6_final STAGE_SPEF=build/signoff/rotorua_ude_ah512/parasitics/SS.spef
+	$(MAKE) check-trace-ah512
+	$(MAKE) ah512-check-scan-shift ah512-check-xcheck-netlist ah512-check-slvt ah512-check-floorplan \
+	    ah512-check-spares ah512-check-spares-fault $(AH512_CHECK_INPUTS)
 
 clean:
 	rm -rf build/*
