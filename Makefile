@@ -245,6 +245,7 @@ ci-ah512:
 	$(MAKE) lp-source ah512-source
 	signoff run $(AH512_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_ah512
 	$(MAKE) check-trace-ah512 check-trace-ah512-fault
+	$(MAKE) check-macro-shift-ah512 check-macro-shift-ah512-fault
 	$(MAKE) ah512-place
 	$(MAKE) ah512-early
 	$(MAKE) ah512-check-floorplan
@@ -625,7 +626,7 @@ signoff-ah512: signoff-base
 	signoff run $(AH512_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) ah512-equivalence-final
 	$(MAKE) ah512-layout-stage-report REPORT_STAGE=6_final STAGE_SPEF=build/signoff/rotorua_ude_ah512/parasitics/SS.spef
-	$(MAKE) check-trace-ah512
+	$(MAKE) check-trace-ah512 check-macro-shift-ah512
 	$(MAKE) ah512-check-scan-shift ah512-check-xcheck-netlist ah512-check-slvt ah512-check-floorplan \
 	    ah512-check-spares ah512-check-spares-fault $(AH512_CHECK_INPUTS)
 
