@@ -261,6 +261,30 @@ check-trace-ah512-fault: lp-source ah512-source
 	    echo "trace ah512 fault: $$name failed as expected, the $$run run differs in cycle $$cycle, before its cut at clk edge $$edge"; \
 	done
 
+# Macro enables of the 512-entry derivative while scan_en is high
+# The testbench's mixed run is held in shift for a window, with its traffic
+# still going, and no macro port may be enabled at a macro clock edge in it.
+# The case is the mutant that survived the derivative's sign-off draw: the
+# context wrapper's enable without its ~scan_en term.
+MACRO_SHIFT = $(PYTHON) scripts/macro_shift.py $(AH512_SOURCE) --simulator '$(RTL_SIMULATOR)'
+MACRO_SHIFT_CASE := tests/cases/macro_shift_enable_in_shift.patch
+
+.PHONY: check-macro-shift-ah512 check-macro-shift-ah512-fault
+check-macro-shift-ah512: ah512-source
+	@mkdir -p $(AH512_CHECKS_DIR)
+	@set -o pipefail; $(MACRO_SHIFT) --work $(AH512_CHECKS_DIR)/macro_shift | tee $(AH512_CHECKS_DIR)/macro_shift.out
+
+check-macro-shift-ah512-fault: ah512-source
+	@mkdir -p $(AH512_CHECKS_DIR)
+	@echo "macro shift fault: $(MACRO_SHIFT_CASE), which must fail on the receive context"
+	@out=$(AH512_CHECKS_DIR)/macro_shift_fault.out; \
+	$(MACRO_SHIFT) --patch $(MACRO_SHIFT_CASE) --work $(AH512_CHECKS_DIR)/macro_shift_fault | tee $$out; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ]; then echo "macro shift fault: passed, expected a failure"; exit 1; fi; \
+	grep -q "^macro_shift: .* [1-9][0-9]* macro port enables" $$out || { echo "macro shift fault: no enable was counted"; exit 1; }; \
+	grep -q "MACRO_SHIFT enabled .*u_ctx_recv" $$out || { echo "macro shift fault: the receive context was not named"; exit 1; }; \
+	echo "macro shift fault: failed as expected, the receive context is enabled in shift"
+
 # Macro enables of the low-power revision against the traffic at the ports
 # Every run of the revision's testbench counts the clk edges at which each
 # macro port is enabled out of reset, and holds each count to the accesses
