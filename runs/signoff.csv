@@ -80,6 +80,33 @@ rotorua_ude_1000_mtu,setup_slack_ns,0.090444
 rotorua_ude_1000_mtu,synth_cells,41067
 rotorua_ude_1000_mtu,timed_endpoints,56315
 rotorua_ude_1000_mtu,wire_length_um,592195
+rotorua_ude_ah512,bench_alt_dma_beats_per_kcycle,1000
+rotorua_ude_ah512,bench_alt_rx_beats_per_kcycle,1000
+rotorua_ude_ah512,bench_cycles,11992
+rotorua_ude_ah512,bench_dma_beats_per_kcycle,1000
+rotorua_ude_ah512,bench_mcast16_4k_write_port_cycles,2080
+rotorua_ude_ah512,bench_mcast16_cycles,182
+rotorua_ude_ah512,bench_mcast16_port_bound,160
+rotorua_ude_ah512,bench_mcast16_write_port_cycles,160
+rotorua_ude_ah512,bench_mcast1_cycles,32
+rotorua_ude_ah512,bench_ring_index_flood_cycles,9
+rotorua_ude_ah512,bench_ring_index_idle_cycles,7
+rotorua_ude_ah512,bench_rx_beats_per_kcycle,1000
+rotorua_ude_ah512,bench_tx_beats_per_kcycle,1000
+rotorua_ude_ah512,bench_tx_burst_cycles_32_headers,64
+rotorua_ude_ah512,cell_area_um2,8062.32
+rotorua_ude_ah512,core_area_um2,56094.9
+rotorua_ude_ah512,die_area_um2,56162.6
+rotorua_ude_ah512,excepted_endpoints,616
+rotorua_ude_ah512,exceptions,10
+rotorua_ude_ah512,hold_slack_ns,0.004216
+rotorua_ude_ah512,max_delays_ns,1.176
+rotorua_ude_ah512,period_ns,1.176
+rotorua_ude_ah512,power_mw,65.3074
+rotorua_ude_ah512,setup_slack_ns,0.111002
+rotorua_ude_ah512,synth_cells,32672
+rotorua_ude_ah512,timed_endpoints,54289
+rotorua_ude_ah512,wire_length_um,578924
 rotorua_ude_eco,bench_alt_dma_beats_per_kcycle,1000
 rotorua_ude_eco,bench_alt_rx_beats_per_kcycle,1000
 rotorua_ude_eco,bench_cycles,11992
