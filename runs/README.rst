@@ -318,6 +318,24 @@ of cells and taps (design review finding 15 of the grade's review).
        (59.94%) derivative
      - 8,431.7 base, 8,436.7 ECO, 8,487.0 grade and length check, 7,868.1
        low power, 7,863.5 derivative
+   * - 512-entry cache derivative, first floorplan at placement and global
+       route (``ah512_floorplan.rst``)
+     - ``6bd92e0``
+     - global route, 83 edges over by one track each, none in the band
+     - +103.2 (flow, global route)
+     - 0
+     - +6.8 (flow)
+     - 7,070.4 (53.36%)
+     - not run
+   * - 512-entry cache derivative, entry write data on branches before
+       setup repair, with ``--record`` (``ah512_layout.rst``)
+     - ``697be41``
+     - routed, GDS, SIGNOFF PASS, 65.31 mW
+     - +111.0
+     - 0
+     - +4.2
+     - 7,070.4 (53.36%)
+     - 8,062.3
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim
@@ -358,3 +376,7 @@ unit:
      - +99.0
    * - Compact derivative, ``rst_n`` alone buffered again, sign-off's extraction (commit ``d6ec7a1``)
      - +99.6
+   * - 512-entry cache derivative, placement (commit ``6bd92e0``)
+     - +162.8
+   * - 512-entry cache derivative, sign-off's extraction (commit ``697be41``)
+     - +147.6

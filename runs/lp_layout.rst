@@ -292,9 +292,18 @@ Every test enable is held by case analysis in both modes, and in ``shift``
 so are the 15 macro gates' enables, since the wrappers hold every macro
 off. Sign-off's clock check reports the port registers' skew at 20.3 ps at
 SS against a bound of 58.8 ps (``u_wr_intake.request[1]``, 0 of 1,791 port
-registers over), 15.2 ps at TT and 16.2 ps at FF; the project's own report
+registers over), 15.2 ps at TT and 16.2 ps at FF. The project's own report
 (``6_final_port_clocks_slow.rpt``) puts every port group's registers within
-24.5 ps of the mean at SS.
+24.5 ps of the register mean at SS but one: the ``fill_`` inputs reach one
+clock pin at 202.8 ps, 101.1 ps before the mean of 304.0 ps. (An earlier version of
+this record said every group was within 24.5 ps; that was wrong.) The pin
+is the cache's fill clock gate, ``u_ah_cache.u_fill_gate.u_icg``, whose
+enable is ``fill_valid & fill_ready``, and whose clock pin stands at the
+root of the subtree that it gates, ahead of the held fill registers below
+it. An early capture clock only widens hold: on sign-off's FF extraction
+the ``fill_`` inputs hold at +101.9 ps at that enable, and their worst hold
+at FF is +7.3 ps at ``fill_held_entry[58]``, a register near the mean. The
+gate's enable costs setup instead, the +190.5 ps above.
 
 Before and after
 ----------------

@@ -151,3 +151,40 @@ The count reads the macro enable pins, not the gated clocks, so a fault
 inside a clock gate is left to the port traces. It does not bound enables
 during a core reset, and some bounds are loose: each replica skipped by the
 key checks and each core reset's 64 reads per parity add slack.
+
+512-entry cache derivative
+--------------------------
+
+On the derivative's RTL (sign-off of ``rotorua_ude_ah512`` on the tree of
+``697be41``) the draw catches 28 of 30 and 18 of 20, and four mutants
+survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What covers it
+   * - ``u_pbuf1_even.macro_enable`` stuck at 1
+     - The base's survivor; ``make check-macro-enables-lp`` sees it on the
+       low-power RTL, whose payload buffers the derivative keeps
+   * - ``~scan_en`` of the context wrapper's enable dropped, at
+       ``u_ctx_recv``
+     - New in this draw. It differs only while ``scan_en`` is high, which
+       no functional run does. ``make check-macro-shift-ah512``
+       (``scripts/macro_shift.py``) holds the mixed run in shift for a
+       window with its traffic going and counts, through a monitor bound
+       to every macro model, the enables at the macros' clock edges: none
+       on the derivative's RTL over 786 edges, and 27 with this mutant
+       planted (``macro_shift_enable_in_shift``), first at the receive
+       context, so the check's fault target sees it
+   * - ``~write_held`` stuck at 1 in ``read_here`` of macro 0
+     - The low-power revision's survivor, unobservable at every macro pin
+       (``make check-macro-pins-read-held``, above)
+   * - The head bank's gate enable inverted at ``alloc_slot``
+     - The low-power form of the base's ``go_header`` survivor at
+       ``alloc_slot``: by reading of the RTL, not by proof, ``alloc_slot``
+       equals the allocation pointer whenever ``alloc_valid`` is high
+
+The shift window ends early because the bench stops after 20 errors once
+the macros are held off, so the check counts the edges it saw, and fails
+a run in which ``scan_en`` never went high.
