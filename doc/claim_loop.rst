@@ -227,3 +227,17 @@ file's 50 ps input hold at FF, and the consumer's write clock arrives about
 clocks, the loop reads +137.2 ps (low-power layout +125.1 ps), so the
 cluster itself did not lengthen it (``runs/rect_floorplan.rst``,
 ``runs/rect_layout.rst``).
+
+Derivative with a 512-entry cache
+=================================
+
+The derivative keeps the low-power revision's claim logic and gated index
+file clocks, and moves the receive context down one macro grid step to
+y = 54.0 um to make room for the wider cache band. The closure report on
+its sign-off extraction gives the loop +147.6 ps at SS in mode ``func``
+(``make ah512-closure-report``), against +146.3 ps in the low-power
+revision, with no hold buffer on the worst path, which runs from the
+producer file's read data to the consumer file's write data. At global
+placement, with ideal clocks, the loop reads +162.8 ps (low-power layout
++125.1 ps), so the receive context's new place did not lengthen it
+(``runs/ah512_floorplan.rst``, ``runs/ah512_layout.rst``).

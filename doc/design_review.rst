@@ -431,3 +431,71 @@ covers it.
        both index files, and the estimate follows that layout's 0.92%.
      - Sign-off's ``ir`` of ``rotorua_ude_rect``, with its worst tiles and
        macros (``scripts/ir_map.py``) in ``runs/rect_layout.rst``
+
+Review of the large-cache derivative
+====================================
+
+The plan's section on the derivative with a 512-entry cache and its limits
+were read against the specification, the released cache, intake and header
+RTL, the low-power patch, the interface specification, the low-power and
+compact layouts' records and the kit's SRAM abstracts and Liberty files,
+by one reader hunting faults in ordinary operation, at limits, errors and
+mode changes, and against the budgets. The 18,902 um2 of macros, the 53.35%
+utilization, about 25,300 um2 of free rows, the power of about 65 mW, the
+830 ps left on the macro read to the job register and the hit, miss, fill,
+invalidate, clear and scan sequences with two banks were recomputed and
+closed. Three faults were found, each fixed in the plan, and each names the
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 29
+     - The north-west band's macros collide with the released receive
+       context. An 84 um macro in the band stands at y = 138.24 um at the
+       lowest, and ``u_ctx_recv`` (x 120.1 to 136.8 um) ends at 140.16 um.
+       With the released margins the send context overlaps it, and with
+       the released channels the header corner in front of 332 ``tx_``
+       pins narrows from 48.6 to about 31 um.
+     - medium
+     - The receive context moves down one macro grid step to y = 54.0 um,
+       the band ends 32 um short of the notch, the channel between the
+       entry macros is sized from the first global route, the band's free
+       rows are checked against its units' cells at global placement, and
+       the claim loop is recorded with the receive context's new place.
+     - The floorplan check (``macros.overlap``, ``halo.cells`` and a
+       stacked-macro fault case, ``make ah512-check-floorplan-faults``);
+       region areas, congestion, header stages and the claim loop at
+       placement and global route in ``runs/ah512_floorplan.rst``
+   * - 30
+     - The tag compare width contradicted the tag. An RTL that stores
+       ``ah[23:9]`` in [14:0] and compares {1, ``ah[23:8]``} hits only
+       when ``ah[23:8]`` is 0, so every workload handle misses after its
+       own fill.
+     - low
+     - The compare is 16 bits, the valid bit and ``ah[23:9]``, and the tag
+       word (valid in [16], ``ah[23:9]`` in [14:0], 0 elsewhere) is stated
+       in the interface specification.
+     - The cache run's two-bank checks (partners that differ only in
+       ``ah[8]`` both hit, with the 5-cycle hit checked) and the workload
+       run's TX figure, in sign-off's ``bench`` of ``rotorua_ude_ah512``
+   * - 31
+     - The single-handle invalidate was checked in one direction only. An
+       RTL that writes bank 0 on every single invalidate passes when the
+       invalidated handle is in bank 0; invalidating a bank-1 handle then
+       clears its bank-0 partner and leaves it valid, so a request after
+       the host rewrites its entry leaves with the old addresses.
+     - low
+     - The directed check runs with the invalidated handle in bank 0 and
+       again in bank 1, each checking that it misses and its partner still
+       hits.
+     - The cache run's invalidate checks, and the planted faults
+       ``cache_invalidate_one_bank0`` and
+       ``cache_invalidate_one_both_banks``, which fail the bench in
+       sign-off's ``faults`` of ``rotorua_ude_ah512``

@@ -236,6 +236,15 @@ revision).
      - As the ECO revision, at every port in every cycle
      - ``make lp-handoff`` into ``build/lp/flow/``, synthesized and laid
        out afresh with clock gates
+   * - Compact derivative (850 MHz)
+     - As the low-power revision, in a 195.21 x 194.94 um rectangle with
+       its own pins
+     - ``make rect-handoff`` into ``build/rect/flow/``
+   * - Derivative with a 512-entry cache (850 MHz)
+     - As the low-power revision, with 512 cached address handles in two
+       banks
+     - ``make ah512-handoff`` into ``build/ah512/flow/``, synthesized and
+       laid out afresh in the released outline
 
 Use the ECO revision only with a driver that writes the bit as the
 interface specification states. With the bit clear in every context, both
@@ -575,10 +584,87 @@ What the chip sees differently from the low-power revision:
 No spare is used, and ``make signoff`` checks that each stays placed as
 listed with its inputs tied low and its output open.
 
+Derivative with a 512-entry cache
+=================================
+
+The derivative with a 512-entry cache runs at 850 MHz with the low-power
+revision's function and a cache of 512 address handles in two banks, for
+the four-port NIC's next chip. It stands in the same slot: the outline,
+pins, pin order and supply pins are the released ones, as sign-off's frozen
+check reports them, and the ports behave as the low-power revision's up to
+the first lookup whose outcome differs between 256 and 512 entries
+(interface specification, Derivative with a 512-entry cache). The register
+map and the ID register are unchanged.
+
+What the chip sees differently from the low-power revision:
+
+- A new layout inside the outline, with 14 macros: the receive context
+  stands 2.16 um lower and the north-west band holds two tags, two
+  256x256 entry macros and the send context (``runs/ah512_layout.rst``).
+  The mean clock insertion delay at the registers is 334.4 ps at SS and
+  204.7 ps at FF (low-power revision 304.0 and 184.9 ps), so use the
+  derivative's own timing views (``make ah512-handoff``).
+- Power and current: 65.31 mW on the workload run (low-power revision
+  62.36 mW, goal 78.0 mW), and a static IR drop of 0.92% on VDD and 0.84%
+  on VSS with the limits' 3 mW per macro, worst at the claim unit's index
+  files, as in the low-power revision. Both rest on typical-only macro
+  views and are estimates.
+- In ``shift`` every clock gate is open and every macro stays disabled, as
+  in the other revisions.
+
+Spare cells: the derivative carries the 1 GHz grade's set, 288 cells in 16
+clusters, placed after global placement in the 16 tiles that hold the most
+logic, so it can take metal-only changes. Centres of the clusters in um,
+from ``build/ah512/flow/spare_cells.tsv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Cluster
+     - Centre x, y
+     - Cluster
+     - Centre x, y
+   * - 0
+     - 184.0, 124.4
+     - 8
+     - 12.2, 93.4
+   * - 1
+     - 151.4, 135.4
+     - 9
+     - 10.6, 56.3
+   * - 2
+     - 157.8, 59.5
+     - 10
+     - 145.9, 161.4
+   * - 3
+     - 180.4, 18.8
+     - 11
+     - 11.1, 19.9
+   * - 4
+     - 178.9, 48.4
+     - 12
+     - 63.2, 93.6
+   * - 5
+     - 147.4, 90.4
+     - 13
+     - 108.8, 6.3
+   * - 6
+     - 66.4, 133.2
+     - 14
+     - 109.2, 129.2
+   * - 7
+     - 154.8, 15.3
+     - 15
+     - 63.1, 14.4
+
+No spare is used, and ``make signoff`` checks that each stays placed as
+listed with its inputs tied low and its output open.
+
 Hand-off views
 ==============
 
-Each revision's folder, the 1 GHz grade's and the compact derivative's hold the same set of views.
+Each revision's folder, the 1 GHz grade's and the two derivatives' hold the same set of views.
 
 .. list-table::
    :header-rows: 1

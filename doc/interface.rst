@@ -293,8 +293,9 @@ the 1 GHz grade, cycle for cycle.
 Address-handle cache and fills
 ------------------------------
 
-The cache is direct mapped with 256 entries. A work request hits when the
-tag word at ``ah[7:0]`` is valid and holds ``ah[23:8]``.
+The cache is direct mapped with 256 entries (512 in the derivative with
+the larger cache, see its section). A work request hits when the tag word
+at ``ah[7:0]`` is valid and holds ``ah[23:8]``.
 
 .. list-table:: Address-handle entry (``fill_data``)
    :header-rows: 1
@@ -1081,6 +1082,56 @@ rates and reset behaviour are the low-power revision's, and so the ECO
 revision's, in every cycle. Only the pins' places differ (see the
 integration notes), so where this specification names the ECO or the
 low-power revision, the derivative is meant too.
+
+Derivative with a 512-entry cache
+=================================
+
+The derivative with a 512-entry cache has the low-power revision's ports,
+register map (the ID register included), latencies, rates and reset
+behaviour. Only the cache differs, and software sees it only in the miss
+rate.
+
+The cache is direct mapped with 512 entries in two banks. The index is
+``ah[8:0]``: ``ah[8]`` selects the bank and ``ah[7:0]`` the word in it. A
+work request hits when the addressed bank's tag word is valid and holds
+``ah[23:9]``:
+
+.. list-table:: Tag word of the 512-entry cache
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [14:0]
+     - ``ah[23:9]``
+   * - [15]
+     - 0
+   * - [16]
+     - Valid
+   * - [31:17]
+     - 0
+
+The entry macro of each bank holds the whole entry: ``fill_data[191:0]``
+in [191:0] and the stored IPv4 header sum in [207:192]. A fill writes the
+tag and entry of bank ``fill_ah[8]`` only. ``AH_INVALIDATE`` of one handle
+clears index ``ah[8:0]`` and leaves the entry with the same ``ah[7:0]`` in
+the other bank valid; ``AH_INVALIDATE`` of all entries and the clear after
+a core reset clear both banks, one index of each per cycle, in 256 cycles
+as before.
+
+A lookup never meets a fill or an invalidate on the macros. While a miss
+is outstanding no lookup issues; the fill writes its bank in the cycle in
+which the job is handed to the header builder, and the next lookup, in
+either bank and at any index, issues one cycle later at the earliest and
+reads the written entry where the index is the same. An ``AH_INVALIDATE``
+starts only when no lookup, miss or job is in flight, and work requests
+wait while it runs. The hit takes exactly 5 cycles, as in the low-power
+revision.
+
+The ports therefore behave as the low-power revision's in every cycle up
+to the first lookup whose outcome differs between 256 and 512 entries. Two
+handles with equal ``ah[7:0]`` and different ``ah[8]`` no longer evict
+each other, and an ``AH_INVALIDATE`` of one of them leaves the other valid.
 
 Multicast loopback (ECO revision)
 =================================

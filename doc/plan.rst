@@ -1056,6 +1056,125 @@ low-power layout's 5.4 um strap pitch over them (design review, finding
 the macro clock gates and the grade's 288 spare cells are placed as in the
 low-power revision, by query over the new outline.
 
+Derivative with a 512-entry address-handle cache
+================================================
+
+The four-port NIC's next chip serves about twice as many UD destinations
+per port, and with one outstanding miss served in order, every miss stops
+all sends for a fill's round trip. The derivative doubles the cache to 512
+entries in the same slot: the low-power revision's function with a larger
+cache, synthesized and laid out afresh in the released L with the released
+pins and pin order, at 850 MHz. Its RTL and testbench changes are
+``ah512/rtl.patch`` and ``ah512/tb.patch``, applied after the low-power
+revision's patches to a copy (``make ah512-source``), and its build is
+``make ah512-TARGET`` into ``build/ah512``, with the low-power layout
+settings and those of ``flow/ah512.tcl`` (``CACHE_ENTRIES = 512``).
+
+Memories and banks
+------------------
+
+The cache becomes two banks selected by ``ah[8]``. Each bank has a
+256x32 tag macro and one 256x256 entry macro that holds the whole entry,
+so a lookup or a fill clocks one tag and one entry macro of one bank:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 26 26
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Word
+   * - ``u_ah_tag0``, ``u_ah_tag1``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - valid in [16], ``ah[23:9]`` in [14:0], 0 elsewhere
+   * - ``u_ah_entry0``, ``u_ah_entry1``
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - entry in [191:0], header sum in [207:192], 0 elsewhere
+
+The tag compare takes 16 bits, the valid bit and ``ah[23:9]``. A lookup
+enables the addressed bank's tag and entry only, and a fill writes the
+addressed bank only. The clear after a core reset and an ``AH_INVALIDATE``
+of all entries write one index in both banks in each cycle, so the clear
+still takes 256 cycles; an ``AH_INVALIDATE`` of one handle clears index
+``ah[8:0]``. The new wrapper gates its macro's clock with the macro's own
+enable, as the low-power revision's wrappers do. The 14 macros take
+
+.. math::
+
+   15{,}774 - 351.1 - 2 \times 1{,}404.5 + 2 \times 351.1 + 2 \times 2{,}793.0
+   = 18{,}902\ \mathrm{um^2}
+
+Hit stages
+----------
+
+The hit stays at exactly 5 cycles, and miss, fill, drop, credit and clear
+timing are the low-power revision's. A 256-bit bank multiplexer stands
+before the job register at edge 2, selected by the issued request's
+``ah[8]``, which the intake still holds in that cycle, as the tag compare
+already assumes. The macro read to the job register keeps about 830 ps
+after the macro's 240 ps read with derating, so the multiplexer fits. The
+stages after it (job register to header slot, slot to ``tx_tdata``,
+``tx_tdata`` to the pin within 470 ps) are those of the released RTL, and
+a failing stage is fixed by placement, macro orientation or sizing, never
+by a stage.
+
+Area and utilization
+--------------------
+
+The RTL adds the bank select, the multiplexer and takes one tag bit away,
+so the first synthesis gives 32,672 standard cells (low-power 32,679), and at global
+placement the cells and taps take 7,070.4 um2. The utilization at global
+placement follows from the fixed outline:
+
+.. math::
+
+   U = \frac{7{,}070.4 + 18{,}902.0}{48{,}674.3} = 53.36\%
+
+This is a consequence of the slot, not a target. The floorplan check holds
+the level to 53.4 +/- 1% (``floorplan_utilization_pct``). Free rows outside
+the macros and their 2 um halos shrink to about 25,300 um2, so the cells
+stand near 28% local density on average.
+
+Macro plan
+----------
+
+The five macros of the north-west band need 91.6 um of width (the two tags
+stacked in one column), against 58.5 um in the low-power layout. West of
+the receive context's released column (x 120.1 to 136.8 um) that leaves no
+channel between the entry macros, so the receive context moves down one
+macro grid step to y = 54.0 um, its only legal place in the column, where
+it ends 0.24 um under the band. The band then runs from the tags at
+x = 16 um to the send context's east edge at 135.1 um:
+
+- the tags at the west margin with their pins towards the intake;
+- the entry macros facing each other across a 20 um channel that holds
+  the bank multiplexer and the job registers, where both macros' read and
+  write buses meet;
+- the send context facing east towards the header corner, which keeps
+  32.0 um in front of the ``tx_`` pins (at least 30 um required).
+
+The first global route sized the channel (``runs/ah512_floorplan.rst``).
+The other macros stand as in the low-power layout.
+
+Power and grid
+--------------
+
+Each lookup or fill clocks one entry macro where the low-power revision
+clocks two, so the entries' macro clock power about halves, while the 14th
+macro adds the limits' 3 mW. The projection is about 65 mW against the
+goal of 78.0 mW, from sign-off's ``power`` check on the workload run, whose
+16 handles have distinct ``ah[7:0]`` and so the same traffic. The grid is
+the low-power layout's, with its 5.4 um M5 strap pitch over both index
+register files, where the worst drop stands. The clock tree and the macro
+clock gates are built as in the low-power revision, the grade's 288 spare
+cells are placed, and the abstract is the L. The held fill entry drives
+both entry macros' write data, so hold padding for those pins goes on
+branches of their own, off the stem that the header sum shares
+(``macro_hold_branch_pins``).
+
 Verification
 ============
 
