@@ -13,7 +13,10 @@ gates the macro clocks and banks of registers and draws 62 mW on the
 workload run, against 98 mW for the released revisions. A compact
 derivative lays out the low-power revision's RTL in a 195.21 x 194.94 um
 rectangle (38,054 um2, 32% less die than the L) for a two-port 400 Gb/s
-NIC that puts the transport block along its east edge.
+NIC that puts the transport block along its east edge. A second derivative
+doubles the address-handle cache to 512 entries in two banks of new
+256x256 memories, in the released L with the released pins, for a four-port
+NIC that serves twice as many UD destinations.
 
 ![Floorplan of the routed block, routing hidden](runs/floorplan.png)
 
@@ -31,7 +34,11 @@ checkout of commit `6d6d372` built all six and gave SIGNOFF PASS at the
 release bars for each, with the project's own checks passing on every final
 layout, in 146 minutes (`runs/signoff_release_1_4.rst`). The figures below
 come from that run; the `record` check passed on each level, so they equal
-the recorded figures named in each level's run notes. Two earlier attempts
+the recorded figures named in each level's run notes. The seventh level, the
+derivative with a 512-entry cache, is signed off from its record run on
+the tree of `697be41` (SIGNOFF PASS, `runs/ah512_layout.rst`), and its
+column comes from that run. Release 1.5, one release run of all seven
+levels from a clean checkout, is open. Two earlier attempts
 at this release were stopped (out of memory at `-j4`, and a grade layout
 moved by a first form of the port buffer rule); the release note says how.
 
@@ -56,27 +63,27 @@ cell added, moved or resized (`runs/mtu_eco.rst`). Slack figures
 are sign-off's, at SS for setup and FF for hold, with extracted parasitics
 and 5% OCV. Where the grade's target differs, the cell says so.
 
-| Target | Specification | Base revision | ECO revision | 1 GHz grade | Length check (1 GHz) | Low power (850 MHz) | Compact derivative (850 MHz, rectangle) |
-|---|---|---|---|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns); the grade 1 GHz (1.000 ns); SS, 5% OCV, 35 ps uncertainty | setup slack +117.6 ps (func), +757.5 ps (shift) | +117.8 ps (func), +736.3 ps (shift) | +89.9 ps (func), +552.1 ps (shift) | +90.4 ps (func), +552.1 ps (shift) | +127.4 ps (func), +760.4 ps (shift) | +49.0 ps (func), +692.7 ps (shift) |
-| Port budgets | 470 to 640 ps at 850 MHz; the grade's shares of 1 ns (40.0%, 50.2%, 54.5%, 45.1%) | met | met | met; worst port path `wr_valid` +89.9 ps | met; worst `wr_valid` +90.4 ps | met; port register skew 20.3 ps at SS | met; port register skew 24.6 ps at SS; `tx_tdata` to the pin +197.8 ps of 470 ps |
-| Hold, FF and SS | >= 0 with 8 ps uncertainty | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +6.8 ps at FF, +18.3 ps at SS | +4.7 ps at FF, +23.9 ps at SS |
-| RX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
-| TX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
-| Address-handle hit | <= 7 cycles accept to first header beat | 5 (asserted on every hit) | 5 | 5 | 5 | 5 | 5; header stages +134.4, +719.4 and +197.8 ps |
-| Fixed outline | 250.614 x 224.1 um, `die_area_um2` <= 56,163 | 56,162.6 um2 | 56,162.6 um2 (frozen: outline, pins, pin order, clock tree, placement) | 56,162.6 um2 (frozen: outline, pins, pin order) | 56,162.6 um2 (frozen: base layers, clock tree, pins, pin order, outline, M5 to M7 and V4 to V6) | 56,162.6 um2 (frozen: outline, pins, pin order) | own rectangle: 195.21 x 194.94 um, 38,054.2 um2 (goal `die_area_um2` <= 38,100), aspect 1.0014 (1 to 1.25) |
-| Starting utilization | 48% of the L core (floorplan check: 48% +/- 1% at global placement) | 48.81% at global placement | as base | 48.78% (7,968.7 um2 of cells and taps) | as grade (no cell added) | 46.92% (7,066.6 um2 of cells and taps), below the band and listed: gating removed the banks' multiplexers | 59.94% at global placement (7,036.6 um2 of cells and taps; band 60% +/- 1%) |
-| SLVT share | <= 28% of cells | 0% | 0% | 2.20% | 2.20% | 0% | 0% |
-| Routing layers | M1 to M7 | M1 to M7, no router violation, no DRC marker in the judged rules | same | same | same; the change on M2 to M4 | same | same |
-| Static IR drop | <= 2.5% per rail; 3 mW per macro, the grade 3.53 mW at 1 GHz activity | 2.21% (estimate: typical-only macro views) | 2.21% | 1.19% VDD, 1.08% VSS (2.60% on the released grid) | 1.19% VDD, 1.08% VSS | 0.92% VDD, 0.84% VSS | 1.10% VDD, 1.08% VSS |
-| Power on the workload run | recorded; the low-power revision at most 78.0 mW | 98.05 mW (estimate, as above) | 98.05 mW | 115.29 mW | 115.30 mW | 62.36 mW (goal at most 78.0 mW; estimate, typical-only macro views) | 62.77 mW (goal at most 78.0 mW; estimate) |
-| Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,945 placed with taps, fill, scan, tree and repair | 52,983 placed | 41,059 synthesized, 288 spare cells | 41,067 synthesized from its RTL (sign-off's `equiv` reference); layout: the grade's cells, 17 spares rewired | 32,679 synthesized, 47,503 placed; 44 clock gates, 7,037 gated flops, 288 spare cells | 32,679 synthesized (the low-power netlist), 47,300 placed; 44 clock gates, 288 spare cells |
-| Scan | shift through all 16 chains | 16 chains, 12,515 flops (own check) | same | same | same | same | same |
-| Equivalence | layout netlist equal to its RTL | sign-off `equiv` and `rtl` | also `make equivalence-eco` in two steps; the direct proof ended undecided | sign-off `equiv` and `rtl`, and `make grade-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make mtu-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make lp-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make rect-equivalence-final` (EQUIVALENT) |
-| ECO disturbance | <= 200 cells added or moved | | 39 added, 0 moved (0 resized, 1 removed, 96 nets rerouted) | | 0 added, 0 moved, 0 removed, 0 resized, 37 nets rerouted | | |
-| Claim loop | one cycle; recorded before and after each change | +132.2 ps on sign-off's extraction (`doc/claim_loop.rst`) | +132.3 ps | -43.7 ps on the released layout at 1 GHz, +130.6 ps in the grade | +130.6 ps | +146.3 ps | +99.6 ps |
-| Spare cells | about 1% of the logic, for metal-only changes | | | 288 in 16 clusters (`doc/integration.rst`) | 17 used (16 in cluster 9, 1 in cluster 2), 271 left | 288 in 16 clusters, none used | 288 in 16 clusters, none used |
-| Testbench | coverage and mutants | 12 runs, 99.8% of lines, 99.8% of branches, 29 of 30 and 18 of 20 mutants | same runs with the ECO's loopback checks, same figures | the ECO revision's testbench, same figures | the grade's testbench with the length checks (`mtu/tb.patch`), 99.8% of lines and branches, 29 of 30 and 18 of 20 mutants, 4 planted faults caught | the ECO revision's testbench, 99.8% of lines and branches, 28 of 30 and 18 of 20 mutants; 6 planted faults caught by the testbench, the port trace or the crossing testbench | the low-power revision's testbench on the derivative's copy of the sources: 99.8% of lines and branches, 28 of 30 and 18 of 20 mutants; the copy equals the low-power sources file for file |
+| Target | Specification | Base revision | ECO revision | 1 GHz grade | Length check (1 GHz) | Low power (850 MHz) | Compact derivative (850 MHz, rectangle) | 512-entry cache (850 MHz, L) |
+|---|---|---|---|---|---|---|---|---|
+| Core clock | 850 MHz (1.176 ns); the grade 1 GHz (1.000 ns); SS, 5% OCV, 35 ps uncertainty | setup slack +117.6 ps (func), +757.5 ps (shift) | +117.8 ps (func), +736.3 ps (shift) | +89.9 ps (func), +552.1 ps (shift) | +90.4 ps (func), +552.1 ps (shift) | +127.4 ps (func), +760.4 ps (shift) | +49.0 ps (func), +692.7 ps (shift) | +111.0 ps (func), +760.6 ps (shift) |
+| Port budgets | 470 to 640 ps at 850 MHz; the grade's shares of 1 ns (40.0%, 50.2%, 54.5%, 45.1%) | met | met | met; worst port path `wr_valid` +89.9 ps | met; worst `wr_valid` +90.4 ps | met; port register skew 20.3 ps at SS | met; port register skew 24.6 ps at SS; `tx_tdata` to the pin +197.8 ps of 470 ps | met; port register skew 17.4 ps at SS; `tx_tdata` to the pin +216.8 ps of 470 ps |
+| Hold, FF and SS | >= 0 with 8 ps uncertainty | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +6.8 ps at FF, +18.3 ps at SS | +4.7 ps at FF, +23.9 ps at SS | +4.2 ps at FF, +23.4 ps at SS |
+| RX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
+| TX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
+| Address-handle hit | <= 7 cycles accept to first header beat | 5 (asserted on every hit) | 5 | 5 | 5 | 5 | 5; header stages +134.4, +719.4 and +197.8 ps | 5 (512 entries in two banks); macro read to job register +606.4 ps, header stages +152.4, +757.2 and +216.8 ps |
+| Fixed outline | 250.614 x 224.1 um, `die_area_um2` <= 56,163 | 56,162.6 um2 | 56,162.6 um2 (frozen: outline, pins, pin order, clock tree, placement) | 56,162.6 um2 (frozen: outline, pins, pin order) | 56,162.6 um2 (frozen: base layers, clock tree, pins, pin order, outline, M5 to M7 and V4 to V6) | 56,162.6 um2 (frozen: outline, pins, pin order) | own rectangle: 195.21 x 194.94 um, 38,054.2 um2 (goal `die_area_um2` <= 38,100), aspect 1.0014 (1 to 1.25) | 56,162.6 um2 (frozen: outline, pins, pin order) |
+| Starting utilization | 48% of the L core (floorplan check: 48% +/- 1% at global placement) | 48.81% at global placement | as base | 48.78% (7,968.7 um2 of cells and taps) | as grade (no cell added) | 46.92% (7,066.6 um2 of cells and taps), below the band and listed: gating removed the banks' multiplexers | 59.94% at global placement (7,036.6 um2 of cells and taps; band 60% +/- 1%) | 53.36% at global placement (7,070.4 um2 of cells and taps, 18,902.0 um2 of 14 macros; the plan's 53.4% +/- 1%) |
+| SLVT share | <= 28% of cells | 0% | 0% | 2.20% | 2.20% | 0% | 0% | 0% |
+| Routing layers | M1 to M7 | M1 to M7, no router violation, no DRC marker in the judged rules | same | same | same; the change on M2 to M4 | same | same | same |
+| Static IR drop | <= 2.5% per rail; 3 mW per macro, the grade 3.53 mW at 1 GHz activity | 2.21% (estimate: typical-only macro views) | 2.21% | 1.19% VDD, 1.08% VSS (2.60% on the released grid) | 1.19% VDD, 1.08% VSS | 0.92% VDD, 0.84% VSS | 1.10% VDD, 1.08% VSS | 0.92% VDD, 0.84% VSS |
+| Power on the workload run | recorded; the low-power revision at most 78.0 mW | 98.05 mW (estimate, as above) | 98.05 mW | 115.29 mW | 115.30 mW | 62.36 mW (goal at most 78.0 mW; estimate, typical-only macro views) | 62.77 mW (goal at most 78.0 mW; estimate) | 65.31 mW (goal at most 78.0 mW; estimate) |
+| Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,945 placed with taps, fill, scan, tree and repair | 52,983 placed | 41,059 synthesized, 288 spare cells | 41,067 synthesized from its RTL (sign-off's `equiv` reference); layout: the grade's cells, 17 spares rewired | 32,679 synthesized, 47,503 placed; 44 clock gates, 7,037 gated flops, 288 spare cells | 32,679 synthesized (the low-power netlist), 47,300 placed; 44 clock gates, 288 spare cells | 32,672 synthesized, 14 macros; 45 clock gates, 288 spare cells |
+| Scan | shift through all 16 chains | 16 chains, 12,515 flops (own check) | same | same | same | same | same | 16 chains, 12,516 flops (own check) |
+| Equivalence | layout netlist equal to its RTL | sign-off `equiv` and `rtl` | also `make equivalence-eco` in two steps; the direct proof ended undecided | sign-off `equiv` and `rtl`, and `make grade-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make mtu-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make lp-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make rect-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make ah512-equivalence-final` (EQUIVALENT) |
+| ECO disturbance | <= 200 cells added or moved | | 39 added, 0 moved (0 resized, 1 removed, 96 nets rerouted) | | 0 added, 0 moved, 0 removed, 0 resized, 37 nets rerouted | | | |
+| Claim loop | one cycle; recorded before and after each change | +132.2 ps on sign-off's extraction (`doc/claim_loop.rst`) | +132.3 ps | -43.7 ps on the released layout at 1 GHz, +130.6 ps in the grade | +130.6 ps | +146.3 ps | +99.6 ps | +147.6 ps, receive context 2.16 um lower |
+| Spare cells | about 1% of the logic, for metal-only changes | | | 288 in 16 clusters (`doc/integration.rst`) | 17 used (16 in cluster 9, 1 in cluster 2), 271 left | 288 in 16 clusters, none used | 288 in 16 clusters, none used | 288 in 16 clusters, none used |
+| Testbench | coverage and mutants | 12 runs, 99.8% of lines, 99.8% of branches, 29 of 30 and 18 of 20 mutants | same runs with the ECO's loopback checks, same figures | the ECO revision's testbench, same figures | the grade's testbench with the length checks (`mtu/tb.patch`), 99.8% of lines and branches, 29 of 30 and 18 of 20 mutants, 4 planted faults caught | the ECO revision's testbench, 99.8% of lines and branches, 28 of 30 and 18 of 20 mutants; 6 planted faults caught by the testbench, the port trace or the crossing testbench | the low-power revision's testbench on the derivative's copy of the sources: 99.8% of lines and branches, 28 of 30 and 18 of 20 mutants; the copy equals the low-power sources file for file | the low-power testbench with a 512-entry model and two-bank checks (`ah512/tb.patch`): 12 runs, 28 of 30 and 18 of 20 mutants, 8 planted faults caught; port trace against the low-power RTL up to the first differing lookup |
 
 ## Using the repository
 
@@ -87,7 +94,8 @@ installed `signoff` command, configured in `signoff/` with one configuration
 for each level: `rotorua_ude.toml` (base), `rotorua_ude_eco.toml` (ECO),
 `rotorua_ude_1000.toml` (1 GHz grade), `rotorua_ude_1000_mtu.toml` (the
 grade's length-check revision), `rotorua_ude_lp.toml` (the low-power
-revision) and `rotorua_ude_rect.toml` (the compact derivative).
+revision), `rotorua_ude_rect.toml` (the compact derivative) and
+`rotorua_ude_ah512.toml` (the derivative with a 512-entry cache).
 
 | Command | What it does |
 |---|---|
@@ -100,14 +108,16 @@ revision) and `rotorua_ude_rect.toml` (the compact derivative).
 | `make mtu-layout`, `make mtu-handoff` | The length-check revision: the base-layer digest check, the metal-only ECO on the grade's routed layout, and the same views in `build/g1000_mtu/flow/`; `make mtu-TARGET` runs any target with the revision's folders, and `make mtu-survey` surveys a layout before or after the change |
 | `make lp-handoff` | The low-power revision from its own synthesis, with the same views in `build/lp/flow/`; `make lp-TARGET` runs any target for it, and `make lp-layout-clock-pins` writes its macro clock pin, port register and clock gate enable reports |
 | `make rect-handoff` | The compact derivative from its own copy of the sources, with the same views in `build/rect/flow/`; `make rect-TARGET` runs any target for it, `make check-rect-source` holds its copy to the low-power revision's, and `make rect-layout-stage-report REPORT_STAGE=3_place` (or `5_1_grt`, `6_final`) prints a stage's worst paths, congestion by layer and header stage slacks |
-| `make signoff` | All six levels from a clean checkout: the six whole sign-off runs, equivalence of the ECO, grade, length-check, low-power and derivative layouts, the length check's and the low-power revision's port traces and macro enable counts, and the own checks on every final layout (`SIGNOFF_FLAGS=--release` for the release bars). `make -j2 signoff` runs two levels side by side, each level's steps in turn (three sign-off runs at once need more than 47 GB) |
+| `make signoff` | All seven levels from a clean checkout: the seven whole sign-off runs, equivalence of the ECO, grade, length-check, low-power and both derivatives' layouts, the length check's, the low-power revision's and the 512-entry derivative's port traces, macro enable counts and the macro shift check, and the own checks on every final layout (`SIGNOFF_FLAGS=--release` for the release bars). `make -j2 signoff` runs two levels side by side, each level's steps in turn (three sign-off runs at once need more than 47 GB) |
+| `make ah512-handoff` | The derivative with a 512-entry cache from its own copy of the sources (`ah512/` patches), with the same views in `build/ah512/flow/`; `make ah512-TARGET` runs any target for it, and `make ah512-layout-stage-report REPORT_STAGE=3_place` (or `5_1_grt`, `6_final`) prints a stage's worst paths, congestion and header stage slacks |
+| `make check-trace-ah512`, `make check-macro-shift-ah512` | The 512-entry RTL traced against the low-power RTL in every run up to the first lookup whose outcome differs between 256 and 512 entries, and no macro enabled while `scan_en` is high, each with its fault target |
 | `make checks` | Scan shift through every chain, unknowns after reset, SLVT share, port traces against the freeze candidate and of the ECO revision against the base |
 | `make check-trace-lp`, `make check-trace-lp-crossing` | The low-power RTL traced against the ECO revision's in every run of the testbench and of the crossing testbench (`tests/crossing`) |
 | `make check-macro-enables-lp`, `make check-macro-pins-read-held` | Each macro port's enabled cycles in every run of the low-power testbench, held to the accesses that the run's traffic at the ports needs, and the proof that the unseen read-select mutant leaves every payload macro pin unchanged (`runs/mutants.rst`) |
 | `make power-survey` | Sign-off's power of a layout by macro and unit, the RTL's registers by class and the enables of the workload run (`runs/lp_survey.rst`) |
 | `make check-trace-mtu`, `make check-base-digest` | The length-check RTL traced against the grade's in every run up to its first request above 4,096 bytes, and the grade's layout held to the release 1.1 digest of its base layers |
 | `make closure-report` | Worst paths, electrical margins and the claim loop on a sign-off run's parasitics |
-| `make picture`, `make grade-picture`, `make mtu-picture`, `make rect-picture` | The floorplan picture above, the grade's with its spare cells (`runs/floorplan_g1000.png`), the length-check revision's with the spares it used (`runs/floorplan_g1000_mtu.png`), and the derivative's with its clock gates (`runs/floorplan_rect.png`); `make rect-picture-placed` draws the derivative's placement with the congested gcells (`runs/rect_floorplan_gp.png`) |
+| `make picture`, `make grade-picture`, `make mtu-picture`, `make rect-picture` | The floorplan picture above, the grade's with its spare cells (`runs/floorplan_g1000.png`), the length-check revision's with the spares it used (`runs/floorplan_g1000_mtu.png`), and the derivative's with its clock gates (`runs/floorplan_rect.png`); `make rect-picture-placed` draws the derivative's placement with the congested gcells (`runs/rect_floorplan_gp.png`); `make ah512-picture` and `make ah512-picture-placed` draw the 512-entry derivative (`runs/floorplan_ah512.png`, `runs/ah512_floorplan_gp.png`) |
 | `make model` | The Murphi models of the buffer-claim protocol, outside CI (needs the Debian package `rumur`) |
 
 `build/` may be a link to a folder elsewhere. Every result in it is rebuilt
@@ -115,18 +125,22 @@ from committed files. `make ci` took 867 s on a clean clone of commit
 `ae82af2` with an empty home folder and a bare environment, alone on the
 machine (734 s on `928edba`, before the base's mutants check ran by itself,
 and 834 s on `feedb36`, before the macro pin proof joined it). It makes the copies of the sources, runs the base's mutants check
-alone (see the sign-off fault under Closed and open), then runs four parts
-side by side: the base and ECO part, the grade's part (testbench, placement, early
+alone (see the sign-off fault under Closed and open), then runs five parts,
+four at a time: the base and ECO part, the grade's part (testbench, placement, early
 run, floorplan and spare checks, the length-check revision's testbench,
 port trace and digest fault cases), the low-power revision's part
 (testbench, port traces and macro enable counts with their fault cases,
 synthesis, placement, early run, floorplan and spare checks) and the
 derivative's part (source-copy check and its fault case, synthesis,
 placement, early run, floorplan check with its rectangle fault cases, the
-rectangle abstract's fault case and the spare check). The derivative's
+rectangle abstract's fault case and the spare check), and the 512-entry
+derivative's part (its testbench, the port trace and its fault cases, the
+macro shift check and its fault case, synthesis, placement, early run,
+floorplan check with its fault cases and the spare check). The compact derivative's
 testbench is the low-power revision's byte for byte, so CI runs it once,
 in the low-power part. The layouts after placement, the length check's ECO
-stage and the whole sign-off runs are left to `make signoff`.
+stage and the whole sign-off runs are left to `make signoff`. The time
+above predates the 512-entry derivative's part.
 
 ## RTL freeze and the ECO
 
@@ -239,6 +253,31 @@ derivative in a rectangular outline) derives the outline, regions and pins.
 
 ![The compact derivative, routing hidden, clock gates in red](runs/floorplan_rect.png)
 
+## 512-entry cache derivative
+
+The derivative with a 512-entry cache (`signoff/rotorua_ude_ah512.toml`,
+which includes the locked limits: every limit of the low-power revision,
+with 3 mW for the new 256x256 macro) implements the low-power revision's
+function with the address-handle cache split into two banks selected by
+`ah[8]`, each a 256x32 tag and a 256x256 entry macro, in the released L
+with the released pins and pin order. `ah512/rtl.patch` and
+`ah512/tb.patch` apply after the low-power revision's patches to a copy in
+`build/ah512/source/`; the hit stays at 5 cycles and the ports behave as
+the low-power revision's up to the first lookup whose outcome differs
+between 256 and 512 entries (`make check-trace-ah512`). The layout settings
+(`flow/ah512.tcl`, `CACHE_ENTRIES=512`) stack the tags, face the entry
+macros across a 20 um channel, move the receive context down to
+y = 54.0 um so that the band ends 32 um short of the notch, and put the
+entry macros' write data on branches of their own before hold repair,
+which keeps hold buffers off the header sum and claim loop paths (+156.9
+and +147.6 ps, against +48.5 and +99.6 ps in the compact derivative). The
+first floorplan was judged at placement and global route
+(`runs/ah512_floorplan.rst`) and routed unchanged; sign-off passes with
+65.31 mW (`runs/ah512_layout.rst`). The plan (section Derivative with a
+512-entry address-handle cache) derives the memories, area and macro plan.
+
+![The 512-entry cache derivative, routing hidden, clock gates in red](runs/floorplan_ah512.png)
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the floorplan, clocking and the
@@ -250,7 +289,8 @@ derivative in a rectangular outline) derives the outline, regions and pins.
 - `doc/integration.rst`: notes for chip integration, both revisions, the
   1 GHz grade with its port budgets and spare cells, its length-check
   revision, the low-power revision, the compact derivative's pins by edge,
-  abstract, power and spares, and the hand-off views.
+  abstract, power and spares, the 512-entry derivative, and the hand-off
+  views.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Closed and open
@@ -280,13 +320,32 @@ compact derivative in a rectangle, from its source-copy check, outline,
 regions, pin plan and first floorplan judged before routing to its layout,
 sign-off (38,054.2 um2 against 38,100, 62.77 mW), own checks, integration
 notes and review rows; a macro enable count that sees two of the low-power
-RTL's surviving mutants. The signoff pending list is empty; the testbench's
+RTL's surviving mutants; the derivative with a 512-entry cache, from its
+RTL and testbench patches, port trace, planted faults and macro shift
+check to its first floorplan judged before routing, layout with hold
+padding on macro branches, sign-off (65.31 mW), own checks, integration
+notes and review rows. The signoff pending list is empty; the testbench's
 pending list is the locked one, and no testbench fault was found.
 
-Release 1.4 of all six levels from a clean checkout closes the list:
-nothing is open.
+Open: release 1.5, one release run of all seven levels from a clean
+checkout.
 
 Weaknesses, listed and left alone:
+
+- The 512-entry derivative's worst hold at FF is +4.2 ps (sign-off), on
+  the branch from the held fill entry to an entry macro's write data, less
+  than the low-power layout's +6.8 ps, and it carries 1,583 more hold
+  buffers. Its `tx_tdata` to pin stage keeps +216.8 ps against +279.0 ps,
+  because the header corner is 32 um wide instead of 50 um.
+- The 512-entry derivative's sign-off draw keeps a new survivor, the
+  context wrapper's enable without `~scan_en`, which only a run in shift
+  shows; `make check-macro-shift-ah512` sees it, but holds the mixed run in
+  shift for 786 edges only, since the bench stops after 20 errors once the
+  macros are held off (`runs/mutants.rst`).
+- The low-power record once said that every port group's registers lie
+  within 24.5 ps of the register mean; the `fill_` inputs also reach the
+  fill clock gate, 101.1 ps early, which only widens their hold margin.
+  The record is corrected (`runs/lp_layout.rst`).
 
 - The low-power revision's utilization at global placement, 46.92%, lies
   under the floorplan check's band of 48% +/- 1%, because gating removed
