@@ -1,5 +1,5 @@
 512-entry cache derivative: first floorplan, before routing
-==========================================================
+===========================================================
 
 The derivative's first netlist (32,672 standard cells, 14 macros and
 12,516 flops; the low-power netlist has 32,679, 13 and 12,515) was placed in the released L with the
