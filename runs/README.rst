@@ -336,6 +336,15 @@ of cells and taps (design review finding 15 of the grade's review).
      - +4.2
      - 7,070.4 (53.36%)
      - 8,062.3
+   * - Release run 1.5 of all seven levels from a clean checkout
+       (``signoff_release_1_5.rst``)
+     - ``2553c02``
+     - all seven levels routed, GDS, SIGNOFF PASS at the release bars
+     - as release 1.4, and +111.0 for the 512-entry derivative
+     - 0
+     - as release 1.4, and +4.2 for the 512-entry derivative
+     - as release 1.4, and 7,070.4 (53.36%) for the 512-entry derivative
+     - as release 1.4, and 8,062.3 for the 512-entry derivative
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim

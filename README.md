@@ -20,27 +20,17 @@ NIC that serves twice as many UD destinations.
 
 ![Floorplan of the routed block, routing hidden](runs/floorplan.png)
 
-**Status: release 1.4.** Six levels are signed off: in the fixed L
+**Status: release 1.5.** Seven levels are signed off: in the fixed L
 outline, the base revision and the functional ECO (block-multicast-loopback)
-at 850 MHz, the 1 GHz speed grade, which implements the ECO revision's
-function from synthesis to GDS at 1.000 ns, the grade's length-check
-revision, a metal-only ECO of the grade's routed layout that drops work
-requests above 4,096 bytes, and the low-power revision at 850 MHz, which
-implements the ECO revision's function with macro and register clock
-gating from synthesis to GDS; and in its own 195.21 x 194.94 um rectangle,
-the compact derivative, which lays out the low-power revision's RTL at 60%
-utilization. One `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of commit `6d6d372` built all six and gave SIGNOFF PASS at the
-release bars for each, with the project's own checks passing on every final
-layout, in 146 minutes (`runs/signoff_release_1_4.rst`). The figures below
-come from that run; the `record` check passed on each level, so they equal
-the recorded figures named in each level's run notes. The seventh level, the
-derivative with a 512-entry cache, is signed off from its record run on
-the tree of `697be41` (SIGNOFF PASS, `runs/ah512_layout.rst`), and its
-column comes from that run. Release 1.5, one release run of all seven
-levels from a clean checkout, is open. Two earlier attempts
-at this release were stopped (out of memory at `-j4`, and a grade layout
-moved by a first form of the port buffer rule); the release note says how.
+at 850 MHz, the 1 GHz speed grade, the grade's length-check revision, the
+low-power revision at 850 MHz and the derivative with a 512-entry
+address-handle cache; and in its own 195.21 x 194.94 um rectangle, the
+compact derivative. One `make -j2 signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit `2553c02` built all seven and gave SIGNOFF PASS at
+the release bars for each, with the project's own checks passing on every
+final layout, in 215 minutes (`runs/signoff_release_1_5.rst`). The figures
+below come from that run; the `record` check passed on each level, so they
+equal the recorded figures named in each level's run notes.
 
 Releases are named by commit; the repository carries no tags.
 
@@ -51,6 +41,7 @@ Releases are named by commit; the repository carries no tags.
 | 1.2 (adds the grade's length-check revision) | `5a79d36` | release run on a clean checkout of `5a79d36` (`runs/signoff_release_1_2.rst`) |
 | 1.3 (adds the low-power revision) | `b04be58` | release run on a clean checkout of `b04be58` (`runs/signoff_release_1_3.rst`) |
 | 1.4 (adds the compact derivative) | `6d6d372` | release run on a clean checkout of `6d6d372` (`runs/signoff_release_1_4.rst`) |
+| 1.5 (adds the 512-entry cache derivative) | `2553c02` | release run on a clean checkout of `2553c02` (`runs/signoff_release_1_5.rst`) |
 
 ## Targets and results
 
@@ -140,7 +131,9 @@ floorplan check with its fault cases and the spare check). The compact derivativ
 testbench is the low-power revision's byte for byte, so CI runs it once,
 in the low-power part. The layouts after placement, the length check's ECO
 stage and the whole sign-off runs are left to `make signoff`. The time
-above predates the 512-entry derivative's part.
+above predates the 512-entry derivative's part; with it, `make ci` took
+1,693 s on a clean clone of `2553c02` beside the release run, and it has
+not been timed alone.
 
 ## RTL freeze and the ECO
 
@@ -327,8 +320,11 @@ padding on macro branches, sign-off (65.31 mW), own checks, integration
 notes and review rows. The signoff pending list is empty; the testbench's
 pending list is the locked one, and no testbench fault was found.
 
-Open: release 1.5, one release run of all seven levels from a clean
-checkout.
+Release 1.5 of all seven levels from a clean checkout is closed. Open:
+`make ci` with the 512-entry derivative's part has not been timed alone on
+the machine. On a clean clone of `2553c02` it passed (exit 0) in 1,693 s,
+but with the release run beside it for its whole length; the 867 s above
+were measured alone, before that part.
 
 Weaknesses, listed and left alone:
 
