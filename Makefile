@@ -167,15 +167,21 @@ picture-placed: $(LAYOUT_DIR)/3_place.def
 	$(PYTHON) scripts/floorplan_image.py --def $(LAYOUT_DIR)/3_place.def $(addprefix --lef ,$(GDS_LEFS)) \
 	    --hot $(LAYOUT_DIR)/3_place_congestion_map.rpt --out $(PLACED_PICTURE_OUT)
 
-# Run what continuous integration runs
+# Run what continuous integration runs. Each step prints the seconds since
+# the epoch as it begins and ends, to time the parts from CI's log.
+CI_STAMP = date "+ci: %s %T $@ $(1)"
 ci:
+	@$(call CI_STAMP,begins)
 	$(MAKE) eco-source grade-source mtu-source lp-source rect-source ah512-source
 	@$(GRADE_MAKE) $(GRADE_DESIGN)
 	@$(LP_MAKE) $(LP_DESIGN)
 	@$(RECT_MAKE) $(RECT_DESIGN)
 	@$(AH512_MAKE) $(AH512_DESIGN)
+	@$(call CI_STAMP,copies made)
 	$(MAKE) ci-mutants
+	@$(call CI_STAMP,mutants checked)
 	$(MAKE) -j4 --output-sync=line PARALLEL_AT=1 ci-base ci-grade ci-lp ci-rect ci-ah512
+	@$(call CI_STAMP,ends)
 
 # The base's mutants run alone, before the four parts. Sign-off writes each
 # run's time-limit script and starts it while its other threads start
@@ -192,6 +198,7 @@ ci-mutants:
 # parts that read the copies.
 .PHONY: ci-base ci-grade ci-lp ci-rect ci-ah512
 ci-base:
+	@$(call CI_STAMP,begins)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) layout-gates-case
@@ -202,8 +209,10 @@ ci-base:
 	$(MAKE) check-abstract-fault
 	$(MAKE) eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
+	@$(call CI_STAMP,ends)
 
 ci-grade:
+	@$(call CI_STAMP,begins)
 	$(MAKE) grade-source
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_g1000
 	$(MAKE) grade-place
@@ -215,8 +224,10 @@ ci-grade:
 	signoff run $(MTU_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_g1000_mtu
 	$(MAKE) check-trace-mtu check-trace-mtu-fault
 	$(MAKE) check-base-digest-fault
+	@$(call CI_STAMP,ends)
 
 ci-lp:
+	@$(call CI_STAMP,begins)
 	$(MAKE) lp-source
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_lp
 	$(MAKE) check-trace-lp check-trace-lp-crossing check-trace-lp-fault
@@ -226,10 +237,12 @@ ci-lp:
 	$(MAKE) lp-early
 	$(MAKE) lp-check-floorplan
 	$(MAKE) lp-check-spares SPARES_DEF=$(LP_DIR)/flow/3_place.def
+	@$(call CI_STAMP,ends)
 
 # The derivative's bench is the low-power revision's byte for byte, so CI
 # runs it once, in ci-lp, and leaves the derivative's to make signoff.
 ci-rect:
+	@$(call CI_STAMP,begins)
 	$(MAKE) check-rect-source check-rect-source-fault
 	signoff run $(RECT_SIGNOFF_CONFIG) --only lock,design --out build/signoff/ci_rect
 	$(MAKE) rect-place
@@ -238,10 +251,12 @@ ci-rect:
 	$(MAKE) rect-check-floorplan-faults
 	$(MAKE) check-abstract-rect-fault
 	$(MAKE) rect-check-spares SPARES_DEF=$(RECT_DIR)/flow/3_place.def
+	@$(call CI_STAMP,ends)
 
 # The 512-entry derivative: its testbench, the trace against the low-power
 # copy and its fault cases, and the layout up to placement
 ci-ah512:
+	@$(call CI_STAMP,begins)
 	$(MAKE) lp-source ah512-source
 	signoff run $(AH512_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_ah512
 	$(MAKE) check-trace-ah512 check-trace-ah512-fault
@@ -251,6 +266,7 @@ ci-ah512:
 	$(MAKE) ah512-check-floorplan
 	$(MAKE) ah512-check-floorplan-faults
 	$(MAKE) ah512-check-spares SPARES_DEF=$(AH512_DIR)/flow/3_place.def
+	@$(call CI_STAMP,ends)
 
 # Run the whole sign-off and the project's own checks on both revisions
 # The base revision is signed off first, and the ECO revision is then built
