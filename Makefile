@@ -180,10 +180,10 @@ ci:
 	@$(call CI_STAMP,copies made)
 	$(MAKE) ci-mutants
 	@$(call CI_STAMP,mutants checked)
-	$(MAKE) -j4 --output-sync=line PARALLEL_AT=1 ci-base ci-grade ci-lp ci-rect ci-ah512
+	$(MAKE) -j5 --output-sync=line PARALLEL_AT=1 ci-base ci-grade ci-lp ci-rect ci-ah512
 	@$(call CI_STAMP,ends)
 
-# The base's mutants run alone, before the four parts. Sign-off writes each
+# The base's mutants run alone, before the five parts. Sign-off writes each
 # run's time-limit script and starts it while its other threads start
 # processes; on a machine loaded with the four parts, one such process once
 # still held the script open when it was started, and the check ended with
@@ -192,8 +192,10 @@ ci:
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,mutants --out build/signoff/ci_mutants
 
-# Each part builds in folders of its own, so CI runs the four side by side
-# once the copies of the sources are made. A level's own make makes its copy
+# Each part builds in folders of its own, so CI runs the five side by side
+# once the copies of the sources are made. Four at a time, the last part
+# waited 174 s for a slot and ended last, while memory never fell below
+# 36 GB free (README, continuous integration). A level's own make makes its copy
 # again the first time it runs, so each one runs once here, ahead of the
 # parts that read the copies.
 .PHONY: ci-base ci-grade ci-lp ci-rect ci-ah512
