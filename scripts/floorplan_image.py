@@ -235,6 +235,7 @@ def main():
     # is placed.
     cells = db.Region()
     marked = db.Region()
+    legend = []
     mark_names = None
     if args.mark and args.mark.startswith("@"):
         with open(args.mark[1:]) as handle:
@@ -272,10 +273,9 @@ def main():
         top.shapes(layers["marked"]).insert(clusters)
         print(f"floorplan image: {args.mark} drawn as {clusters.count()} clusters")
         if notch.is_empty():
-            position = db.Point(die.left + 40 * um, note_band)
+            labels.append((f"red: {args.mark_label}", db.Point(die.left + 40 * um, note_band), MARK, False, False, None))
         else:
-            position = notch_box.center() + db.Vector(0, -15 * um)
-        labels.append((f"red: {args.mark_label}", position, MARK, False, False, None))
+            legend.append((f"red: {args.mark_label}", MARK))
     print(f"floorplan image: {macros} macros, standard cells merged into {cells.count()} polygons")
 
     # Draw the router's congested gcells, widened so that they show
@@ -292,8 +292,10 @@ def main():
             return 1
         print(f"floorplan image: {hot.count()} congested gcells from {args.hot}")
         top.shapes(layers["hot"]).insert(hot.sized(um).merged())
-        position = db.Point(die.left + 40 * um, die.top + 3 * um) if notch.is_empty() else notch_box.center() + db.Vector(0, -22 * um)
-        labels.append(("orange: gcells over capacity", position, HOT, False, False, None))
+        if notch.is_empty():
+            labels.append(("orange: gcells over capacity", db.Point(die.left + 40 * um, die.top + 3 * um), HOT, False, False, None))
+        else:
+            legend.append(("orange: gcells over capacity", HOT))
 
     # Draw each pin as a bar out of its edge
     spans = {}
@@ -362,8 +364,15 @@ def main():
         scale_label = db.Point(scale_left - 8 * um, note_band)
     else:
         scale_left = notch_box.center().x - 25 * um
-        scale_bottom = notch_box.bottom + 25 * um
-        scale_label = db.Point(scale_left + 25 * um, scale_bottom - 3 * um)
+        scale_bottom = notch_box.bottom + 17 * um
+        scale_label = db.Point(scale_left + 25 * um, scale_bottom - round(3.5 * um))
+        # The legend stands in lines of its own between the notch's notes
+        # and the scale bar, so that no line is drawn over another
+        for line, (text, colour) in enumerate(legend):
+            position = notch_box.center() + db.Vector(0, -(10 + 6 * line) * um)
+            if position.y - 3 * um < scale_bottom + um:
+                raise ValueError(f"legend line {text!r} does not fit above the scale bar")
+            labels.append((text, position, colour, False, False, None))
     top.shapes(layers["scale"]).insert(db.Box(scale_left, scale_bottom, scale_left + 50 * um, scale_bottom + um))
     labels.append(("50 um", scale_label, INK, False, False, None))
 
