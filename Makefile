@@ -242,10 +242,12 @@ ci-lp:
 	@$(call CI_STAMP,ends)
 
 # The derivative's bench is the low-power revision's byte for byte, so CI
-# runs it once, in ci-lp, and leaves the derivative's to make signoff.
+# runs it once, in ci-lp, and leaves the derivative's to make signoff. The
+# power script's input fault cases need no layout and run here too.
 ci-rect:
 	@$(call CI_STAMP,begins)
 	$(MAKE) check-rect-source check-rect-source-fault
+	$(MAKE) power-corners-fault
 	signoff run $(RECT_SIGNOFF_CONFIG) --only lock,design --out build/signoff/ci_rect
 	$(MAKE) rect-place
 	$(MAKE) rect-early
@@ -647,6 +649,64 @@ signoff-ah512: signoff-base
 	$(MAKE) check-trace-ah512 check-macro-shift-ah512
 	$(MAKE) ah512-check-scan-shift ah512-check-xcheck-netlist ah512-check-slvt ah512-check-floorplan \
 	    ah512-check-spares ah512-check-spares-fault $(AH512_CHECK_INPUTS)
+
+# Power at the kit's three corners
+# scripts/power_corners.py reads a level's final layout and the run folder
+# that its sign-off left (the parasitics extracted at SS, TT and FF and the
+# workload run's activity), and gives the level's power at each corner by
+# component and by group. It runs on the layouts and sign-off runs that
+# make signoff leaves, and is not part of it. Its TT total must equal the
+# run's power_mw. make power-corners-LEVEL runs one level.
+POWER_LEVELS := base eco g1000 g1000_mtu lp rect ah512
+POWER_DIR := build/power_corners
+power_name_base := rotorua_ude
+power_name_eco := rotorua_ude_eco
+power_name_g1000 := rotorua_ude_1000
+power_name_g1000_mtu := rotorua_ude_1000_mtu
+power_name_lp := rotorua_ude_lp
+power_name_rect := rotorua_ude_rect
+power_name_ah512 := rotorua_ude_ah512
+power_layout_base := build/flow
+power_layout_eco := $(ECO_DIR)/flow
+power_layout_g1000 := $(GRADE_DIR)/flow
+power_layout_g1000_mtu := $(MTU_DIR)/flow
+power_layout_lp := $(LP_DIR)/flow
+power_layout_rect := $(RECT_DIR)/flow
+power_layout_ah512 := $(AH512_DIR)/flow
+power_env_base :=
+power_env_eco :=
+power_env_g1000 := SPEED_GRADE=1000
+power_env_g1000_mtu := SPEED_GRADE=1000
+power_env_lp := LOW_POWER=1
+power_env_rect := LOW_POWER=1 OUTLINE=rect
+power_env_ah512 := LOW_POWER=1 CACHE_ENTRIES=512
+POWER_CORNERS = $(power_env_$(1)) $(PYTHON) scripts/power_corners.py --level $(power_name_$(1)) \
+    --config signoff/$(power_name_$(1)).toml --def $(power_layout_$(1))/6_final.def \
+    --signoff build/signoff/$(power_name_$(1)) --kit-liberty $(ASAP7_LIB) --work $(POWER_DIR)/$(power_name_$(1))
+
+.PHONY: power-corners power-corners-fault power-corners-fault-runs $(addprefix power-corners-,$(POWER_LEVELS))
+power-corners: $(addprefix power-corners-,$(POWER_LEVELS))
+	$(PYTHON) scripts/power_table.py $(foreach level,$(POWER_LEVELS),$(POWER_DIR)/$(power_name_$(level))/summary.json) \
+	    --out $(POWER_DIR)/power_corners.rst
+
+$(addprefix power-corners-,$(POWER_LEVELS)): power-corners-%:
+	@mkdir -p $(POWER_DIR)
+	@set -o pipefail; $(call POWER_CORNERS,$*) | tee $(POWER_DIR)/$(power_name_$*).out
+
+# The script's input checks, each on a planted fault: no activity file, a
+# corner without its parasitics, a level whose final layout is not built,
+# and a sign-off run made on another layout. Each must fail with its own
+# message, and the unchanged inputs must pass.
+power-corners-fault:
+	$(PYTHON) scripts/test_power_corners.py --work $(POWER_DIR)/cases
+
+# Two faults that need a whole corner's run, on the base's built layout and
+# sign-off run: a power_mw that the TT total does not meet, and an activity
+# file that names half of the pins. Each must fail.
+power-corners-fault-runs:
+	$(PYTHON) scripts/test_power_corners.py --work $(POWER_DIR)/cases_runs --runs \
+	    --level $(power_name_base) --def $(power_layout_base)/6_final.def \
+	    --signoff build/signoff/$(power_name_base) --kit-liberty $(ASAP7_LIB)
 
 clean:
 	rm -rf build/*
