@@ -186,6 +186,79 @@ block must stay within 2.5% of the supply on each rail, measured from these
 pins with 3 mW for each of the 13 macros. The chip's own drop down to the
 pins adds to this, so the chip's grid needs its own share of the total.
 
+Power by corner
+---------------
+
+For the chip's power budget, each level's power on the workload run at the
+kit's three corners, on its final layout with the parasitics extracted at
+that corner (``make power-corners``, from the layouts of commit
+``9cad438``; the record and the split by component and group are in
+``runs/power_corners.rst``). Voltage and temperature are as the Liberty
+files state them. Every figure is an estimate: the macro views are typical
+only, so each macro takes its typical Liberty power and the limits' power
+for each macro (3 mW, and 3.53 mW at 1 GHz) at every corner, and the
+activity comes from a run without cell delays, so glitches are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SS, 0.63 V, 100 C (mW)
+     - TT, 0.70 V, 25 C (mW)
+     - FF, 0.77 V, 0 C (mW)
+     - Worst corner
+     - Of it at FF: macros, clock tree (mW)
+   * - Base revision, 850 MHz
+     - 93.39
+     - 98.05
+     - 104.52
+     - FF
+     - 75.17, 6.80
+   * - ECO revision, 850 MHz
+     - 93.39
+     - 98.05
+     - 104.52
+     - FF
+     - 75.17, 6.80
+   * - 1 GHz grade
+     - 109.81
+     - 115.29
+     - 123.01
+     - FF
+     - 88.09, 8.38
+   * - Length-check revision, 1 GHz
+     - 109.82
+     - 115.30
+     - 123.02
+     - FF
+     - 88.09, 8.38
+   * - Low-power revision, 850 MHz
+     - 59.34
+     - 62.36
+     - 66.70
+     - FF
+     - 47.00, 4.20
+   * - Compact derivative, 850 MHz
+     - 59.67
+     - 62.77
+     - 67.19
+     - FF
+     - 47.07, 4.42
+   * - 512-entry cache derivative, 850 MHz
+     - 62.20
+     - 65.31
+     - 69.79
+     - FF
+     - 49.50, 4.58
+
+The TT column equals each level's sign-off power figure. FF is the worst
+corner of every level: its higher supply raises switching and internal
+power by more than the SS corner's 100 C raises leakage, which the
+standard cells keep under 0.25 mW; the macros' leakage, 1.68 mW for 13
+macros and 1.80 mW for 14, comes from their typical view at every corner. Budget the chip's supply at FF
+with margin for the macros, whose real power at SS and FF these views do
+not give.
+
 Scan
 ====
 

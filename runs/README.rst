@@ -345,6 +345,16 @@ of cells and taps (design review finding 15 of the grade's review).
      - as release 1.4, and +4.2 for the 512-entry derivative
      - as release 1.4, and 7,070.4 (53.36%) for the 512-entry derivative
      - as release 1.4, and 8,062.3 for the 512-entry derivative
+   * - Power at SS, TT and FF on the seven rebuilt final layouts, sign-off's
+       parasitics and power checks only (``power_corners.rst``)
+     - layouts of ``5e36a7e``, script of ``9cad438``
+     - seven final layouts; TT power equal to the record on each, worst
+       corner FF (104.52 mW base, 123.01 mW grade, 66.70 mW low power)
+     - not run
+     - not run
+     - not run
+     - as release 1.5
+     - as release 1.5
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim
