@@ -32,6 +32,13 @@ final layout, in 215 minutes (`runs/signoff_release_1_5.rst`). The figures
 below come from that run; the `record` check passed on each level, so they
 equal the recorded figures named in each level's run notes.
 
+Since release 1.5 no RTL, setting or layout has changed. Each level's power
+at SS, TT and FF, for the chip's budget, comes from `make power-corners` at
+commit `9cad438` on the seven final layouts rebuilt from `5e36a7e`, whose
+TT totals equal the recorded sign-off figures (`runs/power_corners.rst`,
+and the integration notes' table); FF is every level's worst corner.
+`make ci` passes alone in 445 s on a clean clone of `ea5ab64`.
+
 Releases are named by commit; the repository carries no tags.
 
 | Release | Commit | Figures from |
@@ -68,6 +75,7 @@ and 5% OCV. Where the grade's target differs, the cell says so.
 | Routing layers | M1 to M7 | M1 to M7, no router violation, no DRC marker in the judged rules | same | same | same; the change on M2 to M4 | same | same | same |
 | Static IR drop | <= 2.5% per rail; 3 mW per macro, the grade 3.53 mW at 1 GHz activity | 2.21% (estimate: typical-only macro views) | 2.21% | 1.19% VDD, 1.08% VSS (2.60% on the released grid) | 1.19% VDD, 1.08% VSS | 0.92% VDD, 0.84% VSS | 1.10% VDD, 1.08% VSS | 0.92% VDD, 0.84% VSS |
 | Power on the workload run | recorded; the low-power revision at most 78.0 mW | 98.05 mW (estimate, as above) | 98.05 mW | 115.29 mW | 115.30 mW | 62.36 mW (goal at most 78.0 mW; estimate, typical-only macro views) | 62.77 mW (goal at most 78.0 mW; estimate) | 65.31 mW (goal at most 78.0 mW; estimate) |
+| Power at SS / TT / FF | for the chip's budget; not a sign-off figure (`make power-corners`, layouts of `5e36a7e`) | 93.39 / 98.05 / 104.52 mW, worst FF (estimates: typical-only macro views at every corner) | 93.39 / 98.05 / 104.52 mW | 109.81 / 115.29 / 123.01 mW | 109.82 / 115.30 / 123.02 mW | 59.34 / 62.36 / 66.70 mW | 59.67 / 62.77 / 67.19 mW | 62.20 / 65.31 / 69.79 mW |
 | Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,945 placed with taps, fill, scan, tree and repair | 52,983 placed | 41,059 synthesized, 288 spare cells | 41,067 synthesized from its RTL (sign-off's `equiv` reference); layout: the grade's cells, 17 spares rewired | 32,679 synthesized, 47,503 placed; 44 clock gates, 7,037 gated flops, 288 spare cells | 32,679 synthesized (the low-power netlist), 47,300 placed; 44 clock gates, 288 spare cells | 32,672 synthesized, 14 macros; 45 clock gates, 288 spare cells |
 | Scan | shift through all 16 chains | 16 chains, 12,515 flops (own check) | same | same | same | same | same | 16 chains, 12,516 flops (own check) |
 | Equivalence | layout netlist equal to its RTL | sign-off `equiv` and `rtl` | also `make equivalence-eco` in two steps; the direct proof ended undecided | sign-off `equiv` and `rtl`, and `make grade-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make mtu-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make lp-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make rect-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make ah512-equivalence-final` (EQUIVALENT) |
@@ -90,7 +98,7 @@ revision), `rotorua_ude_rect.toml` (the compact derivative) and
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench, coverage and mutants, placement, equivalence of the placed netlist, the early sign-off run, the floorplan and abstract checks and their fault cases, the ECO revision's testbench, the 1 GHz grade's testbench, placement, early run, floorplan and spare checks, the length-check revision's testbench, its port trace against the grade with the fault case, and the base-layer digest's fault cases, the low-power revision's testbench, port traces and macro enable counts with their fault cases, placement, early run, floorplan and spare checks, and the compact derivative's source-copy check and its fault case, placement, early run, floorplan check with its rectangle fault cases, the rectangle abstract's fault case and the spare check |
+| `make ci` | The test command: testbench, coverage and mutants, placement, equivalence of the placed netlist, the early sign-off run, the floorplan and abstract checks and their fault cases, the ECO revision's testbench, the 1 GHz grade's testbench, placement, early run, floorplan and spare checks, the length-check revision's testbench, its port trace against the grade with the fault case, and the base-layer digest's fault cases, the low-power revision's testbench, port traces and macro enable counts with their fault cases, placement, early run, floorplan and spare checks, the compact derivative's source-copy check and its fault case, placement, early run, floorplan check with its rectangle fault cases, the rectangle abstract's fault case and the spare check, the power script's input fault cases, and the 512-entry derivative's testbench, port trace and macro shift check with their fault cases, placement, early run, floorplan check with its fault cases and the spare check |
 | `make synth` | Synthesis into `build/synth/` |
 | `make place` | Floorplan, power grid, placement and scan into `build/flow/` |
 | `make handoff` | The base revision: clock tree, routing, GDS, LEF, Liberty, netlist, SPEF and SDC in `build/flow/` |
@@ -105,6 +113,7 @@ revision), `rotorua_ude_rect.toml` (the compact derivative) and
 | `make checks` | Scan shift through every chain, unknowns after reset, SLVT share, port traces against the freeze candidate and of the ECO revision against the base |
 | `make check-trace-lp`, `make check-trace-lp-crossing` | The low-power RTL traced against the ECO revision's in every run of the testbench and of the crossing testbench (`tests/crossing`) |
 | `make check-macro-enables-lp`, `make check-macro-pins-read-held` | Each macro port's enabled cycles in every run of the low-power testbench, held to the accesses that the run's traffic at the ports needs, and the proof that the unseen read-select mutant leaves every payload macro pin unchanged (`runs/mutants.rst`) |
+| `make power-corners` | Each level's power at SS, TT and FF on the final layout and sign-off run that `make signoff` leaves, by component and by group, with the TT total held to the run's `power_mw` (`runs/power_corners.rst`); `make power-corners-LEVEL` runs one level (`base`, `eco`, `g1000`, `g1000_mtu`, `lp`, `rect`, `ah512`), and `make power-corners-fault` and `make power-corners-fault-runs` plant its faults |
 | `make power-survey` | Sign-off's power of a layout by macro and unit, the RTL's registers by class and the enables of the workload run (`runs/lp_survey.rst`) |
 | `make check-trace-mtu`, `make check-base-digest` | The length-check RTL traced against the grade's in every run up to its first request above 4,096 bytes, and the grade's layout held to the release 1.1 digest of its base layers |
 | `make closure-report` | Worst paths, electrical margins and the claim loop on a sign-off run's parasitics |
@@ -112,28 +121,47 @@ revision), `rotorua_ude_rect.toml` (the compact derivative) and
 | `make model` | The Murphi models of the buffer-claim protocol, outside CI (needs the Debian package `rumur`) |
 
 `build/` may be a link to a folder elsewhere. Every result in it is rebuilt
-from committed files. `make ci` took 867 s on a clean clone of commit
-`ae82af2` with an empty home folder and a bare environment, alone on the
-machine (734 s on `928edba`, before the base's mutants check ran by itself,
-and 834 s on `feedb36`, before the macro pin proof joined it). It makes the copies of the sources, runs the base's mutants check
-alone (see the sign-off fault under Closed and open), then runs five parts,
-four at a time: the base and ECO part, the grade's part (testbench, placement, early
-run, floorplan and spare checks, the length-check revision's testbench,
-port trace and digest fault cases), the low-power revision's part
-(testbench, port traces and macro enable counts with their fault cases,
-synthesis, placement, early run, floorplan and spare checks) and the
-derivative's part (source-copy check and its fault case, synthesis,
-placement, early run, floorplan check with its rectangle fault cases, the
-rectangle abstract's fault case and the spare check), and the 512-entry
-derivative's part (its testbench, the port trace and its fault cases, the
-macro shift check and its fault case, synthesis, placement, early run,
-floorplan check with its fault cases and the spare check). The compact derivative's
-testbench is the low-power revision's byte for byte, so CI runs it once,
-in the low-power part. The layouts after placement, the length check's ECO
-stage and the whole sign-off runs are left to `make signoff`. The time
-above predates the 512-entry derivative's part; with it, `make ci` took
-1,693 s on a clean clone of `2553c02` beside the release run, and it has
-not been timed alone.
+from committed files. `make ci` makes the copies of the sources, runs the
+base's mutants check alone (see the sign-off fault under Closed and open),
+then runs five parts side by side: the base and ECO part, the grade's part
+(testbench, placement, early run, floorplan and spare checks, the
+length-check revision's testbench, port trace and digest fault cases), the
+low-power revision's part (testbench, port traces and macro enable counts
+with their fault cases, synthesis, placement, early run, floorplan and
+spare checks), the compact derivative's part (source-copy check and its
+fault case, the power script's input fault cases, synthesis, placement,
+early run, floorplan check with its rectangle fault cases, the rectangle
+abstract's fault case and the spare check), and the 512-entry derivative's
+part (its testbench, the port trace and its fault cases, the macro shift
+check and its fault case, synthesis, placement, early run, floorplan check
+with its fault cases and the spare check). The compact derivative's
+testbench is the low-power revision's byte for byte, so CI runs it once, in
+the low-power part. The layouts after placement, the length check's ECO
+stage and the whole sign-off runs are left to `make signoff`. Each step
+prints its start and end time (`ci: SECONDS TIME STEP begins`), from which
+the parts are timed.
+
+Alone on the machine (15 cores, 47 GB), on a fresh clone with an empty home
+folder, a bare environment and an empty `build/`, through `.ci/run`:
+
+| Commit | Parts at once | Whole | Copies | Mutants | Base and ECO | Grade | Low power | Compact derivative | 512-entry |
+|---|---|---|---|---|---|---|---|---|---|
+| `6d9caa5` (as `2553c02`, with the times printed) | 4 | 530 s | 3 s | 110 s | 260 s | 238 s | 211 s | 174 s | 241 s, after waiting 174 s for a slot |
+| `5e36a7e` | 5 | 378 s | 2 s | 103 s | 269 s | 251 s | 231 s | 182 s | 271 s |
+| `ea5ab64` (the power corners' records; later commits change the README only) | 5 | 445 s | 4 s | 136 s | 303 s | 279 s | 258 s | 201 s | 300 s |
+
+Four at a time, the 512-entry part waited for the first part to end and
+ended last; free memory never fell below 36 GB, and the cores were 43%
+busy on average (`vmstat` every 10 s). Five at a time the parts took 4% to
+13% longer each, the cores were 60% busy (up to 31 runnable threads on 15
+cores for a few seconds), free memory stayed above 34 GB, and the whole
+took 152 s less. `make ci` was within 20 minutes on this machine with four
+parts at a time already. `ea5ab64` runs the recipe of `5e36a7e` with the
+power script's input fault cases (1 s) added; each part took 10% to 13%
+longer and the mutants check 32% longer than on `5e36a7e`, with nothing
+else running, the cores 59% busy and at least 34 GB free, so the runs on
+this machine spread by that much. Earlier figures, on earlier commits:
+867 s alone on `ae82af2`, and 1,693 s on `2553c02` beside the release run.
 
 ## RTL freeze and the ECO
 
@@ -282,8 +310,8 @@ first floorplan was judged at placement and global route
 - `doc/integration.rst`: notes for chip integration, both revisions, the
   1 GHz grade with its port budgets and spare cells, its length-check
   revision, the low-power revision, the compact derivative's pins by edge,
-  abstract, power and spares, the 512-entry derivative, and the hand-off
-  views.
+  abstract, power and spares, the 512-entry derivative, every level's
+  power at SS, TT and FF for the chip's budget, and the hand-off views.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Closed and open
@@ -320,11 +348,28 @@ padding on macro branches, sign-off (65.31 mW), own checks, integration
 notes and review rows. The signoff pending list is empty; the testbench's
 pending list is the locked one, and no testbench fault was found.
 
-Release 1.5 of all seven levels from a clean checkout is closed. Open:
-`make ci` with the 512-entry derivative's part has not been timed alone on
-the machine. On a clean clone of `2553c02` it passed (exit 0) in 1,693 s,
-but with the release run beside it for its whole length; the 867 s above
-were measured alone, before that part.
+Release 1.5 of all seven levels from a clean checkout is closed. Since
+then, closed: each level's power at SS, TT and FF on its final layout, by
+component and group, with every TT total equal to sign-off's and the
+script's six planted faults caught (`runs/power_corners.rst`, commits
+`9a003f1` to `8f32434`); `make ci` timed alone, with its five parts now side
+by side, in 445 s on a clean clone of `ea5ab64` (table above); the
+placed pictures' legend drawn clear of the scale bar (`c15bf2c`). Nothing
+of these is open.
+
+Weaknesses of the power at three corners, listed and left alone:
+
+- The macros, about three quarters of every level's power, take their
+  typical Liberty view and the limits' adder at SS and FF alike, since the
+  kit has no other view; their real power at those corners is unknown.
+- The final DEFs measured were rebuilt on a new machine and were not
+  compared with the release 1.5 run's, which were not kept there. Sign-off's
+  power on each equals the record to its digits and the rebuilt grade
+  matches the release 1.1 base-layer digest; the DEFs' digests are now in
+  the run record for a later comparison.
+- The power session takes the ports' drivers and loads with no clock
+  defined, as sign-off's power check does, and finds the clock networks
+  afterwards; with ideal clocks defined, the TT total was 0.29 mW higher.
 
 Weaknesses, listed and left alone:
 
