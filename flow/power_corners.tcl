@@ -1,9 +1,9 @@
 # Power of a final layout at one corner
 #
 # scripts/power_corners.py writes the macros' Liberty copies and runs this
-# script once for each corner, in a session of its own. It reads the routed layout,
-# the corner's Liberty and the parasitics that sign-off extracted at that
-# corner, applies the activity of sign-off's workload run on the final
+# script once for each corner, in a session of its own. It reads the routed
+# layout, the corner's Liberty and the parasitics that sign-off extracted at
+# that corner, applies the activity of sign-off's workload run on the final
 # netlist, and writes each instance's power with its group:
 #
 #   macro          an instance of one of the settings' macro cells
@@ -15,8 +15,9 @@
 # Power is taken with the ports' drivers and loads alone, as sign-off's
 # power check takes it: every pin carries the workload's activity, so the
 # clocks add nothing to the power, and an ideal clock would only give the
-# clock pins a wrong slew. The clocks are read afterwards, from the func
-# mode's constraints with propagated clocks, to find the clock networks.
+# clock pins a wrong slew (on the base at TT, 0.29 mW more in all). The
+# clocks are read afterwards, from the func mode's constraints with
+# propagated clocks, to find the clock networks.
 #
 # Environment: POWER_CORNER (SS, TT or FF), POWER_DEF, POWER_SPEF,
 # POWER_ACTIVITY, POWER_LIBERTY_DIR (the script's Liberty copies, which
