@@ -148,7 +148,7 @@ folder, a bare environment and an empty `build/`, through `.ci/run`:
 |---|---|---|---|---|---|---|---|---|---|
 | `6d9caa5` (as `2553c02`, with the times printed) | 4 | 530 s | 3 s | 110 s | 260 s | 238 s | 211 s | 174 s | 241 s, after waiting 174 s for a slot |
 | `5e36a7e` | 5 | 378 s | 2 s | 103 s | 269 s | 251 s | 231 s | 182 s | 271 s |
-| `ea5ab64` (the power corners' records; later commits change the README only) | 5 | 445 s | 4 s | 136 s | 303 s | 279 s | 258 s | 201 s | 300 s |
+| `ea5ab64` (the power corners' records; later commits change the README and a script's comments only) | 5 | 445 s | 4 s | 136 s | 303 s | 279 s | 258 s | 201 s | 300 s |
 
 Four at a time, the 512-entry part waited for the first part to end and
 ended last; free memory never fell below 36 GB, and the cores were 43%
