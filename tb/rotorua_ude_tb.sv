@@ -158,6 +158,8 @@ module rotorua_ude_tb;
   // Reset tracking
   int core_low_edges;
   int core_high_edges;
+  longint core_pulse_start = -100;
+  longint core_pulse_end = -100;
   bit core_reset_seen;
   bit core_reset_requested;
   int ring_low_edges;
@@ -384,9 +386,11 @@ module rotorua_ude_tb;
     if (!rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
+      if (core_low_edges == 1) core_pulse_start = cycle;
     end else begin
       core_high_edges++;
       core_low_edges = 0;
+      if (core_high_edges == 1) core_pulse_end = cycle;
       if (core_high_edges >= 2 && core_reset_seen) core_reset_requested = 0;
     end
     if (cycle > WATCHDOG_CYCLES) begin
@@ -497,6 +501,7 @@ module rotorua_ude_tb;
   // Core clock monitors
   always @(negedge clk) begin
     bit in_reset;
+    bit valids_held;
     s_wr_ready = wr_ready;
     s_fill_ready = fill_ready;
     s_db_ready = db_ready;
@@ -504,13 +509,17 @@ module rotorua_ude_tb;
     s_cq_active = cq_active;
 
     // Ports held while the core is in reset
-    // The first edge that samples the pin low is edge 0. Readies are low after
-    // edge 1, valids and cq_active after edge 2, and both until edge 1 after release.
-    in_reset = (!rst_n && core_low_edges >= 2) || (rst_n && core_reset_seen && core_high_edges <= 1);
+    // The first edge that samples the pin low is edge 0, and the first that
+    // samples it high again is edge r. Readies are low after edges 1 to r,
+    // valids and cq_active after edges 2 to r, or after edge 2 alone when the
+    // pin was low at edge 0 only. The edge counts come from the rising edges,
+    // because the pin itself changes at this falling edge.
+    in_reset = cycle >= core_pulse_start + 1 && (core_low_edges != 0 || cycle == core_pulse_end);
+    valids_held = cycle >= core_pulse_start + 2 && (core_low_edges != 0 || cycle == core_pulse_end || cycle == core_pulse_start + 2);
     if (!rst_n && core_low_edges >= 3) core_reset_seen = 1;
     if (in_reset && {wr_ready, fill_ready, db_ready, rx_tready} !== 4'b0)
       fail($sformatf("core in reset but wr_ready %b fill_ready %b db_ready %b rx_tready %b", wr_ready, fill_ready, db_ready, rx_tready));
-    if (in_reset && (rst_n || core_low_edges >= 3) && {cq_active, tx_tvalid, dma_valid, cq_valid, fill_req_valid} !== 5'b0)
+    if (valids_held && {cq_active, tx_tvalid, dma_valid, cq_valid, fill_req_valid} !== 5'b0)
       fail($sformatf("core in reset but cq_active %b tx_tvalid %b dma_valid %b cq_valid %b fill_req_valid %b",
                      cq_active, tx_tvalid, dma_valid, cq_valid, fill_req_valid));
     if (s_cq_active !== 1'b1) cq_credits_unspent = 0;
@@ -1800,6 +1809,8 @@ module rotorua_ude_tb;
     bit [31:0] eight;
     bit [31:0] sixteen;
     bit [31:0] empty;
+    bit [31:0] twelve;
+    bit [31:0] six;
     rx_packet a;
     rx_packet b;
     rx_packet c;
@@ -1964,6 +1975,59 @@ module rotorua_ude_tb;
       wait_quiet();
     end
     passed("pairs of two-beat packets from idle, the first good and the second short, in both buffer orders");
+
+    // unknown groups with a wrong stream length
+    // The group check comes first, so these count as UNKNOWN_GROUP and never as LENGTH, also when the short
+    // packet ends before the replicator has reached it.
+    a = multicast_packet(eight ^ 32'h0000_0041, 300, pkey, qkey);
+    a.stream_adjust = 40;
+    b = multicast_packet(empty, 500, pkey, qkey);
+    b.stream_adjust = -100;
+    c = multicast_packet(sixteen ^ 32'h0000_0082, 64, pkey, qkey);
+    c.stream_adjust = -1;
+    three_then_good("UNKNOWN_GROUP with a wrong stream length", a, b, c);
+    check_counters("after unknown groups with a wrong stream length");
+    for (int i = 0; i < 4; i++) begin
+      queue_packet(multicast_packet(empty, random.range(20, 40), pkey, qkey));
+      a = multicast_packet(eight ^ 32'h0000_0041, 30, pkey, qkey);
+      a.stream_adjust = -3;
+      queue_packet(a);
+      wait_quiet();
+    end
+    check_counters("after short unknown-group packets right behind others");
+
+    // a replica that claims in the cycle after its packet's last beat
+    // Twelve replicas of an empty payload hold the write port while a packet to six QPs streams into the other
+    // buffer. The six QPs get replica contexts as the twelve complete, so over this range of lengths one of them
+    // claims right after the six-QP packet's length verdict, in a cycle in which the buffer also holds back the
+    // last payload write. Its completion must carry its own packet's verdict and must not wait for a later packet.
+    note("drops: replicas that claim in the cycle after their packet's verdict");
+    twelve = group_address(used);
+    used[group_hash(twelve)] = 1;
+    set_group(group_hash(twelve), make_group(twelve, 12, slots));
+    six = group_address(used);
+    used[group_hash(six)] = 1;
+    set_group(group_hash(six), make_group(six, 6, slots));
+    for (int q = 16; q < 32; q++) queue_doorbell(q, model.producer[q] + 16'd200);
+    while (db_items.size() != 0) @(posedge clk);
+    wait_cycles(12);
+    for (int length = 1256; length <= 1400; length += 16) begin
+      queue_packet(multicast_packet(twelve, 0, pkey, qkey));
+      queue_packet(multicast_packet(six, length, pkey, qkey));
+      wait_quiet(3000);
+    end
+    passed("six-QP packets of 1256 to 1400 bytes behind twelve empty replicas, every completion without a later packet");
+    for (int length = 1256; length <= 1400; length += 16) begin
+      queue_packet(multicast_packet(twelve, 0, pkey, qkey));
+      queue_packet(multicast_packet(six, length, pkey, qkey));
+      queue_packet(unicast_packet(10, 64));
+      a = unicast_packet(10, 300);
+      a.stream_adjust = -100;
+      queue_packet(a);
+      wait_quiet(3000);
+    end
+    passed("the same pairs followed by a short packet in the six-QP packet's buffer, every completion with its own verdict");
+    check_counters("after replicas that claim right after the verdict");
 
     // completion credits run out, then return
     note("completion credits: hold every slot of the completion engine");
@@ -2281,6 +2345,35 @@ module rotorua_ude_tb;
     check_indices(30, "after the doorbell that waited through the reset");
     check_counters("after the second core reset");
     check_untouched("after the second core reset");
+
+    // short core resets
+    // A reset of a few cycles can end before the ring half has seen it. The last access that the ring passed to
+    // the core must not run again after the reset, which leaves CONTROL and every index at 0. Each width is tried
+    // with a CONTROL write and with an index write of a QP in INIT as the last access, after an odd and after an
+    // even number of core accesses.
+    note("core resets of 1 to 8 cycles after a ring write to the core");
+    setup_qp(125, QP_INIT, 0);
+    for (int width = 1; width <= 8; width++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        bit [63:0] data;
+        if (kind >= 2) ring_read(16'h0110, data);
+        if (kind % 2 == 0) ring_write(16'h0100, 64'h1);
+        else ring_write(16'h2000 + 16'd125, {48'h0, 16'(random.range(1, 65535))});
+        wait_cycles(random.range(0, 7));
+        core_reset_assert();
+        wait_cycles(width);
+        core_reset_release();
+        wait_core_reset_end();
+        wait_core_served();
+        wait_cycles(100);
+        ring_read(16'h0100, data);
+        if (data[0] !== 1'b0) fail($sformatf("CONTROL.enable reads 1 after a core reset of %0d cycles: the last ring write ran again", width));
+        ring_read(16'h2000 + 16'd125, data);
+        if (data !== 64'h0) fail($sformatf("QP 125 producer index reads %0d after a core reset of %0d cycles: the last ring write ran again", data, width));
+      end
+    end
+    passed("CONTROL and the indices read 0 after core resets of 1 to 8 cycles, with no ring access replayed");
+    check_counters("after the short core resets");
   endtask
 
   task automatic value_check_scratch();
