@@ -87,10 +87,30 @@ module ude_writer #(
   integer i;
 
   // Take a claimed replica
+  // When the buffer holds back a packet's last write, it sets the done flag
+  // a cycle after the verdict, so a replica pushed in that cycle takes the
+  // verdict from the cycle before, which the buffer's error flag then holds.
+  reg  end_last_valid;
+  reg  end_last_slot;
+  wire push_after_end;
   wire push_known;
   wire push_error;
-  assign push_known = slot_done[push_slot] | (end_valid & (end_slot == push_slot));
-  assign push_error = slot_done[push_slot] ? slot_error[push_slot] : end_error;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      end_last_valid <= 1'b0;
+    end else begin
+      end_last_valid <= end_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    end_last_slot <= end_slot;
+  end
+
+  assign push_after_end = end_last_valid & (end_last_slot == push_slot);
+  assign push_known = slot_done[push_slot] | push_after_end | (end_valid & (end_slot == push_slot));
+  assign push_error = (slot_done[push_slot] | push_after_end) ? slot_error[push_slot] : end_error;
 
   always @(posedge clk) begin
     if (reset) begin
