@@ -110,7 +110,7 @@ module rotorua_ude #(
   wire         ev_drop_pkey;
   wire         ev_drop_qkey;
   wire         ev_drop_no_buffer;
-  wire         ev_length_error;
+  wire [1:0]   ev_length_error;
   wire         ev_replica_delivered;
   wire         ev_tx_header;
   wire         ev_tx_dropped;
@@ -288,6 +288,7 @@ module rotorua_ude #(
   wire         end_slot;
   wire         end_error;
   wire [12:0]  end_received;
+  wire         end_counted_error;
   wire         desc_valid;
   wire         desc_slot;
   wire         desc_early_mcast;
@@ -326,6 +327,7 @@ module rotorua_ude #(
     .end_slot           (end_slot),
     .end_error          (end_error),
     .end_received       (end_received),
+    .end_counted_error  (end_counted_error),
     .desc_valid         (desc_valid),
     .desc_slot          (desc_slot),
     .desc_early_mcast   (desc_early_mcast),
@@ -344,8 +346,7 @@ module rotorua_ude #(
     .desc_beats         (desc_beats),
     .desc_grh           (desc_grh),
     .ev_rx_packet       (ev_rx_packet),
-    .ev_drop_bad_packet (ev_drop_bad_packet),
-    .ev_length_error    (ev_length_error)
+    .ev_drop_bad_packet (ev_drop_bad_packet)
   );
 
   // Multicast group table
@@ -408,6 +409,8 @@ module rotorua_ude #(
     .desc_group            (desc_group),
     .slot_done             (slot_done),
     .slot_error            (slot_error),
+    .end_slot              (end_slot),
+    .end_counted_error     (end_counted_error),
     .lookup_valid          (lookup_valid),
     .lookup_group          (lookup_group),
     .lookup_done           (lookup_done),
@@ -426,7 +429,8 @@ module rotorua_ude #(
     .issue_event_slot      (issue_event_slot),
     .list_done_valid       (list_done_valid),
     .list_done_slot        (list_done_slot),
-    .ev_drop_unknown_group (ev_drop_unknown_group)
+    .ev_drop_unknown_group (ev_drop_unknown_group),
+    .ev_length_error       (ev_length_error)
   );
 
   // Key check

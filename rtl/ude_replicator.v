@@ -17,6 +17,8 @@ module ude_replicator #(
   input  wire [63:0]  desc_group,
   input  wire [1:0]   slot_done,
   input  wire [1:0]   slot_error,
+  input  wire         end_slot,
+  input  wire         end_counted_error,
 
   output reg          lookup_valid,
   output reg  [31:0]  lookup_group,
@@ -40,7 +42,8 @@ module ude_replicator #(
   output reg          list_done_valid,
   output reg          list_done_slot,
 
-  output reg          ev_drop_unknown_group
+  output reg          ev_drop_unknown_group,
+  output reg  [1:0]   ev_length_error
 );
 
   localparam IDLE = 2'd0;
@@ -94,8 +97,8 @@ module ude_replicator #(
   assign idle_mcast = (state == IDLE) & packet_pending & packet_mcast & packet_checked;
   assign issue_unicast = idle_unicast & ~packet_bad & ~packet_abort & can_issue;
   assign issue_listed = (state == LIST) & ~packet_abort & can_issue;
-  assign start_lookup = idle_mcast & ~packet_bad & ~packet_abort;
-  assign finish_idle = (idle_unicast & (packet_bad | packet_abort | can_issue)) | (idle_mcast & (packet_bad | packet_abort));
+  assign start_lookup = idle_mcast & ~packet_bad;
+  assign finish_idle = (idle_unicast & (packet_bad | packet_abort | can_issue)) | (idle_mcast & packet_bad);
   assign finish_lookup = (state == LOOKUP) & lookup_done & ~lookup_hit;
   assign finish_list = (state == LIST) & (packet_abort | (can_issue & (list_index == list_last)));
   assign finish = finish_idle | finish_lookup | finish_list;
@@ -166,16 +169,49 @@ module ude_replicator #(
     end
   end
 
+  // Count length errors
+  // A multicast packet is counted under LENGTH only once its group is found,
+  // so its count waits for both the verdict and the lookup, whichever comes
+  // last. A verdict and another packet's lookup can end in one cycle.
+  reg  [1:0] length_wrong;
+  reg  [1:0] group_found;
+  wire       lookup_found;
+  wire       count_at_verdict;
+  wire       count_at_lookup;
+  assign lookup_found = (state == LOOKUP) & lookup_done & lookup_hit;
+  assign count_at_verdict = end_counted_error & (~desc_mcast[end_slot] | group_found[end_slot] | (lookup_found & (slot == end_slot)));
+  assign count_at_lookup = lookup_found & length_wrong[slot];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      length_wrong <= 2'b00;
+      group_found <= 2'b00;
+    end else begin
+      if (desc_valid) begin
+        length_wrong[desc_slot] <= 1'b0;
+        group_found[desc_slot] <= 1'b0;
+      end
+      if (end_counted_error) begin
+        length_wrong[end_slot] <= 1'b1;
+      end
+      if (lookup_found) begin
+        group_found[slot] <= 1'b1;
+      end
+    end
+  end
+
   // Report to the buffers
   always @(posedge clk) begin
     if (reset) begin
       issue_event_valid <= 1'b0;
       list_done_valid <= 1'b0;
       ev_drop_unknown_group <= 1'b0;
+      ev_length_error <= 2'd0;
     end else begin
       issue_event_valid <= issue_valid;
       list_done_valid <= finish;
       ev_drop_unknown_group <= finish_lookup;
+      ev_length_error <= {1'b0, count_at_verdict} + {1'b0, count_at_lookup};
     end
   end
 

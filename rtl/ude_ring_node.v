@@ -35,7 +35,7 @@ module ude_ring_node (
   input  wire         ev_drop_pkey,
   input  wire         ev_drop_qkey,
   input  wire         ev_drop_no_buffer,
-  input  wire         ev_length_error,
+  input  wire [1:0]   ev_length_error,
   input  wire         ev_replica_delivered,
   input  wire         ev_tx_header,
   input  wire         ev_tx_dropped,
@@ -319,12 +319,12 @@ module ude_ring_node (
   localparam COUNTERS = 13;
 
   // Register the events, which come from units across the block
-  // Only the bad-packet drop can count two in one cycle.
-  reg [13:0] event_bits;
+  // Only the bad-packet drop and LENGTH can count two in one cycle.
+  reg [14:0] event_bits;
 
   always @(posedge clk) begin
     if (core_reset) begin
-      event_bits <= 14'd0;
+      event_bits <= 15'd0;
     end else begin
       event_bits <= {ev_loopback_skip, ev_fill_discarded, ev_tx_dropped, ev_tx_header,
                      ev_replica_delivered, ev_length_error, ev_drop_no_buffer, ev_drop_qkey,
@@ -334,8 +334,8 @@ module ude_ring_node (
   end
 
   wire [2*COUNTERS-1:0] events;
-  assign events = {1'b0, event_bits[13], 1'b0, event_bits[12], 1'b0, event_bits[11], 1'b0, event_bits[10],
-                   1'b0, event_bits[9], 1'b0, event_bits[8], 1'b0, event_bits[7], 1'b0, event_bits[6],
+  assign events = {1'b0, event_bits[14], 1'b0, event_bits[13], 1'b0, event_bits[12], 1'b0, event_bits[11],
+                   1'b0, event_bits[10], event_bits[9:8], 1'b0, event_bits[7], 1'b0, event_bits[6],
                    1'b0, event_bits[5], 1'b0, event_bits[4], 1'b0, event_bits[3], event_bits[2:1],
                    1'b0, event_bits[0]};
 

@@ -24,6 +24,7 @@ module ude_rx_parse (
   output reg          end_slot,
   output reg          end_error,
   output reg  [12:0]  end_received,
+  output reg          end_counted_error,
 
   output wire         desc_valid,
   output wire         desc_slot,
@@ -44,8 +45,7 @@ module ude_rx_parse (
   output reg  [319:0] desc_grh,
 
   output reg          ev_rx_packet,
-  output reg  [1:0]   ev_drop_bad_packet,
-  output reg          ev_length_error
+  output reg  [1:0]   ev_drop_bad_packet
 );
 
   // Input slice
@@ -539,10 +539,10 @@ module ude_rx_parse (
   always @(posedge clk) begin
     if (reset) begin
       end_valid <= 1'b0;
-      ev_length_error <= 1'b0;
+      end_counted_error <= 1'b0;
     end else begin
       end_valid <= mark_fast | fire_0 | fire_1;
-      ev_length_error <= (mark_fast | fire_0 | fire_1) & length_wrong & ~desc_bad[verdict_slot];
+      end_counted_error <= (mark_fast | fire_0 | fire_1) & length_wrong & ~desc_bad[verdict_slot];
     end
   end
 
