@@ -56,6 +56,9 @@ module ude_ring_node (
   // otherwise. The ring side starts with the core out of reset, so the first
   // core access after a ring reset is served; a core that is still in reset
   // shows within two cycles and turns that access into an error response.
+  wire core_reset_sampled;
+  wire core_hold_in_ring;
+  wire core_hold_echo;
   wire core_reset_in_ring;
   wire ring_reset_in_core;
   wire ring_cross_reset;
@@ -65,7 +68,39 @@ module ude_ring_node (
     .clk   (ring_clk),
     .reset (ring_reset),
     .d     (core_reset),
-    .q     (core_reset_in_ring)
+    .q     (core_reset_sampled)
+  );
+
+  // Hold a core reset until the ring side has seen it
+  // A core reset of one cycle can pass between two ring edges. The core side
+  // holds it on a flop of its own until the ring side's view comes back, and
+  // keeps its half of the crossing in reset until that view has gone again,
+  // so the halves always leave a core reset from a common reset state. A
+  // reset that comes before the view has gone is owed and raised after it.
+  reg  core_hold;
+  reg  core_hold_owed;
+  wire hold_set;
+  wire hold_clear;
+  assign hold_set = ~core_hold_echo & (core_reset | core_hold_owed);
+  assign hold_clear = ~core_reset & core_hold_echo;
+
+  always @(posedge clk) begin
+    core_hold <= hold_set | (core_hold & ~hold_clear);
+    core_hold_owed <= ~hold_set & (core_hold_owed | (core_reset & ~core_hold));
+  end
+
+  ude_sync u_core_hold_sync (
+    .clk   (ring_clk),
+    .reset (ring_reset),
+    .d     (core_hold),
+    .q     (core_hold_in_ring)
+  );
+
+  ude_sync u_core_hold_echo (
+    .clk   (clk),
+    .reset (1'b0),
+    .d     (core_hold_in_ring),
+    .q     (core_hold_echo)
   );
 
   ude_sync #(.RESET_VALUE(1'b1)) u_ring_reset_sync (
@@ -75,8 +110,9 @@ module ude_ring_node (
     .q     (ring_reset_in_core)
   );
 
+  assign core_reset_in_ring = core_reset_sampled | core_hold_in_ring;
   assign ring_cross_reset = ring_reset | core_reset_in_ring;
-  assign core_cross_reset = core_reset | ring_reset_in_core;
+  assign core_cross_reset = core_reset | core_hold | core_hold_owed | core_hold_echo | ring_reset_in_core;
 
   wire core_enabled_in_ring;
 

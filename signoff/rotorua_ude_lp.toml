@@ -94,12 +94,12 @@ reason = "outside reset pins, each sampled by the two-flop reset synchronizer of
 scheme = "reset"
 from = ["u_core_reset_sync.stable", "u_ring_reset_sync.stable"]
 modes = ["func"]
-reason = "each domain's synchronized reset goes to the other domain through a two-flop synchronizer in the ring node"
+reason = "each domain's synchronized reset goes to the other domain through a two-flop synchronizer in the ring node. A core reset also crosses as a held copy, which the core side keeps until the ring side's view of it returns, and the core half of the crossing stays in reset until that view has gone, so both halves leave a core reset of any width from a common reset state"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request_toggle", "u_ring_node.ack_toggle", "u_ring_node.control_enable"]
-reason = "ring request and core acknowledge toggles, and the enable shown in the ring STATUS register"
+from = ["u_ring_node.request_toggle", "u_ring_node.ack_toggle", "u_ring_node.control_enable", "u_ring_node.core_hold", "u_ring_node.u_core_hold_sync.stable"]
+reason = "ring request and core acknowledge toggles, the enable shown in the ring STATUS register, and the held core reset and the ring side's view of it that the core side waits for"
 
 [[crossing]]
 scheme = "qualified"
