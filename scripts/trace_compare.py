@@ -444,6 +444,42 @@ def report_outcome_run(run, verdicts, outcomes, reference_path, candidate_path, 
     return 0
 
 
+def read_expected(path):
+    # Read run, first differing clk cycle, ports and reason, tab separated
+    expected = {}
+    if not Path(path).is_file():
+        fail(f"{path} not found")
+    text = Path(path).read_text()
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or not fields[1].isdigit() or not fields[2] or not fields[3].strip():
+            fail(f"{path} line {number}: expected run, clk cycle, ports and reason separated by tabs")
+        if fields[0] in expected:
+            fail(f"{path} line {number}: {fields[0]} is listed twice")
+        expected[fields[0]] = (int(fields[1]), sorted(fields[2].split(",")), fields[3].strip())
+    if not expected:
+        fail(f"{path} lists no run")
+    return expected
+
+
+def judge_expected(run, mismatch, entry):
+    # Return 1 unless the run differs first at exactly the listed cycle and ports
+    cycle, ports, reason = entry
+    if mismatch is None:
+        print(f"trace_compare: {run}: listed to differ at clk cycle {cycle}, but matches")
+        return 1
+    found = re.match(r"first mismatch at clk cycle (\d+)", mismatch)
+    seen = sorted(re.findall(r"^\s+(\S+): reference", mismatch, re.M))
+    if found is None or int(found.group(1)) != cycle or seen != ports:
+        print(f"trace_compare: {run}: listed to differ first at clk cycle {cycle} at {','.join(ports)}, "
+              f"differs first at {found.group(1) if found else 'an unread cycle'} at {','.join(seen) or 'no port'}")
+        return 1
+    print(f"trace_compare: {run}: differs as listed ({reason})")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the full testbench of the current tree, or of --bench, on a "
                                                  "candidate RTL (the "
@@ -468,9 +504,17 @@ def main():
     parser.add_argument("--cut-at-cache-outcome", action="store_true",
                         help="compare each run only up to the clk edge that the testbench names in its line "
                              "'TRACE cache_outcome_differs edge N', and whole where it names none")
+    parser.add_argument("--expected-differences", metavar="FILE",
+                        help="table of runs that must differ, each at its named clk cycle and ports, with the reason; "
+                             "every other run must match")
     args = parser.parse_args()
     if args.cut_above_length is not None and args.cut_at_cache_outcome:
         fail("--cut-above-length and --cut-at-cache-outcome exclude each other")
+    expected = {}
+    if args.expected_differences:
+        if args.cut_above_length is not None or args.cut_at_cache_outcome:
+            fail("--expected-differences applies to whole runs only")
+        expected = read_expected(args.expected_differences)
     start = time.time()
 
     # Read the bench from the current tree or the named folder
@@ -572,6 +616,9 @@ def main():
               f"{cut} bytes (wr_data[{LENGTH_FIELD[0]}:{LENGTH_FIELD[1]}]), and whole where it posts none")
         print(f"{'run':<24} {'reference':>10} {'candidate':>10} {'over-length':>12} {'stopped':>12} {'cycles':>8}"
               f"  result")
+    unknown = sorted(set(expected) - set(runs))
+    if unknown:
+        fail(f"{args.expected_differences} names {len(unknown)} runs that the bench lacks, such as {unknown[0]}")
     failures = 0
     for run in runs:
         name = re.sub(r"[^A-Za-z0-9_]+", "_", run.lstrip("+"))
@@ -611,6 +658,9 @@ def main():
               f"  {result}")
         if mismatch:
             print(f"trace_compare: {run}: {mismatch}")
+        if run in expected:
+            failures += judge_expected(run, mismatch, expected[run])
+        elif mismatch:
             failures += 1
 
     elapsed = time.time() - start
@@ -630,9 +680,17 @@ def main():
         print(f"trace_compare: PASS, {len(runs)} runs match at every port up to their first work request above "
               f"{cut} bytes ({elapsed:.0f} s)")
         return 0
+    if failures and expected:
+        print(f"trace_compare: FAIL, {failures} of {len(runs)} runs differ at the ports other than as listed in "
+              f"{args.expected_differences} ({elapsed:.0f} s)")
+        return 1
     if failures:
         print(f"trace_compare: FAIL, {failures} of {len(runs)} runs differ at the ports ({elapsed:.0f} s)")
         return 1
+    if expected:
+        print(f"trace_compare: PASS, {len(runs) - len(expected)} runs match at every port in every clk cycle, and "
+              f"{len(expected)} differ first exactly as listed in {args.expected_differences} ({elapsed:.0f} s)")
+        return 0
     print(f"trace_compare: PASS, {len(runs)} runs match at every port in every clk cycle ({elapsed:.0f} s)")
     return 0
 
