@@ -76,18 +76,35 @@ check-slvt-fault:
 	echo "slvt fault: failed as expected"
 
 # Port trace against the frozen RTL
-# TRACE_REFERENCE names the commit of the freeze candidate. The fault case
-# compares the current tree with a patched copy of itself.
+# TRACE_REFERENCE names the commit of the freeze candidate. The runs that the
+# RTL mends made differ are listed with their first differing cycle and
+# ports, and every other run must match. The fault cases compare the current
+# tree with a patched copy of itself, and hold the trace to a list without
+# the send_limits run.
 TRACE_REFERENCE ?=
+TRACE_DIFFERENCES := tests/cases/trace_freeze_differences.tsv
 
-.PHONY: check-trace check-trace-base check-trace-fault
+.PHONY: check-trace check-trace-base check-trace-fault check-trace-listed-fault
 check-trace: check-trace-base check-trace-eco
 
 check-trace-base:
 	@test -n "$(TRACE_REFERENCE)" || { echo "trace_compare: set TRACE_REFERENCE to the frozen commit"; \
 	    echo "trace_compare: FAIL"; exit 1; }
 	$(PYTHON) scripts/trace_compare.py $(TRACE_REFERENCE) --work $(CHECKS_DIR)/trace_compare \
-	    --simulator '$(RTL_SIMULATOR)'
+	    --expected-differences $(TRACE_DIFFERENCES) --simulator '$(RTL_SIMULATOR)'
+
+check-trace-listed-fault:
+	@test -n "$(TRACE_REFERENCE)" || { echo "trace_compare: set TRACE_REFERENCE to the frozen commit"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@grep -v '^+test=send_limits' $(TRACE_DIFFERENCES) > $(CHECKS_DIR)/trace_listed_fault.tsv
+	@$(PYTHON) scripts/trace_compare.py $(TRACE_REFERENCE) --work $(CHECKS_DIR)/trace_listed_fault \
+	    --expected-differences $(CHECKS_DIR)/trace_listed_fault.tsv --simulator '$(RTL_SIMULATOR)' \
+	    > $(CHECKS_DIR)/trace_listed_fault.out; status=$$?; \
+	cat $(CHECKS_DIR)/trace_listed_fault.out; \
+	if [ $$status -eq 0 ]; then echo "trace listed fault: passed, expected a failure"; exit 1; fi; \
+	grep -Eq '^\+test=send_limits .*MISMATCH$$' $(CHECKS_DIR)/trace_listed_fault.out || \
+	    { echo "trace listed fault: the send_limits run was not reported"; exit 1; }; \
+	echo "trace listed fault: failed as expected, the unlisted send_limits difference is reported"
 
 check-trace-fault:
 	@mkdir -p $(CHECKS_DIR)
@@ -341,4 +358,4 @@ check-macro-enables-lp-fault: lp-source
 
 .PHONY: checks checks-faults
 checks: check-scan-shift check-xcheck check-xcheck-netlist check-slvt check-trace
-checks-faults: check-scan-shift-faults check-xcheck-fault check-slvt-fault check-trace-fault check-trace-eco-fault
+checks-faults: check-scan-shift-faults check-xcheck-fault check-slvt-fault check-trace-fault check-trace-listed-fault check-trace-eco-fault
