@@ -148,6 +148,35 @@ check-abstract-rect-fault:
 	grep -q "^outline: 6 corners, not a plain rectangle, FAIL$$" $(CHECKS_DIR)/abstract_rect_shape.out || { echo "abstract fault: the L was taken for a rectangle"; exit 1; }; \
 	echo "abstract fault: failed as expected, M5 open, M8 obstructed and the L refused as a rectangle"
 
+# Measure the payload buffer's free point on the alternating run
+# The probe is bound into the block. It fails when a buffer is freed later
+# than the header beat of the packet two places after it can take it. The
+# fault run allows one spare edge instead of three, which the 4 KB packets
+# miss. Neither run is part of CI.
+.PHONY: check-buffer-free check-buffer-free-fault
+BUFFER_FREE_DIR := $(CHECKS_DIR)/buffer_free
+BUFFER_FREE_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+buffer_free_run = $(subst {files},$(BUFFER_FREE_DIR)/files.f,$(subst {top},rotorua_ude_tb,$(subst {plusargs},+test=alternating $(1),$(RTL_SIMULATOR))))
+
+check-buffer-free:
+	@mkdir -p $(BUFFER_FREE_DIR)
+	@printf '%s\n' $(wildcard macros/*.v) $(RTL_FILES) $(BUFFER_FREE_BENCH) tests/buffer_free_probe.sv > $(BUFFER_FREE_DIR)/files.f
+	@echo "buffer free: alternating run with the probe, log in $(BUFFER_FREE_DIR)/sim.log"
+	@$(call buffer_free_run,) > $(BUFFER_FREE_DIR)/sim.log 2>&1; \
+	grep -E "^(FIGURE alt_|BENCH |buffer_free: )" $(BUFFER_FREE_DIR)/sim.log; \
+	grep -q "^BENCH PASS" $(BUFFER_FREE_DIR)/sim.log && grep -q "^buffer_free: PASS" $(BUFFER_FREE_DIR)/sim.log
+
+check-buffer-free-fault:
+	@mkdir -p $(BUFFER_FREE_DIR)
+	@printf '%s\n' $(wildcard macros/*.v) $(RTL_FILES) $(BUFFER_FREE_BENCH) tests/buffer_free_probe.sv > $(BUFFER_FREE_DIR)/files.f
+	@echo "buffer free fault: one spare edge where three are available, which must fail"
+	@$(call buffer_free_run,+buffer_free_spare=1) > $(BUFFER_FREE_DIR)/fault.log 2>&1; \
+	grep "^buffer_free: " $(BUFFER_FREE_DIR)/fault.log | tail -4; \
+	grep -q "^BENCH PASS" $(BUFFER_FREE_DIR)/fault.log || { echo "buffer free fault: the bench did not pass"; exit 1; }; \
+	grep -q "^buffer_free: FAIL, packet .* next packet has 10 beats" $(BUFFER_FREE_DIR)/fault.log || \
+	    { echo "buffer free fault: passed, expected a failure"; exit 1; }; \
+	echo "buffer free fault: failed as expected, 4 KB packets are freed 12 edges after their last beat"
+
 # Draw the routed block without its routing
 FLOORPLAN_IMAGE = $(LAYOUT_DIR)/layout_floorplan.png
 $(FLOORPLAN_IMAGE): $(LAYOUT_DIR)/6_final.def scripts/floorplan_image.py

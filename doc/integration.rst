@@ -66,9 +66,10 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
 low and may be asserted and released asynchronously, and either may be
-asserted alone. While a domain is in reset its ready, valid and credit
-outputs are low. What each reset clears and keeps is listed in the interface
-specification, section Resets.
+asserted alone. A reset takes effect when one edge of its domain's clock
+samples the pin low. There is no other minimum width. While a domain is in
+reset its ready, valid and credit outputs are low. What each reset clears
+and keeps is listed in the interface specification, section Resets.
 
 The neighbours must accept what a core reset does to their ports:
 
@@ -92,7 +93,10 @@ the end of the core reset. Bring the block up in this order:
 
 #. Run both clocks, then release ``ring_rst_n`` and ``rst_n`` in either
    order.
-#. Read STATUS until bit 0 is 0.
+#. Read STATUS until bit 0 is 0, starting after ``ring_clk`` edge 4 of
+   the ring reset's release (edge 0 is the first that samples
+   ``ring_rst_n`` high), because earlier reads show 0 whatever the core's
+   state.
 #. Write both words of every QP context. Give unused QPs the state RESET.
 #. Write all four words of every group entry, with count 0 for unused
    entries.

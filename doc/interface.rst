@@ -23,7 +23,9 @@ Byte k of a 256-bit beat is bits [8k+7:8k], and byte 0 is the first byte on
 the wire. A multi-byte field in a table or in a register holds its numeric
 value and goes on the wire most significant byte first. For example, the
 source MAC 02:00:00:00:00:01 is 0x0200_0000_0001, and the address 10.0.0.1 is
-0x0A00_0001. Reserved fields are ignored on input and zero on output.
+0x0A00_0001. Reserved fields are ignored on input and zero on output, except
+that reserved bits of QP contexts and group entries are stored and read back
+as written. Write them as 0.
 
 Ports
 =====
@@ -209,7 +211,7 @@ receive copy with the same layout and writes both in the same cycle.
    * - [87:80]
      - Completion queue number
    * - [7:3], [127:88]
-     - Reserved
+     - Reserved, stored and read back as written. Write them as 0.
 
 Send
 ====
@@ -326,11 +328,12 @@ and the valid bit in [16], and the other bits are 0.
 
 On a miss the block raises ``fill_req_valid`` with the handle in
 ``fill_req_ah`` and holds all later work requests until the miss is filled.
-At most one miss is outstanding. A fill is taken when a miss is outstanding
-and ``fill_ah`` equals its handle. It writes the tag and both entry halves in
-one cycle. Any other fill is accepted and discarded, and counted in
-0x011B. Out of reset a fill is always accepted in the end, whatever the other
-ports do.
+At most one miss is outstanding. A miss is outstanding from the edge at which
+``fill_req_valid`` rises, whether or not the request has been taken, until its
+fill is written. A fill is taken when a miss is outstanding and ``fill_ah``
+equals its handle. It writes the tag and both entry halves in one cycle. Any
+other fill is accepted and discarded, and counted in 0x011B. Out of reset a
+fill is always accepted in the end, whatever the other ports do.
 
 Transmit header
 ---------------
@@ -583,11 +586,11 @@ six-bit groups of its 32-bit group address ``a``:
    * - [36:32]
      - Count of attached QPs, 0 to 16
    * - [39:37]
-     - Reserved
+     - Reserved, stored and read back as written. Write them as 0.
    * - [167:40]
      - 16 slots of one QP index each, slot s in bits [47+8s:40+8s]
    * - [255:168]
-     - Reserved
+     - Reserved, stored and read back as written. Write them as 0.
 
 The first ``count`` slots are replicated in slot order. A QP that appears in
 two slots gets two replicas, which take consecutive buffers.
@@ -758,7 +761,10 @@ register, and any core register or table while the core is in reset.
      - STATUS
      - ring
      - RO
-     - [0] core in reset, [1] ``CONTROL.enable``, both synchronized
+     - [0] core in reset, [1] ``CONTROL.enable``, both synchronized.
+       STATUS[1:0] read 0 in reads taken up to edge 3 after a ring reset
+       ends (edge 0 being the first that samples ``ring_rst_n`` high, edge
+       4 with a slow first flop), whatever the core's state.
    * - 0x0002
      - SCRATCH
      - ring
@@ -923,9 +929,13 @@ A doorbell begins at its transfer. It takes its slot of the claim loop at
 most 12 cycles later, outside the index clear that follows a core reset, and
 counts as completed 12 cycles after its transfer. A ring write begins when
 its request is taken at ``ring_in`` and completes when its response leaves
-on ``ring_out``. A replica starts at the transfer of its packet's second beat and
-finishes at its first DMA beat. A work request starts at its transfer and
-finishes at its beat 0.
+on ``ring_out``. A replica starts at the transfer of its packet's second beat
+and finishes at the first edge at which ``dma_valid`` carries its first DMA
+beat. A work request starts at its transfer and finishes at the first edge at
+which ``tx_tvalid`` carries its beat 0. For a group entry write, a packet
+starts at the transfer of its second beat and finishes at the first DMA beat
+of its first replica that writes, counted the same way, or, if none writes,
+at the transfer of the second beat of the packet two places after it.
 
 .. list-table::
    :header-rows: 1
@@ -1003,16 +1013,19 @@ have no ring access.
 Resets
 ======
 
-Each reset passes two flops in its own domain. Count the first edge that
-samples the pin low as edge 0. The synchronized reset is asserted after
-edge 1, and the domain's registers take their reset values at edge 2. Ready
-outputs are low from edge 1 on, so no transfer is taken at edge 2 or later.
-Valid outputs, ``cq_active`` and ``ring_out_valid`` are low from edge 2 on.
-A transfer at edge 1 is taken before the reset and is then lost with the
-rest of the state. Count the first edge that samples the pin high as
-edge 0. The logic leaves reset at edge 1 and the first transfer can be taken
-at edge 2. A slow first flop can add one edge. The clocks must run during
-reset.
+Each reset passes two flops in its own domain. A reset takes effect when one
+edge of its domain's clock samples the pin low. There is no other minimum
+width. Count the first edge that samples the pin low as edge 0. The
+synchronized reset is asserted after edge 1, and the domain's registers take
+their reset values at edge 2. Ready outputs are low from edge 1 on, so no
+transfer is taken at edge 2 or later. Valid outputs and ``ring_out_valid``
+are low from edge 2 on. ``cq_active`` is low from edge 1 on, like the
+readies. A completion sampled at edge 2 is a completion like any other and
+spends a credit. A transfer at edge 1 is taken before the reset and is then
+lost with the rest of the state. Count the first edge that samples the pin
+high as edge 0. The logic leaves reset at edge 1 and the first transfer can
+be taken at edge 2. A slow first flop can add one edge. The clocks must run
+during reset.
 
 .. list-table::
    :header-rows: 1
@@ -1050,7 +1063,9 @@ reset.
    * - The other domain
      - The node keeps forwarding flits, answers core requests with ERROR
        and shows STATUS[0] = 1. An access it had passed to the core is
-       answered ERROR and its effect is whole or none.
+       answered ERROR and its effect is whole or none. An access that the
+       core completed before its reset acted may be answered OK with its
+       result.
      - The core runs on and its traffic continues. A core access in
        progress completes, and its response is dropped.
    * - After release
@@ -1058,11 +1073,17 @@ reset.
        cache is cleared, and all fills are discarded until then. RX
        discards beats until a start beat. ``cq_active`` rises and the
        credit counter starts at 0.
-     - Flits are forwarded from the first edge after release.
+     - Flits sampled from edge 2 on are forwarded, where edge 0 is the
+       first edge that samples ``ring_rst_n`` high. Flits sampled earlier
+       are lost.
 
-Each domain sees the other's reset through a two-flop synchronizer. The node
-starts answering ERROR within 3 ``ring_clk`` edges of the core entering
-reset, and serves the core again once STATUS[0] reads 0.
+Each domain sees the other's reset through a two-flop synchronizer. The core
+side also holds a core reset until the ring side's view of it has come back,
+and keeps its half of the crossing in reset until that view has gone, so a
+core reset of any width is seen by both halves and no access that the ring
+had passed to the core runs again after it. The node starts answering ERROR
+within 3 ``ring_clk`` edges of the core entering reset, and serves the core
+again once STATUS[0] reads 0.
 
 Low-power revision
 ==================

@@ -188,9 +188,11 @@ writes and always reads the macro that RX is not writing in that cycle, so
 the writer's lag behind RX stays odd. Later replicas read the whole buffer
 while RX fills the other one.
 
-A buffer is freed when the replica list is finished, each claimed replica
-has written its last beat and RX has taken the packet's last beat. When no
-replica claimed a buffer (a bad packet, an unknown group, failed keys, an
+A buffer is freed when the replica list is finished, RX has taken the
+packet's last beat and the writer has read the last beat of each claimed
+replica from the buffer. It is freed at the edge of that last read, while
+the beat still has to pass the writer's output queue to the DMA port. When
+no replica claimed a buffer (a bad packet, an unknown group, failed keys, an
 empty queue) it is freed right after the last RX beat.
 
 Claim loop
@@ -419,19 +421,23 @@ is lost throughput. A multicast packet to N QPs holds the write port for
 N x (B + 2) cycles, 160 cycles for 256 bytes to 16 QPs.
 
 A buffer is reused two packets later. If packet n's last beat is taken at
-edge e and its first replica's last DMA beat at edge e + L, the first payload
-beat of packet n+2 is complete at edge e + R(n+1) + 3 and needs packet n's
-buffer. One beat per cycle holds when
+edge e and its buffer is freed at edge e + L, the header beat of packet n+2
+(its second beat) is taken at edge e + R(n+1) + 2 and takes a buffer at the
+next edge, which can be the edge that frees it. One beat per cycle holds when
 
 .. math::
 
-   L \le R_{n+1} + 2
+   L \le R_{n+1} + 3
 
-which leaves one cycle to free the buffer. The plan sets L at 12 cycles or
-less, so packets of 10 beats and more (a payload of 225 bytes and up)
-sustain one beat per cycle. Alternating 4 KB and 256 B packets are the tight
-case (130 and 10 beats, 140 beats in 140 cycles). The sustained workload
-(256 B to 4 KB) and the alternating run both measure it.
+With unicast packets back to back and the DMA port and credits always
+ready, L is 12 cycles for packets of 10 and of 130 beats, and the first
+replica's last DMA beat is taken 16 cycles after the packet's last beat
+(``make check-buffer-free`` on the RTL and testbench of commit ``54c4dbb``,
+``runs/buffer_free_latency.rst``). Packets of 10 beats and more (a payload
+of 225 bytes and up) therefore sustain one beat per cycle with an edge to
+spare. Alternating 4 KB and 256 B packets are the tight case (130 and 10
+beats, 140 beats in 140 cycles). The sustained workload (256 B to 4 KB) and
+the alternating run both measure it.
 
 Replica contexts
 ----------------

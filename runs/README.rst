@@ -355,6 +355,17 @@ of cells and taps (design review finding 15 of the grade's review).
      - not run
      - as release 1.5
      - as release 1.5
+   * - Payload buffer free point on the alternating run, testbench with a
+       bound probe (``buffer_free_latency.rst``)
+     - ``e36350c``
+     - RTL simulation, buffer freed 12 cycles and first replica's last DMA
+       beat taken 16 cycles after a packet's last RX beat, for 10 and 130
+       beats
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim
