@@ -50,9 +50,9 @@ passes on the RTL and on the routed netlist (the whole sign-off of commit
        buffers for good and ``rx_tready`` stays low. Key failures, bad
        packets, unknown groups and a skipped last replica do the same.
      - high
-     - A buffer is freed when the replica list is finished and every claimed
-       replica has written, and right after the last RX beat when none
-       claimed.
+     - A buffer is freed when the replica list is finished and the writer
+       has read the last beat of every claimed replica, and right after the
+       last RX beat when none claimed.
      - ``test=drops`` (each drop reason three times in a row, then a good
        packet that must be delivered)
    * - 4
@@ -78,10 +78,14 @@ passes on the RTL and on the routed netlist (the whole sign-off of commit
      - high
      - Each domain receives the other's reset. Both halves of the crossing
        are reset while either reset is asserted, and core accesses are
-       answered ERROR while the core is in reset.
+       answered ERROR while the core is in reset. A core reset is held
+       until the ring side's view of it comes back, and the core half stays
+       in reset until that view has gone, so both halves see a core reset
+       of any width and leave it from a common reset state.
      - ``test=core_reset``, ``test=ring_reset`` (each reset alone in
        mid-traffic, ring accesses during it and in the first cycle after
-       it, no context changed unasked)
+       it, no context changed unasked, core resets of 1 to 8 cycles after
+       a CONTROL write and after an index write)
    * - 7
      - Fills matched by order. A fill request completes, the core is reset,
        and the next miss on another handle takes the old fill, so every
@@ -499,3 +503,40 @@ run that covers it.
        ``cache_invalidate_one_bank0`` and
        ``cache_invalidate_one_both_banks``, which fail the bench in
        sign-off's ``faults`` of ``rotorua_ude_ah512``
+   * - 32
+     - A replica pushed into the writer in the cycle after its packet's
+       length verdict, when the payload buffer held back the packet's last
+       write, saw neither the verdict nor the buffer's done flag. Its
+       completion never came and later ones waited behind it, or it took
+       the verdict of the next packet in the same buffer, or the buffer was
+       never freed and ``rx_tready`` stayed low.
+     - high
+     - The writer keeps the verdict for one more cycle, and a replica
+       pushed then takes it from the buffer's error flag, so every replica
+       takes its own packet's verdict exactly once.
+     - ``test=drops`` (six-QP packets of 1,256 to 1,400 bytes behind
+       twelve empty replicas, alone and with a short packet two places
+       later)
+   * - 33
+     - After a core reset of under two ring cycles, the core half of the
+       ring crossing left reset before the ring half had cleared its
+       request toggle and ran the last ring access again. With one or two
+       cycles the ring side could miss the reset altogether.
+     - high
+     - The core side holds a core reset until the ring side's view of it
+       comes back, and its half of the crossing stays in reset until that
+       view has gone.
+     - ``test=core_reset`` (core resets of 1 to 8 cycles after a CONTROL
+       write and after an index write, after odd and even numbers of core
+       accesses)
+   * - 34
+     - LENGTH was counted for every packet that passed BAD_PACKET, and a
+       multicast packet whose length error was known early got no group
+       lookup, so unknown-group packets with a wrong stream length were
+       counted as UNKNOWN_GROUP and LENGTH, or as LENGTH alone.
+     - medium
+     - Every multicast packet that passed BAD_PACKET is looked up, and the
+       replicator counts LENGTH for a multicast packet only once its group
+       is found.
+     - ``test=drops`` (unknown groups with a wrong stream length, alone
+       and right behind another unknown-group packet)
