@@ -78,14 +78,11 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 
 # Find the state bits that push and drop both test
-# Their readers in the header builder move to the new nets, so both nets
-# are routed again and must lie on M1 to M4. Scan inputs stay.
-set state_nets {}
-set state_readers {}
-foreach bit {0 1} {
-    set inst [find_register "u_ah_cache.job_ctx_state\[$bit\]"]
-    set net [[$inst findITerm QN] getNet]
-    set upper [lsearch -all -inline -regexp [wire_layers $net] {^(M[5-9]|V[4-9]|VIA[4-9][5-9])}]
+# The header builder reads each bit inverted, from the register's QN, or
+# true, through an inverter on QN. The nets that it reads move to the new
+# nets, so they are routed again and must lie on M1 to M4. Scan inputs
+# stay.
+proc header_readers {net} {
     set readers {}
     foreach iterm [$net getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -93,25 +90,70 @@ foreach bit {0 1} {
             lappend readers $iterm
         }
     }
-    puts "eco: state bit $bit inverted on net [$net getName], [llength $readers] readers in the header builder, upper layers: [expr {[llength $upper] ? $upper : "none"}]"
+    return $readers
+}
+proc report_net {label net readers {tapped 0}} {
+    set upper [lsearch -all -inline -regexp [wire_layers $net] {^(M[5-9]|V[4-9]|VIA[4-9][5-9])}]
+    puts "eco: $label on net [$net getName], [llength $readers] readers in the header builder, upper layers: [expr {[llength $upper] ? $upper : "none"}]"
     foreach iterm $readers {
         puts "eco: reader [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([[[$iterm getInst] getMaster] getName])"
     }
-    if {[llength $upper] != 0 || [llength $readers] != 2} {
-        error "eco: state bit $bit does not have two readers in the header builder on M1 to M4"
+    if {([llength $readers] != 0 || $tapped) && [llength $upper] != 0} {
+        error "eco: [$net getName] is routed again and has wiring above M4"
     }
+}
+set state_nets {}
+set inverted_readers {}
+set true_nets {}
+set true_readers {}
+foreach bit {0 1} {
+    set inst [find_register "u_ah_cache.job_ctx_state\[$bit\]"]
+    set net [[$inst findITerm QN] getNet]
+    set readers [header_readers $net]
+    report_net "state bit $bit inverted" $net $readers 1
     lappend state_nets $net
-    lappend state_readers $readers
+    lappend inverted_readers {*}$readers
+    foreach iterm [$net getITerms] {
+        set cell [[[$iterm getInst] getMaster] getName]
+        if {![$iterm isInputSignal] || ![string match "INV*" $cell]} {
+            continue
+        }
+        set true_net [[[$iterm getInst] findITerm Y] getNet]
+        set readers [header_readers $true_net]
+        report_net "state bit $bit true, through [[$iterm getInst] getName]," $true_net $readers
+        if {[llength $readers] != 0} {
+            lappend true_nets $true_net
+            lappend true_readers {*}$readers
+        }
+    }
 }
 
 # Check that each reader takes both state bits
-# The readers are the OR that makes push's complement and the OR-AND that
-# makes drop, so one input of each gets the length result and the other the
-# OR of both inverted state bits.
-set reader_insts [lsort -unique [lmap iterm [concat {*}$state_readers] {$iterm getInst}]]
-if {[llength $reader_insts] != 2} {
-    error "eco: the state bits have [llength $reader_insts] readers in the header builder, not two"
+# A reader of the inverted bits ORs them, as in drop or in push's
+# complement, so one of its inputs gets the length result and the other the
+# OR of both inverted bits. A reader of the true bits ANDs them, as in push,
+# so one input gets the inverted length result and the other the NOR of
+# both inverted bits.
+proc reader_pins {readers} {
+    set pins [dict create]
+    foreach iterm $readers {
+        dict lappend pins [$iterm getInst] $iterm
+    }
+    foreach inst [dict keys $pins] {
+        set read [lsort -unique [lmap iterm [dict get $pins $inst] {$iterm getNet}]]
+        if {[llength [dict get $pins $inst]] != 2 || [llength $read] != 2} {
+            error "eco: [$inst getName] does not read both state bits once each"
+        }
+    }
+    return $pins
 }
+set inverted_pins [reader_pins $inverted_readers]
+set true_pins [reader_pins $true_readers]
+set reader_insts [concat [dict keys $inverted_pins] [dict keys $true_pins]]
+if {[llength $reader_insts] < 2} {
+    error "eco: the state bits have [llength $reader_insts] readers in the header builder, push and drop need two"
+}
+puts "eco: [dict size $inverted_pins] readers of the inverted bits, [dict size $true_pins] readers of the true bits"
 
 # Rank the spare clusters
 # The compare goes in the cluster nearest the length registers. The OR of
@@ -250,31 +292,41 @@ gate $primary OAI21x1 length_check_over_12_14 [list A1 [inverted_bit 12] A2 leng
 gate $primary INVx2 length_check_bit_15 [list A [inverted_bit 15]]
 gate $primary OR2x2 length_check_over {A length_check_over_12_14 B length_check_bit_15}
 
-# Not in RTS
+# Within the MTU, next to the compare
+# Push reaches the slot clock gates and the slot count, so its inverted
+# result is made beside the compare and runs straight to its reader. An
+# inverted result made in the state bits' cluster took some 50 um more wire
+# and a NOR on the way, and missed setup by 54.8 ps at SS.
+if {[dict size $true_pins] != 0} {
+    gate $primary INVx2 length_check_within {A length_check_over}
+}
+
+# Not in RTS, and in RTS
 gate $secondary OR2x2 length_check_not_rts [list A "net:[lindex $state_nets 0]" B "net:[lindex $state_nets 1]"]
+if {[dict size $true_pins] != 0} {
+    gate $secondary NOR2x1 length_check_rts [list A "net:[lindex $state_nets 0]" B "net:[lindex $state_nets 1]"]
+}
 
 # Clear push and set drop for an over-length request
-# Each reader of the state bits takes the length result on one input and
-# the OR of the inverted state bits on the other, so the header builder sees
-# a request above 4,096 bytes as one on a QP not in RTS.
+# The header builder then sees a request above 4,096 bytes as one on a QP
+# not in RTS.
 set over [$block findNet length_check_over]
 set not_rts [$block findNet length_check_not_rts]
-foreach inst $reader_insts {
-    set moved {}
-    foreach iterm [$inst getITerms] {
-        if {[lsearch -exact $state_nets [$iterm getNet]] >= 0} {
-            lappend moved $iterm
-        }
-    }
-    if {[llength $moved] != 2} {
-        error "eco: [$inst getName] reads [llength $moved] state bits, not two"
-    }
-    lassign $moved first second
+dict for {inst moved} $inverted_pins {
+    lassign [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} $moved] first second
     $first disconnect
     $first connect $over
     $second disconnect
     $second connect $not_rts
-    puts "eco: [$inst getName]/[[$first getMTerm] getName] reads the length result, /[[$second getMTerm] getName] the OR of the state bits"
+    puts "eco: [$inst getName]/[[$first getMTerm] getName] reads the length result, /[[$second getMTerm] getName] the OR of the inverted state bits"
+}
+dict for {inst moved} $true_pins {
+    lassign [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} $moved] first second
+    $first disconnect
+    $first connect [$block findNet length_check_within]
+    $second disconnect
+    $second connect [$block findNet length_check_rts]
+    puts "eco: [$inst getName]/[[$first getMTerm] getName] reads the inverted length result, /[[$second getMTerm] getName] the NOR of the inverted state bits"
 }
 set tapped_nets $length_bits
 
@@ -286,7 +338,7 @@ foreach row $spare_rows {
 }
 close $spares
 
-set rerouted [concat $state_nets [list [$block findNet "spare_${primary}_tie_lo"] [$block findNet "spare_${secondary}_tie_lo"]]]
+set rerouted [concat $state_nets $true_nets [list [$block findNet "spare_${primary}_tie_lo"] [$block findNet "spare_${secondary}_tie_lo"]]]
 set change [open $change_file w]
 puts $change "# nets of the length check: kind, net, and the instance pins it keeps, with the tapped nets' new pins"
 foreach net $new_nets {
