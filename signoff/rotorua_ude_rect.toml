@@ -94,7 +94,8 @@ reason = "each domain's synchronized reset goes to the other domain through a tw
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request_toggle", "u_ring_node.ack_toggle", "u_ring_node.control_enable", "u_ring_node.core_hold", "u_ring_node.u_core_hold_sync.stable"]
-reason = "ring request and core acknowledge toggles, the enable shown in the ring STATUS register, and the held core reset and the ring side's view of it that the core side waits for"
+gated_by = ["u_ring_node.core_hold", "u_ring_node.core_hold_owed", "u_ring_node.u_core_hold_echo.stable", "u_ring_node.u_core_hold_sync.stable"]
+reason = "ring request and core acknowledge toggles, the enable shown in the ring STATUS register, and the held core reset and the ring side's view of it that the core side waits for, which with the core reset clear the toggles' synchronizers"
 
 [[crossing]]
 scheme = "qualified"
