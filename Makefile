@@ -261,7 +261,7 @@ ci-lp:
 	@$(call CI_STAMP,begins)
 	$(MAKE) lp-source
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_lp
-	$(MAKE) check-trace-lp check-trace-lp-crossing check-trace-lp-fault
+	$(MAKE) check-trace-lp check-trace-lp-crossing check-trace-lp-fault check-trace-lp-crossing-fault
 	$(MAKE) check-macro-enables-lp check-macro-enables-lp-fault
 	$(MAKE) check-macro-pins-read-held check-macro-pins-read-held-fault
 	$(MAKE) lp-place

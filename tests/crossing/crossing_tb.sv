@@ -17,6 +17,7 @@ module crossing_tb;
   localparam bit [1:0] STATUS_ERROR = 2'd1;
 
   localparam bit [15:0] STATUS_REGISTER = 16'h0001;
+  localparam bit [15:0] CONTROL_REGISTER = 16'h0100;
   localparam bit [15:0] PRODUCER_9 = 16'h2009;
   localparam bit [15:0] CONSUMER_9 = 16'h2109;
 
@@ -534,6 +535,38 @@ module crossing_tb;
     index_read(PRODUCER_9, 16'h51b3, "after the ring reset");
   endtask
 
+  // Two core resets of one cycle each after an answered CONTROL write, an odd
+  // number of core accesses after the last reset of the crossing, the
+  // second 0 to 30 cycles after the first is released, so that it falls
+  // before, in and after the time the ring side takes to see the first one
+  // end. Neither may run the held write again, so CONTROL must read 0, and
+  // the node must serve the core after both.
+  task automatic run_core_reset_twice();
+    bit [1:0] status;
+    bit [63:0] data;
+    int edges;
+    for (int gap = 0; gap <= 30; gap++) begin
+      note($sformatf("two one-cycle core resets %0d cycles apart after an answered CONTROL write", gap));
+      ring_access(1'b1, CONTROL_REGISTER, 64'h1, status, data, edges);
+      if (status != STATUS_OK) fail($sformatf("CONTROL write before the resets answered status %0d", status));
+      core_reset_assert();
+      core_reset_release();
+      repeat (gap) @(posedge clk);
+      core_reset_assert();
+      core_reset_release();
+      repeat (2) @(posedge clk);
+      wait_core_served();
+      repeat (100) @(posedge clk);
+      ring_access(1'b0, CONTROL_REGISTER, 64'h0, status, data, edges);
+      if (status != STATUS_OK || data !== 64'h0)
+        fail($sformatf("CONTROL reads 0x%h (status %0d) after two core resets %0d cycles apart", data, status, gap));
+      else passed($sformatf("CONTROL reads 0 after two core resets %0d cycles apart", gap));
+      index_read(PRODUCER_9, 16'h0000, $sformatf("after two core resets %0d cycles apart", gap), 0);
+    end
+    index_write(PRODUCER_9, 16'h2d6f, "after the paired core resets");
+    index_read(PRODUCER_9, 16'h2d6f, "after the paired core resets");
+  endtask
+
   initial begin
     #1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
@@ -557,6 +590,11 @@ module crossing_tb;
       "ring_reset_pending": begin
         start_run();
         run_ring_reset_pending();
+        finish_run();
+      end
+      "core_reset_twice": begin
+        start_run();
+        run_core_reset_twice();
         finish_run();
       end
       default: begin

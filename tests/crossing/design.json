@@ -9,7 +9,8 @@
       "+test=core_reset_write",
       "+test=ring_reset_read",
       "+test=core_reset_pending",
-      "+test=ring_reset_pending"
+      "+test=ring_reset_pending",
+      "+test=core_reset_twice"
     ]
   }
 }
