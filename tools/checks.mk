@@ -232,6 +232,21 @@ check-trace-lp-crossing: eco-source lp-source
 	          exit (runs == 0 || empty > 0 || failed > 0) }' \
 	    $(CHECKS_DIR)/trace_lp_crossing.out || { echo "trace lp crossing: a run compared no cycle or failed its checks"; exit 1; }
 
+# The fault case leaves out the owed core reset of the crossing, and the
+# core_reset_twice run, whose second reset falls while the ring side still
+# shows the first, must then fail its own checks on the low-power copy.
+.PHONY: check-trace-lp-crossing-fault
+check-trace-lp-crossing-fault: eco-source lp-source
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/trace_compare.py $(ECO_SOURCE) --candidate $(LP_SOURCE) --bench $(CROSSING_BENCH) \
+	    --patch tests/cases/crossing_reset_not_owed.patch --simulator '$(RTL_SIMULATOR)' \
+	    --work $(CHECKS_DIR)/trace_lp_crossing_fault > $(CHECKS_DIR)/trace_lp_crossing_fault.out; status=$$?; \
+	cat $(CHECKS_DIR)/trace_lp_crossing_fault.out; \
+	if [ $$status -eq 0 ]; then echo "trace lp crossing fault: passed, expected a failure"; exit 1; fi; \
+	grep -Eq '^\+test=core_reset_twice +PASS +FAIL ' $(CHECKS_DIR)/trace_lp_crossing_fault.out || \
+	    { echo "trace lp crossing fault: the core_reset_twice run did not fail on the planted copy"; exit 1; }; \
+	echo "trace lp crossing fault: failed as expected, core_reset_twice fails without the owed reset"
+
 # Port trace of the 512-entry derivative against the low-power revision
 # Both copies run the derivative's testbench, which names in every run the
 # clk edge that accepts the work request of the first lookup whose outcome
