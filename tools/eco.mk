@@ -23,14 +23,14 @@ eco-synth: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST)
 	@$(ECO_REGISTER_CHECK)
 
 # Cones to copy
-# The next-state logic of event_bits[13] is copied whole, and the readers of
+# The next-state logic of event_bits[14] is copied whole, and the readers of
 # chk_bad move to the new skip net.
 ECO_CONES := $(ECO_LAYOUT_DIR)/eco_cones.tcl
 ECO_LEFS := $(LEF_FILES) $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
     $(addprefix $(ASAP7_LEF)/,fakeram7_256x32.lef fakeram_256x128.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
-# Counter 12 already counts event_bits[13] in the base, whose input is tied
+# Counter 12 already counts event_bits[14] in the base, whose input is tied
 # low there, so its next-state logic is left as it is.
-ECO_CONE_ARGS := --register-input 'u_ring_node.event_bits[13]' \
+ECO_CONE_ARGS := --register-input 'u_ring_node.event_bits[14]' \
     --replace-output u_key_check.chk_bad=u_key_check.skip_check
 
 $(ECO_CONES): $(call content,eco_cones,$(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) scripts/eco_cones.py scripts/eco_netlist.py \
