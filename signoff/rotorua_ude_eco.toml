@@ -9,13 +9,13 @@ gds = "build/eco/flow/6_final.gds"
 
 # Layout of the base revision as routed
 # The ECO adds its cells in free sites and removes the one base cell that it
-# leaves without a reader, the tie cell that held event_bits[13] low. It is
+# leaves without a reader, the tie cell that held event_bits[14] low. It is
 # listed by name, so any other removed or moved cell still fails.
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ['u_ring_node.event_bits\[13\]$_DFF_P__7010']
-reason = "the tie cell that held event_bits[13] low, which the ECO's new input logic replaces"
+except = ['u_ring_node.event_bits\[14\]$_DFF_P__7136']
+reason = "the tie cell that held event_bits[14] low, which the ECO's new input logic replaces"
 
 # Disturbance allowed by the specification
 [[goal]]
