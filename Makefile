@@ -84,16 +84,34 @@ early: $(LAYOUT_DIR)/3_place.odb
 
 # Hold the placed design to the floorplan and scan targets
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/3_place.def
-# FLOORPLAN_FLAGS may list a level's cause for a utilization below the band
+# FLOORPLAN_FLAGS may list a level's cause for a utilization below the band,
+# and FACING_LISTED the macros whose logic may lie a bounded distance on the
+# side away from their pins
 FLOORPLAN_FLAGS ?=
+FACING_LISTED ?=
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --global-def $(LAYOUT_DIR)/3_1_global.def --placed-def $(FLOORPLAN_DEF) \
-	    $(FLOORPLAN_FLAGS)
+	    $(FLOORPLAN_FLAGS) $(if $(FACING_LISTED),--pins-facing-listed $(FACING_LISTED))
 
 FLOORPLAN_CASES ?=
 check-floorplan-faults:
 	$(PYTHON) scripts/test_check_floorplan.py --global-def $(LAYOUT_DIR)/3_1_global.def \
-	    --placed-def $(LAYOUT_DIR)/3_place.def --work $(LAYOUT_DIR)/check_cases $(if $(FLOORPLAN_CASES),--cases $(FLOORPLAN_CASES))
+	    --placed-def $(LAYOUT_DIR)/3_place.def --work $(LAYOUT_DIR)/check_cases $(if $(FLOORPLAN_CASES),--cases $(FLOORPLAN_CASES)) \
+	    $(if $(FACING_LISTED),--pins-facing-listed $(FACING_LISTED))
+
+# The fault case lists the level's macros with a bound of 0.1 um, which the
+# layout exceeds
+check-floorplan-listed-fault: $(LAYOUT_DIR)/3_place.odb
+	@test -n "$(FACING_LISTED)" || { echo "floorplan listed fault: no listed macros for this level"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@sed -E 's/^([^# ]+) [0-9.]+ /\1 0.1 /' $(FACING_LISTED) > $(CHECKS_DIR)/facing_listed_fault.txt
+	@$(PYTHON) scripts/check_floorplan.py --global-def $(LAYOUT_DIR)/3_1_global.def --placed-def $(FLOORPLAN_DEF) \
+	    --pins-facing-listed $(CHECKS_DIR)/facing_listed_fault.txt > $(CHECKS_DIR)/facing_listed_fault.out; status=$$?; \
+	grep -E "pins_facing|floorplan check" $(CHECKS_DIR)/facing_listed_fault.out; \
+	if [ $$status -eq 0 ]; then echo "floorplan listed fault: passed, expected a failure"; exit 1; fi; \
+	grep -q "^FAIL macros.pins_facing_logic: .*listed up to 0.1 um" $(CHECKS_DIR)/facing_listed_fault.out || \
+	    { echo "floorplan listed fault: the listed macro was not reported over its bound"; exit 1; }; \
+	echo "floorplan listed fault: failed as expected, the listed macro lies beyond a 0.1 um bound"
 
 # Hold the final layout to the spare cells that placement listed
 # The case leaves a spare flop's clock open, which the check must report.
@@ -297,7 +315,7 @@ ci-ah512:
 	$(MAKE) ah512-place
 	$(MAKE) ah512-early
 	$(MAKE) ah512-check-floorplan
-	$(MAKE) ah512-check-floorplan-faults
+	$(MAKE) ah512-check-floorplan-faults ah512-check-floorplan-listed-fault
 	$(MAKE) ah512-check-spares SPARES_DEF=$(AH512_DIR)/flow/3_place.def
 	@$(call CI_STAMP,ends)
 
@@ -650,6 +668,7 @@ AH512_MAKE = $(MAKE) --no-print-directory SPEED_GRADE=850 LOW_POWER=1 CACHE_ENTR
     CHECKS_DIR=$(AH512_DIR)/checks SIGNOFF_CONFIG=$(AH512_SIGNOFF_CONFIG) EARLY_OUT=build/signoff/early_ah512 \
     CLOSURE_SIGNOFF=build/signoff/rotorua_ude_ah512 PICTURE_OUT=runs/floorplan_ah512.png \
     PLACED_PICTURE_OUT=runs/ah512_floorplan_gp.png FLOORPLAN_CASES=tests/cases/floorplan_ah512_faults.json \
+    FACING_LISTED=ah512/pins_facing_listed.txt \
     PICTURE_MARK='--mark *_gate.u_icg --mark-label "clock gates"'
 
 .PHONY: ah512-source

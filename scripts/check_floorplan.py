@@ -706,9 +706,11 @@ def layers(report, layout):
     report.check("layers", not bad, "pins, wires and vias on M1 to M7" if not bad else f"shapes on {' '.join(sorted(bad))}")
 
 
-def macro_orientation(report, layout, masters):
+def macro_orientation(report, layout, masters, facing_listed=None):
     wrong = []
     facing_away = []
+    listed_notes = []
+    facing_listed = facing_listed or {}
     for name, component in layout.components.items():
         master = masters.get(component["master"])
         if not master or not master["class"].startswith("BLOCK"):
@@ -734,11 +736,17 @@ def macro_orientation(report, layout, masters):
             continue
         logic = sum(xs) / len(xs)
         if (logic < centre) != pins_left:
-            facing_away.append(f"{name} faces {'west' if pins_left else 'east'} but its logic lies "
-                               f"{abs(logic - centre) / layout.dbu:.1f} um {'west' if logic < centre else 'east'}")
+            offset = abs(logic - centre) / layout.dbu
+            text = (f"{name} faces {'west' if pins_left else 'east'} but its logic lies "
+                    f"{offset:.1f} um {'west' if logic < centre else 'east'}")
+            if name in facing_listed and offset <= facing_listed[name]:
+                listed_notes.append(f"{text}, listed up to {facing_listed[name]:.1f} um")
+            else:
+                facing_away.append(text + (f", listed up to {facing_listed[name]:.1f} um" if name in facing_listed else ""))
     report.check("macros.orientation", not wrong, f"{len(wrong)} macros not R0 or MY" + (f", such as {wrong[0]}" if wrong else ""))
     report.check("macros.pins_facing_logic", not facing_away,
-                 f"{len(facing_away)} macros with pins away from their logic" + (f": {facing_away[0]}" if facing_away else ""))
+                 f"{len(facing_away)} macros with pins away from their logic" + (f": {facing_away[0]}" if facing_away else "")
+                 + (f"; listed: {'; '.join(listed_notes)}" if listed_notes else ""))
 
 
 def scan_chains(report, layout, masters):
@@ -945,7 +953,31 @@ def main():
     parser.add_argument("--low-utilization-listed", metavar="FILE",
                         help="file stating why the level's utilization at global placement lies below the band; "
                              "a value above the band still fails")
+    parser.add_argument("--pins-facing-listed", metavar="FILE",
+                        help="file of macros whose logic may lie on the side away from their pins, each with the "
+                             "largest offset in um and the reason; a larger offset still fails")
     args = parser.parse_args()
+    facing_listed = {}
+    if args.pins_facing_listed:
+        with open(args.pins_facing_listed) as listed_file:
+            for number, line in enumerate(listed_file, 1):
+                if not line.strip() or line.startswith("#"):
+                    continue
+                fields = line.split(None, 2)
+                try:
+                    bound = float(fields[1]) if len(fields) == 3 else None
+                except ValueError:
+                    bound = None
+                if bound is None:
+                    print(f"FAIL inputs: {args.pins_facing_listed} line {number} gives no macro, bound and reason",
+                          flush=True)
+                    print("floorplan check: 1 failed", flush=True)
+                    return 1
+                facing_listed[fields[0]] = bound
+        if not facing_listed:
+            print(f"FAIL inputs: {args.pins_facing_listed} lists no macro", flush=True)
+            print("floorplan check: 1 failed", flush=True)
+            return 1
     listed_cause = None
     if args.low_utilization_listed:
         with open(args.low_utilization_listed) as cause_file:
@@ -1017,7 +1049,7 @@ def main():
             component = layout.components.get(instance)
             if component and masters.get(component["master"], {}).get("class", "").startswith("BLOCK"):
                 MACRO_NETS.setdefault(instance, []).append(connections)
-    macro_orientation(report, layout, masters)
+    macro_orientation(report, layout, masters, facing_listed)
     scan_chains(report, layout, masters)
 
     checked = len(report.failures)

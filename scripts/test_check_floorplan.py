@@ -13,10 +13,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_floorplan  # noqa: E402
 
 
-def run_check(settings, global_def, placed_def):
+def run_check(settings, global_def, placed_def, facing_listed=None):
     result = subprocess.run(
         [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_floorplan.py"),
-         "--settings", settings, "--global-def", global_def, "--placed-def", placed_def],
+         "--settings", settings, "--global-def", global_def, "--placed-def", placed_def]
+        + (["--pins-facing-listed", facing_listed] if facing_listed else []),
         capture_output=True, text=True)
     outcome = {}
     for line in result.stdout.splitlines():
@@ -152,6 +153,7 @@ def main():
     parser.add_argument("--placed-def", default="build/flow/3_place.def")
     parser.add_argument("--cases", help="fault cases; by default those of the settings' outline")
     parser.add_argument("--work", default="build/flow/check_cases")
+    parser.add_argument("--pins-facing-listed", metavar="FILE", help="the level's listed macros, passed to every run")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -169,7 +171,7 @@ def main():
             return 1
 
     print(f"clean run on {args.placed_def}", flush=True)
-    status, clean, output = run_check(args.settings, args.global_def, args.placed_def)
+    status, clean, output = run_check(args.settings, args.global_def, args.placed_def, args.pins_facing_listed)
     if not clean:
         print(output)
         print("0 passed, 1 failed")
@@ -224,7 +226,7 @@ def main():
         else:
             raise RuntimeError(f"unknown edit {case['edit']}")
 
-        status, outcome, output = run_check(settings, global_def, placed_def)
+        status, outcome, output = run_check(settings, global_def, placed_def, args.pins_facing_listed)
         check = case["fails"]
         if clean.get(check) != "PASS":
             verdict = f"inconclusive, {check} does not pass on the clean layout"
