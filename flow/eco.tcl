@@ -395,9 +395,22 @@ puts [format "eco: new cells legalized, farthest %.2f um from its target" $farth
 # counter's carry chain misses the clock as drawn. Every base cell and net is
 # dont_touch here, so repair can only size and buffer the new cells. The
 # margin asks for the base's own worst setup slack, so that the new paths
-# do not become the block's worst.
+# do not become the block's worst. A base net that a new cell taps and that
+# then misses its transition limit is opened to buffering in a second pass:
+# with the mended RTL a register's QN net reached 337 ps at SS against the
+# 320 ps limit. Opening every tapped net let repair buffer 53 of them.
 set eco_setup_margin 80
 set new_names [lmap inst $new_insts {$inst getName}]
+set tapped_nets [list]
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isSpecial] && [lsearch -exact $new_nets [$net getName]] < 0} {
+            lappend tapped_nets [$net getName]
+        }
+    }
+}
+set tapped_nets [lsort -unique $tapped_nets]
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_cells $new_names]
@@ -405,6 +418,27 @@ unset_dont_touch [get_nets $new_nets]
 estimate_parasitics -placement
 report_slack eco_placed
 repair_design
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_nets [list]
+foreach line [split $slew_report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin ne ""} {
+            set net_name [get_full_name [get_nets -of_objects $pin]]
+            if {[lsearch -exact $tapped_nets $net_name] >= 0} {
+                lappend slow_nets $net_name
+            }
+        }
+    }
+}
+set slow_nets [lsort -unique $slow_nets]
+puts "eco: [llength $tapped_nets] base nets tapped by new cells, [llength $slow_nets] over their transition limit: $slow_nets"
+if {[llength $slow_nets] != 0} {
+    unset_dont_touch [get_nets $slow_nets]
+    repair_design
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_touch [get_cells *]
