@@ -241,3 +241,47 @@ producer file's read data to the consumer file's write data. At global
 placement, with ideal clocks, the loop reads +162.8 ps (low-power layout
 +125.1 ps), so the receive context's new place did not lengthen it
 (``runs/ah512_floorplan.rst``, ``runs/ah512_layout.rst``).
+
+After the RTL mends
+===================
+
+The three mends of release 1.6 change the writer, the replicator and the
+ring node, and no register, gate or clock of the claim unit. Every level
+was synthesized and laid out again, so the loop's cells and wires moved
+with the new placements. The closure report on each level's sign-off
+extraction (``make closure-report`` and the levels' own targets) gives,
+at SS in mode ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Before the mends (ps)
+     - Release 1.6 (ps)
+   * - Base
+     - +132.2
+     - +153.3
+   * - ECO
+     - +132.3
+     - +153.3
+   * - 1 GHz grade
+     - +130.6
+     - +96.8
+   * - Length check
+     - +130.6
+     - +96.8
+   * - Low power
+     - +146.3
+     - +91.1
+   * - Compact derivative
+     - +99.6
+     - +141.1
+   * - 512-entry cache derivative
+     - +147.6
+     - +138.9
+
+The loop closes in one cycle on every level and keeps more margin than
+the block's worst path on each, by 5 ps in the compact derivative (+135.8
+ps), 7 ps in the grade (+89.7 ps) and 16 ps in the low-power revision
+(+75.3 ps) at the least.

@@ -249,7 +249,7 @@ it.
        same run, not as released, so a rebuild that moves one cell still
        passes while the new metal no longer fits the released base masks.
      - medium
-     - A committed digest of the release 1.1 layout's base layers (name,
+     - A committed digest of the released grade's base layers (name,
        master, orientation, place and status of every instance, fill and
        spares included) is compared with the rebuilt grade before the ECO
        stage, which stops on a difference.

@@ -195,8 +195,8 @@ Power by corner
 
 For the chip's power budget, each level's power on the workload run at the
 kit's three corners, on its final layout with the parasitics extracted at
-that corner (``make power-corners``, from the layouts of commit
-``9cad438``; the record and the split by component and group are in
+that corner (``make power-corners``, on the layouts of release 1.6; the
+record and the split by component and group are in
 ``runs/power_corners.rst``). Voltage and temperature are as the Liberty
 files state them. Every figure is an estimate: the macro views are typical
 only, so each macro takes its typical Liberty power and the limits' power
@@ -213,47 +213,47 @@ activity comes from a run without cell delays, so glitches are left out.
      - Worst corner
      - Of it at FF: macros, clock tree (mW)
    * - Base revision, 850 MHz
-     - 93.39
-     - 98.05
-     - 104.52
+     - 93.71
+     - 98.47
+     - 105.14
      - FF
-     - 75.17, 6.80
+     - 75.18, 7.34
    * - ECO revision, 850 MHz
-     - 93.39
-     - 98.05
-     - 104.52
+     - 93.72
+     - 98.48
+     - 105.14
      - FF
-     - 75.17, 6.80
+     - 75.18, 7.34
    * - 1 GHz grade
-     - 109.81
-     - 115.29
-     - 123.01
+     - 109.54
+     - 114.94
+     - 122.58
      - FF
-     - 88.09, 8.38
+     - 88.13, 8.22
    * - Length-check revision, 1 GHz
-     - 109.82
-     - 115.30
-     - 123.02
+     - 109.55
+     - 114.95
+     - 122.59
      - FF
-     - 88.09, 8.38
+     - 88.13, 8.23
    * - Low-power revision, 850 MHz
-     - 59.34
-     - 62.36
-     - 66.70
+     - 59.44
+     - 62.51
+     - 66.88
      - FF
-     - 47.00, 4.20
+     - 47.01, 4.28
    * - Compact derivative, 850 MHz
-     - 59.67
-     - 62.77
-     - 67.19
+     - 59.58
+     - 62.64
+     - 67.04
      - FF
-     - 47.07, 4.42
+     - 47.05, 4.19
    * - 512-entry cache derivative, 850 MHz
-     - 62.20
-     - 65.31
-     - 69.79
+     - 62.08
+     - 65.17
+     - 69.64
      - FF
-     - 49.50, 4.58
+     - 49.48, 4.54
 
 The TT column equals each level's sign-off power figure. FF is the worst
 corner of every level: its higher supply raises switching and internal
@@ -345,11 +345,11 @@ changes:
 - The timing views, the clock insertion delay and the netlist are the
   grade's own. Balance the neighbours' clocks against the grade's
   insertion delay from its views: the mean ``clk`` arrival at the block's
-  registers is about 247 ps at SS, 186 ps at TT and 152 ps at FF
+  registers is about 258 ps at SS, 193 ps at TT and 157 ps at FF
   (``make grade-layout-clocks``).
 - Power is about 115 mW on the workload, by sign-off's power check with
   3.53 mW for each macro, against about 98 mW at 850 MHz. The block's own static
-  drop is 1.19% from its M7 pins, so the chip's grid keeps more of the 2.5%
+  drop is 1.24% from its M7 pins, so the chip's grid keeps more of the 2.5%
   than at 850 MHz.
 - Inside, the macros stand as released; the two index register files of
   the claim unit have denser M5 straps, and the grade carries spare cells
@@ -466,18 +466,19 @@ What the chip sees differently:
   clock tree, every cell's place and master, and the M5 to M7 wiring with
   the V4 to V6 vias are the grade's, as sign-off's frozen check reports them.
 - A respin from the grade's masks changes the M1 to M4 and V1 to V3 masks
-  only. The base layers must be those of release 1.1, which a digest of
-  every instance (``mtu/g1000_base_layers.digest``) pins down.
+  only. The base layers must be those of the released grade, which a
+  digest of every instance (``mtu/g1000_base_layers.digest``) pins down.
 - The timing views and netlist are the revision's own (``make
   mtu-handoff``). The new paths end at the header builder's slot clock
   gates and at ``job_dropped``, internal to the block, so no port budget
   changes; the slack and power figures are in ``runs/mtu_eco.rst``.
 
-Spares used and left: the compare uses 16 gates of cluster 9 (four NAND2,
-four NOR2, two AOI21, two OAI21, two INVx2, the AND2x2 and the OR2x2) and
-the OR of the state bits the OR2x2 of cluster 2, 17 in all. Left for later
-changes: one INVx2 and the flop of cluster 9, cluster 2 without its OR2x2,
-and the 14 other clusters whole, 271 cells with all 16 flops.
+Spares used and left: the compare and its inverted result use all 17 gates
+of cluster 7 (four NAND2, four NOR2, two AOI21, two OAI21, three INVx2, the
+AND2x2 and the OR2x2), and the OR and the NOR of the state bits the OR2x2
+and one NOR2 of cluster 2, 19 in all. Left for later changes: the flop of
+cluster 7, cluster 2 without its OR2x2 and one NOR2, and the 14 other
+clusters whole, 269 cells with all 16 flops.
 ``build/g1000_mtu/flow/spares_used.tsv`` lists the cells used, and
 ``make signoff`` checks that they drive their nets and that every other
 spare stays tied.
@@ -488,8 +489,8 @@ Low-power revision
 The low-power revision runs at 850 MHz with the ECO revision's function.
 Each macro clock pin sits behind a clock gate enabled by the macro's own
 enable, and 26 banks of registers (5,900 flops) sit behind clock gates
-enabled by their own load conditions. Sign-off reads 62.36 mW on the
-workload run, against 98.05 mW for the ECO revision and a goal of 78.0 mW
+enabled by their own load conditions. Sign-off reads 62.51 mW on the
+workload run, against 98.48 mW for the ECO revision and a goal of 78.0 mW
 (``runs/lp_layout.rst``). The macros' share rests on their typical-only
 views and on the 3 mW per macro that the limits add, so every power figure
 of the revision is an estimate, as for the other revisions.
@@ -501,9 +502,9 @@ What the chip sees differently:
   behaves as in the ECO revision in every cycle, in reset and after it.
 - A new layout inside the outline: macro places, grid and pin sides are
   the base floorplan's, the cells, tree and wiring are the revision's own.
-  The mean clock insertion delay at the registers is 304.0 ps at SS and
-  184.9 ps at FF (288.7 and 175.5 ps in the base), and the port registers
-  stay within the port budgets' skew (20.3 ps at SS on sign-off's check),
+  The mean clock insertion delay at the registers is 295.0 ps at SS and
+  178.1 ps at FF (264.3 and 163.5 ps in the base), and the port registers
+  stay within the port budgets' skew (29.5 ps at SS on sign-off's check),
   so use the revision's own timing views (``make lp-handoff``).
 - Lower current: static IR drop is 0.92% on VDD and 0.84% on VSS with the
   limits' 3 mW per macro, against 2.21% for the base.
@@ -603,11 +604,11 @@ What the chip sees differently from the low-power revision:
   with M8 and M9 free for the chip's grid. The supply pins are the M7
   straps, as in the other levels.
 - The same function and timing budgets at every port. The mean clock
-  insertion delay at the registers is 276.0 ps at SS and 171.3 ps at FF
-  (low-power revision 304.0 and 184.9 ps), so use the derivative's own
+  insertion delay at the registers is 297.3 ps at SS and 186.4 ps at FF
+  (low-power revision 295.0 and 178.1 ps), so use the derivative's own
   timing views (``make rect-handoff``).
-- Power and current: 62.77 mW on the workload run (low-power revision
-  62.36 mW), and a static IR drop of 1.10% on VDD and 1.08% on VSS with
+- Power and current: 62.64 mW on the workload run (low-power revision
+  62.51 mW), and a static IR drop of 1.10% on VDD and 1.08% on VSS with
   the limits' 3 mW per macro, worst at the claim unit's index files. Both
   rest on typical-only macro views and are estimates. The power density
   is about 29% above the low-power revision's, so plan the chip's bumps
@@ -678,11 +679,11 @@ What the chip sees differently from the low-power revision:
 - A new layout inside the outline, with 14 macros: the receive context
   stands 2.16 um lower and the north-west band holds two tags, two
   256x256 entry macros and the send context (``runs/ah512_layout.rst``).
-  The mean clock insertion delay at the registers is 334.4 ps at SS and
-  204.7 ps at FF (low-power revision 304.0 and 184.9 ps), so use the
+  The mean clock insertion delay at the registers is 308.5 ps at SS and
+  186.9 ps at FF (low-power revision 295.0 and 178.1 ps), so use the
   derivative's own timing views (``make ah512-handoff``).
-- Power and current: 65.31 mW on the workload run (low-power revision
-  62.36 mW, goal 78.0 mW), and a static IR drop of 0.92% on VDD and 0.84%
+- Power and current: 65.17 mW on the workload run (low-power revision
+  62.51 mW, goal 78.0 mW), and a static IR drop of 0.92% on VDD and 0.84%
   on VSS with the limits' 3 mW per macro, worst at the claim unit's index
   files, as in the low-power revision. Both rest on typical-only macro
   views and are estimates.

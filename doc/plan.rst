@@ -717,9 +717,9 @@ Metal-only ECO: work request length check
 
 A work request above the 4 KB MTU leaves the 1 GHz grade as a malformed
 packet, so the grade gets a length check as a metal-only ECO of its routed
-layout. The base layers of the grade are frozen from release 1.1 on, so the
-check rewires spare cells, and a respin changes at most the M1 to M4 and V1
-to V3 masks. The 850 MHz revisions carry no spares and stay without the
+layout. The base layers of the grade are frozen as released, so the check
+rewires spare cells, and a respin changes at most the M1 to M4 and V1 to V3
+masks. The 850 MHz revisions carry no spares and stay without the
 check.
 
 Function
@@ -746,14 +746,17 @@ Netlist change
 
 In the grade's netlist the push cone (the slot clock gates' enables, the
 write pointer and the count) and the drop cone (the ``job_dropped``
-register) share the two inverted state bits, and each bit has one reader
-in each cone: the OR3 that makes push's complement and the OA211 that makes
-the ``job_dropped`` input (``runs/mtu_survey.rst``). The change gives each
-reader the length result on one state input and the OR of both inverted
-state bits on the other, which turns both cones into the new push and drop
-at once and touches no gate in them.
+register) each read both state bits once. Drop's OA211 reads the inverted
+bits straight from the registers' QN outputs, and push's AND3 reads the true
+bits through an inverter on each QN, which also feeds the state registers'
+own hold logic. The change gives drop's reader the length result and the OR
+of both inverted state bits in place of the two bits, and push's reader the
+inverted length result and the NOR of both inverted bits, which turns both
+cones into the new push and drop at once and touches no other gate in them.
+``flow/mtu_eco.tcl`` finds both kinds of reader and stops unless each reads
+both bits once.
 
-The compare of the 16 bits needs 15 two-input merges. Cluster 9, the
+The compare of the 16 bits needs 15 two-input merges. Cluster 7, the
 nearest to the length registers, holds 4 NAND2, 4 NOR2, 3 INVx2, 2 AOI21,
 2 OAI21, one AND2x2 and one OR2x2, whose 14 gates of two or more inputs give
 15 merges if one OAI21 takes both the AND of bit 12 with the low bits and
@@ -761,24 +764,26 @@ the OR with bits 13 and 14. The registers have only QN outputs, so every
 bit arrives inverted: NANDs take pairs of bits, NORs pairs of NAND outputs,
 the two AOI21 and the other OAI21 serve as NANDs with one input left on the
 cluster's tie net, and one INVx2 turns a zero test back. The OR2x2 adds
-bit 15 and drives the result to the readers. This takes 16 of cluster 9's
-17 gates. The OR of the state bits, the 16th merge, goes to the OR2x2 of
-cluster 2, the next nearest to the readers; its path starts beside the
-readers and has some 400 ps to spare.
+bit 15 and drives the result to drop's reader, and the third INVx2 inverts
+it beside the compare for push's reader, so push's path takes no detour.
+This takes 17 of cluster 7's 17 gates. The OR and the NOR of the state
+bits go to the OR2x2 and a NOR2 of cluster 2, the next nearest to the
+readers, whose paths start beside the readers and have time to spare.
 
 Budgets
 -------
 
-The slot clock gates are clocked from the tree's first leaf level, about
-145 ps before the length registers, and the OR3, its inverter and an AND3
-lie between the reader and the gate's enable, so the enables close first.
+The slot count and the slot clock gates' enables end the new paths, behind
+push's AND3 and the gates after it, so they close first; the enables are
+clocked from the tree's first leaf level, ahead of the length registers.
 Each length register drives its branch of about 100 um (13 to 19 fF on
 sign-off's extraction) with no buffer; an x1 flop reaches the 320 ps
 transition limit near 23 fF at SS, but the branches' resistance brings the
 far end closer to it, so the branches are routed at twice the spacing on
-M2 to M4. The new nets lie on M2 to M4, the two state nets are routed again
-there as they lay before, and every other wire is held. ``runs/mtu_eco.rst``
-gives the slack, transition and layers as built.
+M2 to M4. The new nets lie on M2 to M4, the four state nets that gain or
+lose a reader (both bits, inverted and true) are routed again there as they
+lay before, and every other wire is held. ``runs/mtu_eco.rst`` and
+``runs/rtl_mends.rst`` give the slack, transition and layers as built.
 
 Low-power revision at 850 MHz
 =============================
@@ -1192,4 +1197,7 @@ beats per 1,000 cycles on each stream over a window of at least 5,000 cycles,
 with unicast packets of random length from 256 B to 4 KB on RX, work requests
 that all hit on TX, sources always valid and sinks always ready. Both must be
 at least 990. Any RTL restructuring must keep the port trace of the full
-testbench equal, cycle for cycle, to that of the first freeze candidate.
+testbench equal, cycle for cycle, to that of the first freeze candidate. The
+functional mends to the writer, replicator and ring node change three runs'
+traces, which ``make check-trace-base`` holds to their listed first
+differences.

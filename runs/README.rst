@@ -357,7 +357,7 @@ of cells and taps (design review finding 15 of the grade's review).
      - as release 1.5
    * - Payload buffer free point on the alternating run, testbench with a
        bound probe (``buffer_free_latency.rst``)
-     - ``e36350c``
+     - ``e36350c``, again on ``54c4dbb``
      - RTL simulation, buffer freed 12 cycles and first replica's last DMA
        beat taken 16 cycles after a packet's last RX beat, for 10 and 130
        beats
@@ -366,6 +366,28 @@ of cells and taps (design review finding 15 of the grade's review).
      - not run
      - not run
      - not run
+   * - Seven levels laid out again with the RTL mends, record runs from a
+       clean clone (``rtl_mends.rst``)
+     - ``28f44ed`` (base, grade, compact), ``cd1ef2a`` (low power,
+       512-entry, length check), ``9f203c0`` (ECO)
+     - all seven routed, GDS, SIGNOFF PASS, figures recorded in ``1a03448``
+     - +138.4 base, +125.6 ECO, +89.7 grade, +44.6 length check, +75.3 low
+       power, +135.8 compact, +81.8 512-entry
+     - 0
+     - +4.1, +4.1, +5.0, +5.2, +5.3, +1.3, +2.6
+     - 7,968.0 (48.78%) base, 7,978.2 (48.80%) grade, 7,054.4 (46.90%) low
+       power, 7,039.1 (59.95%) compact, 7,059.0 (53.34%) 512-entry
+     - 8,469.1 base, 8,463.5 grade, 7,913.0 low power, 7,889.5 compact,
+       7,881.4 512-entry
+   * - Release run 1.6 of all seven levels from a clean checkout
+       (``signoff_release_1_6.rst``)
+     - ``1a03448``
+     - all seven levels routed, GDS, SIGNOFF PASS at the release bars
+     - as the record runs
+     - 0
+     - as the record runs
+     - as the record runs
+     - as the record runs
 
 The claim loop is traced through its registers by ``flow/claim_loop.tcl``.
 Its worst setup slack, before and after each restructuring of the claim
@@ -410,3 +432,13 @@ unit:
      - +162.8
    * - 512-entry cache derivative, sign-off's extraction (commit ``697be41``)
      - +147.6
+   * - Release 1.6, after the RTL mends, sign-off's extraction: base and ECO
+     - +153.3
+   * - Release 1.6: 1 GHz grade and its length check
+     - +96.8
+   * - Release 1.6: low-power revision
+     - +91.1
+   * - Release 1.6: compact derivative
+     - +141.1
+   * - Release 1.6: 512-entry cache derivative
+     - +138.9

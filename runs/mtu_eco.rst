@@ -9,6 +9,10 @@ figures below come from the whole sign-off run with ``--record`` on the
 layout of commit ``d031d62`` (SIGNOFF PASS), unless a line names the flow's
 own extraction.
 
+This record is of the change on the grade of release 1.1 to 1.5. Since
+release 1.6 the grade is laid out with the RTL mends, and the change on it
+uses 19 spare cells; ``rtl_mends.rst`` records that form.
+
 How it is built
 ---------------
 

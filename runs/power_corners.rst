@@ -429,3 +429,28 @@ What was not run
   and the same view is read at every corner, with the limits' power added.
 - Glitch power: the activity comes from a run without cell delays.
 - Power in the ``shift`` mode, and IR drop at the SS and FF power.
+
+Release 1.6 layouts
+-------------------
+
+After the RTL mends every level was laid out again, and ``make
+power-corners-LEVEL`` ran on each record run's layout and sign-off folder
+(clean clone, commits ``28f44ed`` to ``9f203c0``, ``runs/rtl_mends.rst``).
+Every TT total equals that run's ``power_mw`` and the recorded figure to
+0.0001 mW, and FF stays the worst corner of every level. The release 1.6
+run rebuilt the same final DEFs (digests in ``signoff_release_1_6.rst``).
+
+.. code-block:: text
+
+   level                  SS (mW)   TT (mW)   FF (mW)   FF macros, clock tree   DEF sha256 (16)
+   rotorua_ude             93.71     98.47    105.14    75.18, 7.34             e4ccc4a7d61f061e
+   rotorua_ude_eco         93.72     98.48    105.14    75.18, 7.34             dc8badb8e6ab8cee
+   rotorua_ude_1000       109.54    114.94    122.58    88.13, 8.22             b763741da6145b84
+   rotorua_ude_1000_mtu   109.55    114.95    122.59    88.13, 8.23             40614b6542167a44
+   rotorua_ude_lp          59.44     62.51     66.88    47.01, 4.28             73716b7f208225ca
+   rotorua_ude_rect        59.58     62.64     67.04    47.05, 4.19             4518ad157a06e4a3
+   rotorua_ude_ah512       62.08     65.17     69.64    49.48, 4.54             83efbb1df37a415a
+
+The split by component and group is in each level's summary
+(``build/power_corners/LEVEL/summary.json``); the table above is read from
+those summaries.
