@@ -20,24 +20,26 @@ NIC that serves twice as many UD destinations.
 
 ![Floorplan of the routed block, routing hidden](runs/floorplan.png)
 
-**Status: release 1.5.** Seven levels are signed off: in the fixed L
-outline, the base revision and the functional ECO (block-multicast-loopback)
-at 850 MHz, the 1 GHz speed grade, the grade's length-check revision, the
-low-power revision at 850 MHz and the derivative with a 512-entry
-address-handle cache; and in its own 195.21 x 194.94 um rectangle, the
-compact derivative. One `make -j2 signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of commit `2553c02` built all seven and gave SIGNOFF PASS at
-the release bars for each, with the project's own checks passing on every
-final layout, in 215 minutes (`runs/signoff_release_1_5.rst`). The figures
-below come from that run; the `record` check passed on each level, so they
-equal the recorded figures named in each level's run notes.
-
-Since release 1.5 no RTL, setting or layout has changed. Each level's power
-at SS, TT and FF, for the chip's budget, comes from `make power-corners` at
-commit `9cad438` on the seven final layouts rebuilt from `5e36a7e`, whose
-TT totals equal the recorded sign-off figures (`runs/power_corners.rst`,
-and the integration notes' table); FF is every level's worst corner.
-`make ci` passes alone in 445 s on a clean clone of `ea5ab64`.
+**Status: release 1.6.** Seven levels are signed off with three mends of
+the RTL that every level shares: in the fixed L outline, the base revision
+and the functional ECO (block-multicast-loopback) at 850 MHz, the 1 GHz
+speed grade, the grade's length-check revision, the low-power revision at
+850 MHz and the derivative with a 512-entry address-handle cache; and in
+its own 195.21 x 194.94 um rectangle, the compact derivative. The mends
+(`runs/rtl_mends.rst`) give a replica that claims in the cycle after its
+packet's length verdict that verdict, keep a core reset of any width from
+running the last ring access again, and count unknown-group packets with a
+wrong stream length as UNKNOWN_GROUP only. Every level was laid out again,
+the ECO and the length check again as changes of the new base and grade.
+One `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit `1a03448` built all seven and gave SIGNOFF PASS at the release bars
+for each, with the project's own checks passing on every final layout, in
+84 minutes (`runs/signoff_release_1_6.rst`). The figures below come
+from that run; the `record` check passed on each level, so they equal the
+figures that the record runs wrote (same record). Each level's power at
+SS, TT and FF comes from `make power-corners` on the record runs' layouts,
+which the release run rebuilt byte for byte (`runs/power_corners.rst`).
+`make ci` passes alone in 580 s on a clean clone of `0fb8968`.
 
 Releases are named by commit; the repository carries no tags.
 
@@ -49,39 +51,40 @@ Releases are named by commit; the repository carries no tags.
 | 1.3 (adds the low-power revision) | `b04be58` | release run on a clean checkout of `b04be58` (`runs/signoff_release_1_3.rst`) |
 | 1.4 (adds the compact derivative) | `6d6d372` | release run on a clean checkout of `6d6d372` (`runs/signoff_release_1_4.rst`) |
 | 1.5 (adds the 512-entry cache derivative) | `2553c02` | release run on a clean checkout of `2553c02` (`runs/signoff_release_1_5.rst`) |
+| 1.6 (three RTL mends, every level laid out again) | `1a03448` | release run on a clean checkout of `1a03448` (`runs/signoff_release_1_6.rst`) |
 
 ## Targets and results
 
-The ECO revision is the base layout with 39 cells added and one removed
-(`runs/eco.rst`). The 1 GHz grade is the ECO revision's function,
+The ECO revision is the base layout with 54 cells added and one removed
+(`runs/eco.rst`, `runs/rtl_mends.rst`). The 1 GHz grade is the ECO revision's function,
 synthesized and laid out afresh at 1.000 ns in the released outline, with
 the released pins and pin order (`runs/g1000_layout.rst`). The length-check
-revision is the grade's routed layout with 17 spare cells rewired and no
-cell added, moved or resized (`runs/mtu_eco.rst`). Slack figures
+revision is the grade's routed layout with 19 spare cells rewired and no
+cell added, moved or resized (`runs/mtu_eco.rst`, `runs/rtl_mends.rst`). Slack figures
 are sign-off's, at SS for setup and FF for hold, with extracted parasitics
 and 5% OCV. Where the grade's target differs, the cell says so.
 
 | Target | Specification | Base revision | ECO revision | 1 GHz grade | Length check (1 GHz) | Low power (850 MHz) | Compact derivative (850 MHz, rectangle) | 512-entry cache (850 MHz, L) |
 |---|---|---|---|---|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns); the grade 1 GHz (1.000 ns); SS, 5% OCV, 35 ps uncertainty | setup slack +117.6 ps (func), +757.5 ps (shift) | +117.8 ps (func), +736.3 ps (shift) | +89.9 ps (func), +552.1 ps (shift) | +90.4 ps (func), +552.1 ps (shift) | +127.4 ps (func), +760.4 ps (shift) | +49.0 ps (func), +692.7 ps (shift) | +111.0 ps (func), +760.6 ps (shift) |
-| Port budgets | 470 to 640 ps at 850 MHz; the grade's shares of 1 ns (40.0%, 50.2%, 54.5%, 45.1%) | met | met | met; worst port path `wr_valid` +89.9 ps | met; worst `wr_valid` +90.4 ps | met; port register skew 20.3 ps at SS | met; port register skew 24.6 ps at SS; `tx_tdata` to the pin +197.8 ps of 470 ps | met; port register skew 17.4 ps at SS; `tx_tdata` to the pin +216.8 ps of 470 ps |
-| Hold, FF and SS | >= 0 with 8 ps uncertainty | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +30.0 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +5.8 ps at FF, +21.1 ps at SS | +6.8 ps at FF, +18.3 ps at SS | +4.7 ps at FF, +23.9 ps at SS | +4.2 ps at FF, +23.4 ps at SS |
+| Core clock | 850 MHz (1.176 ns); the grade 1 GHz (1.000 ns); SS, 5% OCV, 35 ps uncertainty | setup slack +138.4 ps (func), +771.3 ps (shift) | +125.6 ps (func), +771.3 ps (shift) | +89.7 ps (func), +537.0 ps (shift) | +44.6 ps (func), +537.0 ps (shift) | +75.3 ps (func), +778.4 ps (shift) | +135.8 ps (func), +756.6 ps (shift) | +81.8 ps (func), +738.1 ps (shift) |
+| Port budgets | 470 to 640 ps at 850 MHz; the grade's shares of 1 ns (40.0%, 50.2%, 54.5%, 45.1%) | met; port register skew 10.3 ps at SS | met; 10.3 ps | met; worst port path `dma_ready` +89.7 ps, skew 13.3 ps | met; skew 13.3 ps | met; port register skew 29.5 ps at SS | met; port register skew 21.8 ps at SS; `tx_tdata` to the pin +211.7 ps of 470 ps | met; port register skew 19.8 ps at SS; `tx_tdata` to the pin +214.4 ps of 470 ps |
+| Hold, FF and SS | >= 0 with 8 ps uncertainty | +4.1 ps at FF, +25.2 ps at SS | +4.1 ps at FF, +25.1 ps at SS | +5.0 ps at FF, +24.5 ps at SS | +5.2 ps at FF, +24.5 ps at SS | +5.3 ps at FF, +29.4 ps at SS | +1.3 ps at FF, +15.6 ps at SS | +2.6 ps at FF, +20.3 ps at SS |
 | RX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
 | TX throughput | >= 990 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
-| Address-handle hit | <= 7 cycles accept to first header beat | 5 (asserted on every hit) | 5 | 5 | 5 | 5 | 5; header stages +134.4, +719.4 and +197.8 ps | 5 (512 entries in two banks); macro read to job register +606.4 ps, header stages +152.4, +757.2 and +216.8 ps |
+| Address-handle hit | <= 7 cycles accept to first header beat | 5 (asserted on every hit) | 5 | 5 | 5 | 5 | 5; header stages +313.9, +733.4 and +211.7 ps | 5 (512 entries in two banks); macro read to job register +600.7 ps, header stages +172.3, +762.4 and +214.4 ps |
 | Fixed outline | 250.614 x 224.1 um, `die_area_um2` <= 56,163 | 56,162.6 um2 | 56,162.6 um2 (frozen: outline, pins, pin order, clock tree, placement) | 56,162.6 um2 (frozen: outline, pins, pin order) | 56,162.6 um2 (frozen: base layers, clock tree, pins, pin order, outline, M5 to M7 and V4 to V6) | 56,162.6 um2 (frozen: outline, pins, pin order) | own rectangle: 195.21 x 194.94 um, 38,054.2 um2 (goal `die_area_um2` <= 38,100), aspect 1.0014 (1 to 1.25) | 56,162.6 um2 (frozen: outline, pins, pin order) |
-| Starting utilization | 48% of the L core (floorplan check: 48% +/- 1% at global placement) | 48.81% at global placement | as base | 48.78% (7,968.7 um2 of cells and taps) | as grade (no cell added) | 46.92% (7,066.6 um2 of cells and taps), below the band and listed: gating removed the banks' multiplexers | 59.94% at global placement (7,036.6 um2 of cells and taps; band 60% +/- 1%) | 53.36% at global placement (7,070.4 um2 of cells and taps, 18,902.0 um2 of 14 macros; the plan's 53.4% +/- 1%) |
-| SLVT share | <= 28% of cells | 0% | 0% | 2.20% | 2.20% | 0% | 0% | 0% |
+| Starting utilization | 48% of the L core (floorplan check: 48% +/- 1% at global placement) | 48.78% at global placement (7,968.0 um2 of cells and taps) | as base | 48.80% (7,978.2 um2 of cells and taps) | as grade (no cell added) | 46.90% (7,054.4 um2 of cells and taps), below the band and listed: gating removed the banks' multiplexers | 59.95% at global placement (7,039.1 um2 of cells and taps; band 60% +/- 1%) | 53.34% at global placement (7,059.0 um2 of cells and taps, 18,902.0 um2 of 14 macros; the plan's 53.4% +/- 1%) |
+| SLVT share | <= 28% of cells | 0% | 0% | 2.00% | 2.00% | 0% | 0% | 0% |
 | Routing layers | M1 to M7 | M1 to M7, no router violation, no DRC marker in the judged rules | same | same | same; the change on M2 to M4 | same | same | same |
-| Static IR drop | <= 2.5% per rail; 3 mW per macro, the grade 3.53 mW at 1 GHz activity | 2.21% (estimate: typical-only macro views) | 2.21% | 1.19% VDD, 1.08% VSS (2.60% on the released grid) | 1.19% VDD, 1.08% VSS | 0.92% VDD, 0.84% VSS | 1.10% VDD, 1.08% VSS | 0.92% VDD, 0.84% VSS |
-| Power on the workload run | recorded; the low-power revision at most 78.0 mW | 98.05 mW (estimate, as above) | 98.05 mW | 115.29 mW | 115.30 mW | 62.36 mW (goal at most 78.0 mW; estimate, typical-only macro views) | 62.77 mW (goal at most 78.0 mW; estimate) | 65.31 mW (goal at most 78.0 mW; estimate) |
-| Power at SS / TT / FF | for the chip's budget; not a sign-off figure (`make power-corners`, layouts of `5e36a7e`) | 93.39 / 98.05 / 104.52 mW, worst FF (estimates: typical-only macro views at every corner) | 93.39 / 98.05 / 104.52 mW | 109.81 / 115.29 / 123.01 mW | 109.82 / 115.30 / 123.02 mW | 59.34 / 62.36 / 66.70 mW | 59.67 / 62.77 / 67.19 mW | 62.20 / 65.31 / 69.79 mW |
-| Cells | about 50,000 (bar 100,000) | 41,718 synthesized, 52,945 placed with taps, fill, scan, tree and repair | 52,983 placed | 41,059 synthesized, 288 spare cells | 41,067 synthesized from its RTL (sign-off's `equiv` reference); layout: the grade's cells, 17 spares rewired | 32,679 synthesized, 47,503 placed; 44 clock gates, 7,037 gated flops, 288 spare cells | 32,679 synthesized (the low-power netlist), 47,300 placed; 44 clock gates, 288 spare cells | 32,672 synthesized, 14 macros; 45 clock gates, 288 spare cells |
-| Scan | shift through all 16 chains | 16 chains, 12,515 flops (own check) | same | same | same | same | same | 16 chains, 12,516 flops (own check) |
+| Static IR drop | <= 2.5% per rail; 3 mW per macro, the grade 3.53 mW at 1 GHz activity | 2.21% VDD, 2.02% VSS (estimate: typical-only macro views) | 2.21%, 2.02% | 1.24% VDD, 1.08% VSS | 1.24% VDD, 1.08% VSS | 0.92% VDD, 0.84% VSS | 1.10% VDD, 1.08% VSS | 0.92% VDD, 0.84% VSS |
+| Power on the workload run | recorded; the low-power revision at most 78.0 mW | 98.47 mW (estimate, as above) | 98.48 mW | 114.94 mW | 114.95 mW | 62.51 mW (goal at most 78.0 mW; estimate, typical-only macro views) | 62.64 mW (goal at most 78.0 mW; estimate) | 65.17 mW (goal at most 78.0 mW; estimate) |
+| Power at SS / TT / FF | for the chip's budget; not a sign-off figure (`make power-corners`) | 93.71 / 98.47 / 105.14 mW, worst FF (estimates: typical-only macro views at every corner) | 93.72 / 98.48 / 105.14 mW | 109.54 / 114.94 / 122.58 mW | 109.55 / 114.95 / 122.59 mW | 59.44 / 62.51 / 66.88 mW | 59.58 / 62.64 / 67.04 mW | 62.08 / 65.17 / 69.64 mW |
+| Cells | about 50,000 (bar 100,000) | 40,945 synthesized, 52,608 placed with taps, fill, scan, tree and repair | 52,661 placed | 41,353 synthesized, 288 spare cells | 41,181 synthesized from its RTL (sign-off's `equiv` reference); layout: the grade's cells, 19 spares rewired | 32,711 synthesized, 47,518 placed; 288 spare cells | 32,711 synthesized (the low-power netlist), 47,258 placed; 288 spare cells | 32,091 synthesized, 46,821 placed, 14 macros; 288 spare cells |
+| Scan | shift through all 16 chains | 16 chains, 12,530 flops (own check) | same | same | same | same | same | 16 chains, 12,531 flops (own check) |
 | Equivalence | layout netlist equal to its RTL | sign-off `equiv` and `rtl` | also `make equivalence-eco` in two steps; the direct proof ended undecided | sign-off `equiv` and `rtl`, and `make grade-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make mtu-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make lp-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make rect-equivalence-final` (EQUIVALENT) | sign-off `equiv` and `rtl`, and `make ah512-equivalence-final` (EQUIVALENT) |
-| ECO disturbance | <= 200 cells added or moved | | 39 added, 0 moved (0 resized, 1 removed, 96 nets rerouted) | | 0 added, 0 moved, 0 removed, 0 resized, 37 nets rerouted | | | |
-| Claim loop | one cycle; recorded before and after each change | +132.2 ps on sign-off's extraction (`doc/claim_loop.rst`) | +132.3 ps | -43.7 ps on the released layout at 1 GHz, +130.6 ps in the grade | +130.6 ps | +146.3 ps | +99.6 ps | +147.6 ps, receive context 2.16 um lower |
-| Spare cells | about 1% of the logic, for metal-only changes | | | 288 in 16 clusters (`doc/integration.rst`) | 17 used (16 in cluster 9, 1 in cluster 2), 271 left | 288 in 16 clusters, none used | 288 in 16 clusters, none used | 288 in 16 clusters, none used |
+| ECO disturbance | <= 200 cells added or moved |  | 54 added, 0 moved (0 resized, 1 removed, 119 nets rerouted) |  | 0 added, 0 moved, 0 removed, 0 resized, 41 nets rerouted |  |  |  |
+| Claim loop | one cycle; recorded before and after each change | +153.3 ps on sign-off's extraction, +132.2 ps before the RTL mends (`doc/claim_loop.rst`) | +153.3 ps (+132.3 ps before) | +96.8 ps (+130.6 ps before) | +96.8 ps (+130.6 ps before) | +91.1 ps (+146.3 ps before) | +141.1 ps (+99.6 ps before) | +138.9 ps (+147.6 ps before) |
+| Spare cells | about 1% of the logic, for metal-only changes |  |  | 288 in 16 clusters (`doc/integration.rst`) | 19 used (17 in cluster 7, 2 in cluster 2), 269 left | 288 in 16 clusters, none used | 288 in 16 clusters, none used | 288 in 16 clusters, none used |
 | Testbench | coverage and mutants | 12 runs, 99.8% of lines, 99.8% of branches, 29 of 30 and 18 of 20 mutants | same runs with the ECO's loopback checks, same figures | the ECO revision's testbench, same figures | the grade's testbench with the length checks (`mtu/tb.patch`), 99.8% of lines and branches, 29 of 30 and 18 of 20 mutants, 4 planted faults caught | the ECO revision's testbench, 99.8% of lines and branches, 28 of 30 and 18 of 20 mutants; 6 planted faults caught by the testbench, the port trace or the crossing testbench | the low-power revision's testbench on the derivative's copy of the sources: 99.8% of lines and branches, 28 of 30 and 18 of 20 mutants; the copy equals the low-power sources file for file | the low-power testbench with a 512-entry model and two-bank checks (`ah512/tb.patch`): 12 runs, 28 of 30 and 18 of 20 mutants, 8 planted faults caught; port trace against the low-power RTL up to the first differing lookup |
 
 ## Using the repository
@@ -110,12 +113,13 @@ revision), `rotorua_ude_rect.toml` (the compact derivative) and
 | `make signoff` | All seven levels from a clean checkout: the seven whole sign-off runs, equivalence of the ECO, grade, length-check, low-power and both derivatives' layouts, the length check's, the low-power revision's and the 512-entry derivative's port traces, macro enable counts and the macro shift check, and the own checks on every final layout (`SIGNOFF_FLAGS=--release` for the release bars). `make -j2 signoff` runs two levels side by side, each level's steps in turn (three sign-off runs at once need more than 47 GB) |
 | `make ah512-handoff` | The derivative with a 512-entry cache from its own copy of the sources (`ah512/` patches), with the same views in `build/ah512/flow/`; `make ah512-TARGET` runs any target for it, and `make ah512-layout-stage-report REPORT_STAGE=3_place` (or `5_1_grt`, `6_final`) prints a stage's worst paths, congestion and header stage slacks |
 | `make check-trace-ah512`, `make check-macro-shift-ah512` | The 512-entry RTL traced against the low-power RTL in every run up to the first lookup whose outcome differs between 256 and 512 entries, and no macro enabled while `scan_en` is high, each with its fault target |
-| `make checks` | Scan shift through every chain, unknowns after reset, SLVT share, port traces against the freeze candidate and of the ECO revision against the base |
-| `make check-trace-lp`, `make check-trace-lp-crossing` | The low-power RTL traced against the ECO revision's in every run of the testbench and of the crossing testbench (`tests/crossing`) |
+| `make checks` | Scan shift through every chain, unknowns after reset, SLVT share, port traces against the freeze candidate (with the listed differences of the RTL mends, and a fault case that leaves one out) and of the ECO revision against the base |
+| `make check-trace-lp`, `make check-trace-lp-crossing` | The low-power RTL traced against the ECO revision's in every run of the testbench and of the crossing testbench (`tests/crossing`); `make check-trace-lp-crossing-fault` leaves out the owed core reset, which the crossing testbench must see |
 | `make check-macro-enables-lp`, `make check-macro-pins-read-held` | Each macro port's enabled cycles in every run of the low-power testbench, held to the accesses that the run's traffic at the ports needs, and the proof that the unseen read-select mutant leaves every payload macro pin unchanged (`runs/mutants.rst`) |
 | `make power-corners` | Each level's power at SS, TT and FF on the final layout and sign-off run that `make signoff` leaves, by component and by group, with the TT total held to the run's `power_mw` (`runs/power_corners.rst`); `make power-corners-LEVEL` runs one level (`base`, `eco`, `g1000`, `g1000_mtu`, `lp`, `rect`, `ah512`), and `make power-corners-fault` and `make power-corners-fault-runs` plant its faults |
+| `make check-buffer-free`, `make check-buffer-free-fault` | The payload buffer's free point on the alternating run, from a probe bound into the block, against the edge at which the packet two places later takes the buffer, and its fault case; outside CI (`runs/buffer_free_latency.rst`) |
 | `make power-survey` | Sign-off's power of a layout by macro and unit, the RTL's registers by class and the enables of the workload run (`runs/lp_survey.rst`) |
-| `make check-trace-mtu`, `make check-base-digest` | The length-check RTL traced against the grade's in every run up to its first request above 4,096 bytes, and the grade's layout held to the release 1.1 digest of its base layers |
+| `make check-trace-mtu`, `make check-base-digest` | The length-check RTL traced against the grade's in every run up to its first request above 4,096 bytes, and the grade's layout held to the committed digest of its base layers |
 | `make closure-report` | Worst paths, electrical margins and the claim loop on a sign-off run's parasitics |
 | `make picture`, `make grade-picture`, `make mtu-picture`, `make rect-picture` | The floorplan picture above, the grade's with its spare cells (`runs/floorplan_g1000.png`), the length-check revision's with the spares it used (`runs/floorplan_g1000_mtu.png`), and the derivative's with its clock gates (`runs/floorplan_rect.png`); `make rect-picture-placed` draws the derivative's placement with the congested gcells (`runs/rect_floorplan_gp.png`); `make ah512-picture` and `make ah512-picture-placed` draw the 512-entry derivative (`runs/floorplan_ah512.png`, `runs/ah512_floorplan_gp.png`) |
 | `make model` | The Murphi models of the buffer-claim protocol, outside CI (needs the Debian package `rumur`) |
@@ -149,6 +153,7 @@ folder, a bare environment and an empty `build/`, through `.ci/run`:
 | `6d9caa5` (as `2553c02`, with the times printed) | 4 | 530 s | 3 s | 110 s | 260 s | 238 s | 211 s | 174 s | 241 s, after waiting 174 s for a slot |
 | `5e36a7e` | 5 | 378 s | 2 s | 103 s | 269 s | 251 s | 231 s | 182 s | 271 s |
 | `ea5ab64` (the power corners' records; later commits change the README and a script's comments only) | 5 | 445 s | 4 s | 136 s | 303 s | 279 s | 258 s | 201 s | 300 s |
+| `0fb8968` (release 1.6; the later commit changes the README only) | 5 | 580 s | 4 s | 153 s | 416 s | 397 s | 355 s | 290 s | 416 s |
 
 Four at a time, the 512-entry part waited for the first part to end and
 ended last; free memory never fell below 36 GB, and the cores were 43%
@@ -160,15 +165,27 @@ parts at a time already. `ea5ab64` runs the recipe of `5e36a7e` with the
 power script's input fault cases (1 s) added; each part took 10% to 13%
 longer and the mutants check 32% longer than on `5e36a7e`, with nothing
 else running, the cores 59% busy and at least 34 GB free, so the runs on
-this machine spread by that much. Earlier figures, on earlier commits:
+this machine spread by that much. `0fb8968` takes 135 s more than
+`ea5ab64`: every part rebuilds the levels' new netlists, and the parts gain
+the port trace's, crossing testbench's and floorplan listing's fault cases.
+Earlier figures, on earlier commits:
 867 s alone on `ae82af2`, and 1,693 s on `2553c02` beside the release run.
 
-## RTL freeze and the ECO
+## RTL freeze, mends and the ECO
 
-The RTL is frozen. The first freeze candidate is commit
+The RTL is frozen, apart from three mends of faults found after the
+freeze: a replica that claimed in the cycle after its packet's length
+verdict lost that verdict (writer), a core reset of under two ring cycles
+ran the last ring access to the core again (ring node), and unknown-group
+packets with a wrong stream length were counted under LENGTH (replicator).
+`runs/rtl_mends.rst` gives each fault, its mend and the checks of the
+`drops` and `core_reset` runs that fail without it on every level. The
+first freeze candidate is commit
 `9c1ae694f62540b131596b230b3b201281468aa2`, and `make check-trace` runs every
-testbench run on the current RTL and on that commit's RTL and fails at the
-first cycle where a port differs. The outline is 250.614 x 224.1 um with the
+testbench run on the current RTL and on that commit's RTL. Nine runs match
+in every cycle, and the three that the mends change (`drops`, `core_reset`
+and `send_limits`) must differ first exactly at the cycle and port listed
+in `tests/cases/trace_freeze_differences.tsv`. The outline is 250.614 x 224.1 um with the
 notch from x = 167.076 um and y = 134.46 um to the north-east corner, a die
 of 56,162.6 um2 and an L core of 48,674.3 um2, fixed in the limits as
 `die_area_um2` at most 56,163 um2.
@@ -210,16 +227,18 @@ is dropped, and counts it in 0x011A (interface specification, Work
 requests). The grade's base layers are frozen, so the revision is a
 metal-only ECO of the grade's routed layout: its RTL and testbench changes
 are patches in `mtu/`, applied after the ECO's to a copy in
-`build/g1000_mtu/source/`, and `flow/mtu_eco.tcl` rewires 17 spare cells, 16
-in the cluster nearest the job stage's length registers and one beside the
+`build/g1000_mtu/source/`, and `flow/mtu_eco.tcl` rewires 19 spare cells, 17
+in the cluster nearest the job stage's length registers and 2 beside the
 header builder, and routes the change on M2 to M4 with every other wire
-held. The header builder's two readers of the send context's state take the
-length result and the OR of the state bits in place of the two state bits,
-so push and drop change together. Before the stage runs, the grade's
-rebuilt layout is held to a committed digest of the release 1.1 layout's
-base layers (`mtu/g1000_base_layers.digest`). `runs/mtu_survey.rst` records
-the grade's layout before the change, and `runs/mtu_eco.rst` the change, its
-sign-off and the attempts before it.
+held. Drop's reader of the send context's state takes the length result
+and the OR of the inverted state bits in place of the two bits, and push's
+reader the inverted length result and their NOR, so push and drop change
+together. Before the stage runs, the grade's rebuilt layout is held to a
+committed digest of the released grade's base layers
+(`mtu/g1000_base_layers.digest`, written from the grade laid out with the
+RTL mends). `runs/mtu_survey.rst` records the release 1.1 grade before the
+first form of the change, `runs/mtu_eco.rst` that change and its attempts,
+and `runs/rtl_mends.rst` the change redone on the mended grade.
 
 ![The length-check revision, routing hidden, the spare cells it uses in red](runs/floorplan_g1000_mtu.png)
 
@@ -240,10 +259,11 @@ behaves as in the ECO revision in every cycle of every run, and `make
 check-trace-lp-crossing` does so for directed resets of one side of the
 ring crossing. The tree script puts each macro gate where the released
 tree put the macro's buffer, with a 12x drive. The survey
-(`runs/lp_survey.rst`) measured where the 98.05 mW go and projected the
+(`runs/lp_survey.rst`) measured where the ECO revision's 98.05 mW of
+release 1.5 went and projected the
 savings; the layout record (`runs/lp_layout.rst`) has the attempts, power
 by group and macro before and after, the macro clock pins, gate enables and
-claim loop. Utilization at global placement is 46.92%, below the floorplan
+claim loop. Utilization at global placement is 46.90%, below the floorplan
 check's band, because the gates removed the banks' multiplexers; the check
 lists it for this level (`lp/low_utilization.txt`).
 
@@ -290,11 +310,11 @@ between 256 and 512 entries (`make check-trace-ah512`). The layout settings
 macros across a 20 um channel, move the receive context down to
 y = 54.0 um so that the band ends 32 um short of the notch, and put the
 entry macros' write data on branches of their own before hold repair,
-which keeps hold buffers off the header sum and claim loop paths (+156.9
-and +147.6 ps, against +48.5 and +99.6 ps in the compact derivative). The
-first floorplan was judged at placement and global route
+which keeps hold buffers off the header sum and claim loop paths (the
+claim loop +138.9 ps on the layout of the mended RTL). The first
+floorplan was judged at placement and global route
 (`runs/ah512_floorplan.rst`) and routed unchanged; sign-off passes with
-65.31 mW (`runs/ah512_layout.rst`). The plan (section Derivative with a
+65.17 mW (`runs/ah512_layout.rst`, `runs/rtl_mends.rst`). The plan (section Derivative with a
 512-entry address-handle cache) derives the memories, area and macro plan.
 
 ![The 512-entry cache derivative, routing hidden, clock gates in red](runs/floorplan_ah512.png)
@@ -317,7 +337,8 @@ first floorplan was judged at placement and global route
 ## Closed and open
 
 Closed: the specification, interface and review table; the Murphi models
-of the claim protocol; the full-size RTL with ten replica contexts, frozen;
+of the claim protocol; the full-size RTL with ten replica contexts, frozen
+apart from three mends;
 the testbench (twelve runs, 99.8% of lines and of branches, 29 of 30 and 18
 of 20 mutants); synthesis, floorplan, power grid, scan (16 chains),
 placement, clock tree, routing, GDS and hand-off views of both revisions,
@@ -336,48 +357,90 @@ survey, own checks and review rows; release 1.2 of all four levels from a
 clean checkout; the low-power revision at 850 MHz with macro and register
 clock gating, from its RTL patch, port traces against the ECO revision,
 crossing testbench and planted faults to its survey, layout, sign-off
-(62.36 mW against the 78.0 mW goal), own checks and review rows; the
+(62.51 mW against the 78.0 mW goal), own checks and review rows; the
 compact derivative in a rectangle, from its source-copy check, outline,
 regions, pin plan and first floorplan judged before routing to its layout,
-sign-off (38,054.2 um2 against 38,100, 62.77 mW), own checks, integration
+sign-off (38,054.2 um2 against 38,100, 62.64 mW), own checks, integration
 notes and review rows; a macro enable count that sees two of the low-power
 RTL's surviving mutants; the derivative with a 512-entry cache, from its
 RTL and testbench patches, port trace, planted faults and macro shift
 check to its first floorplan judged before routing, layout with hold
-padding on macro branches, sign-off (65.31 mW), own checks, integration
+padding on macro branches, sign-off (65.17 mW), own checks, integration
 notes and review rows. The signoff pending list is empty; the testbench's
 pending list is the locked one, and no testbench fault was found.
 
-Release 1.5 of all seven levels from a clean checkout is closed. Since
-then, closed: each level's power at SS, TT and FF on its final layout, by
-component and group, with every TT total equal to sign-off's and the
-script's six planted faults caught (`runs/power_corners.rst`, commits
-`9a003f1` to `8f32434`); `make ci` timed alone, with its five parts now side
-by side, in 445 s on a clean clone of `ea5ab64` (table above); the
-placed pictures' legend drawn clear of the scale bar (`c15bf2c`). Nothing
-of these is open.
+Release 1.6 of all seven levels from a clean checkout is closed, and with
+it: the three RTL mends, each seen failing its checks in the `drops` or
+`core_reset` run on every level before the mend and passing after it
+(`runs/rtl_mends.rst`); the port trace against the first freeze candidate
+held to the three runs that the mends change, with a fault case; a
+crossing testbench run of two one-cycle core resets 0 to 30 cycles apart,
+with a fault case of its own; the ECO done again on the new base (the
+loopback skip's event bit, and transition repair of the base nets that it
+taps); the length check done again as a metal-only change of the new grade
+(19 spare cells, both kinds of state-bit reader) with a new base-layer
+digest; the 512-entry derivative's first tag listed in the floorplan check,
+with a fault case; the claim loop recorded before and after on every
+level; every level's power at SS, TT and FF on the new layouts; and the
+documents' ten clarifications (reserved bits, the buffer free point and
+its probe, `make check-buffer-free`, the group entry write, finish edges,
+`cq_active` in reset, accesses completed before a core reset, flits after a
+ring reset, STATUS after a ring reset, the reset width and the outstanding
+miss). Earlier: each level's power at three corners with its six planted
+faults (`9a003f1` to `8f32434`), `make ci` with five parts side by side
+(`5e36a7e`), and the placed pictures' legend (`c15bf2c`). Nothing of these
+is open.
+
+Weaknesses of the RTL mends, listed and left alone:
+
+- The port trace no longer matches the first freeze candidate in three
+  runs, as the requirements ask; `make check-trace-base` holds each to its
+  listed first difference (`tests/cases/trace_freeze_differences.tsv`).
+  After a core reset, STATUS[0] now clears one clk cycle later, which is
+  what the `send_limits` run shows.
+- A core reset of under one ring cycle that comes within about three ring
+  cycles after the previous core reset ends is owed: it is raised only once
+  the ring side's view of the first has gone, so its ERROR answers and
+  STATUS[0] can start later than the 3 `ring_clk` edges that the interface
+  specification gives. The crossing testbench's `core_reset_twice` run
+  covers that window for replays and a stuck crossing, not for that
+  latency, which no run measures.
+- The claim loop's slack fell in the grade and its length check (+130.6 to
+  +96.8 ps) and in the low-power revision (+146.3 to +91.1 ps) with the new
+  placements; no mend touches the claim unit, and the loop still closes in
+  one cycle.
+- The compact derivative's worst hold at FF is +1.3 ps (a scan input to
+  `u_writer.dma_bytes[1]`), the least of the seven levels.
+- The length check's worst path, the length registers to the header
+  builder's slot count, has +44.6 ps at SS, half the grade's +89.7 ps: its
+  16 branches run about 100 um on M2 to M4 from x1 registers to a spare
+  cluster, with no buffer, since the change may add no cell.
+- The 512-entry derivative's first tag macro is listed in the floorplan
+  check: its logic lies 2.2 um east of its centre on the final layout while
+  its pins face west (`ah512/pins_facing_listed.txt`).
+- The placed pictures of the compact and 512-entry derivatives'
+  floorplan records (`runs/rect_floorplan_gp.png`,
+  `runs/ah512_floorplan_gp.png`) show their first floorplans, before the
+  mends; they were not drawn again.
 
 Weaknesses of the power at three corners, listed and left alone:
 
 - The macros, about three quarters of every level's power, take their
   typical Liberty view and the limits' adder at SS and FF alike, since the
   kit has no other view; their real power at those corners is unknown.
-- The final DEFs measured were rebuilt on a new machine and were not
-  compared with the release 1.5 run's, which were not kept there. Sign-off's
-  power on each equals the record to its digits and the rebuilt grade
-  matches the release 1.1 base-layer digest; the DEFs' digests are now in
-  the run record for a later comparison.
+- The figures are taken on the record runs' layouts; the release run
+  rebuilt each level's final DEF, compared by digest in
+  `runs/signoff_release_1_6.rst`.
 - The power session takes the ports' drivers and loads with no clock
   defined, as sign-off's power check does, and finds the clock networks
   afterwards; with ideal clocks defined, the TT total was 0.29 mW higher.
 
 Weaknesses, listed and left alone:
 
-- The 512-entry derivative's worst hold at FF is +4.2 ps (sign-off), on
-  the branch from the held fill entry to an entry macro's write data, less
-  than the low-power layout's +6.8 ps, and it carries 1,583 more hold
-  buffers. Its `tx_tdata` to pin stage keeps +216.8 ps against +279.0 ps,
-  because the header corner is 32 um wide instead of 50 um.
+- The 512-entry derivative's worst hold at FF is +2.6 ps (sign-off, a scan
+  input of the writer's replica contexts), less than the low-power
+  layout's +5.3 ps. Its `tx_tdata` to pin stage keeps +214.4 ps, because
+  the header corner is 32 um wide instead of 50 um.
 - The 512-entry derivative's sign-off draw keeps a new survivor, the
   context wrapper's enable without `~scan_en`, which only a run in shift
   shows; `make check-macro-shift-ah512` sees it, but holds the mixed run in
@@ -388,7 +451,7 @@ Weaknesses, listed and left alone:
   fill clock gate, 101.1 ps early, which only widens their hold margin.
   The record is corrected (`runs/lp_layout.rst`).
 
-- The low-power revision's utilization at global placement, 46.92%, lies
+- The low-power revision's utilization at global placement, 46.90%, lies
   under the floorplan check's band of 48% +/- 1%, because gating removed
   the banks' multiplexers in an outline that the chip fixes. The check
   lists it for this level and still fails a value above the band.
@@ -404,12 +467,9 @@ Weaknesses, listed and left alone:
   two-valued logic; with X modelled they differ before the first reset
   (`runs/mutants.rst`). The count does not bound enables during a core
   reset.
-- The compact derivative's margins are smaller than the low-power
-  layout's: setup +49.0 ps (cache fill checksum, behind two hold buffers
-  for the entry macros' input hold), the claim loop +99.6 ps, the worst
-  macro input hold at FF +10.2 ps, and the IR drop 1.10% against the
-  estimate near 0.92% (`runs/rect_layout.rst`). Its outline sits 45.8 um2
-  under the 38,100 um2 goal and 0.0014 over the lowest aspect ratio.
+- The compact derivative's IR drop is 1.10% against 0.92% in the
+  low-power layout. Its outline sits 45.8 um2 under the 38,100 um2 goal and
+  0.0014 over the lowest aspect ratio.
 - The derivative's regions are measured at global placement, not fenced,
   and its floorplan check holds the streams only as every `tx_` pin north
   of every `rx_` pin, not as fixed halves of the east edge.
@@ -417,8 +477,9 @@ Weaknesses, listed and left alone:
   the 64-cycle index clear after a core reset, and it checks index accesses
   against the answer latency of its own fixed clocks. It covers only QP 9's
   indices and no context, multicast or invalidate access through the
-  crossing. Its trace is seen failing only in sign-off's fault runs, not in
-  a fault case of its own.
+  crossing. Its trace is seen failing in sign-off's fault runs and in one
+  fault case of its own, the owed core reset left out
+  (`make check-trace-lp-crossing-fault`).
 - The port trace does not record `ring_clk` edges; ring ports are sampled
   at `clk` edges, three or more per ring cycle, which sees every change
   only because every ring output is a flop.
@@ -474,10 +535,9 @@ Weaknesses, listed and left alone:
 - The 1 GHz grade's margin moved with small flow changes: holding the scan
   enable tree in the placement repair took the worst setup slack from
   +105.8 to +52.5 ps, and leaving the claim loop's files on the release's
-  clock branches took it back to +89.9 ps (`runs/g1000_layout.rst`). The
-  grade's worst path is a `wr_valid` input path whose capture register is
-  clocked about 30 ps before the mean arrival that the budget counts from
-  (with the early derate), behind four hold buffers.
+  clock branches took it back to +89.9 ps (`runs/g1000_layout.rst`). On
+  the layout of the mended RTL the grade's worst path is the `dma_ready`
+  input to the writer's queue count, at +89.7 ps.
 - The grade's spare flops are on no scan chain, so scan does not test them
   until a change puts them to use.
 - In the ECO's reference model, a returned replica of a packet with a
