@@ -166,8 +166,9 @@ power script's input fault cases (1 s) added; each part took 10% to 13%
 longer and the mutants check 32% longer than on `5e36a7e`, with nothing
 else running, the cores 59% busy and at least 34 GB free, so the runs on
 this machine spread by that much. `0fb8968` takes 135 s more than
-`ea5ab64`: every part rebuilds the levels' new netlists, and the parts gain
-the port trace's, crossing testbench's and floorplan listing's fault cases.
+`ea5ab64`; its parts add the crossing testbench's new run and fault case
+and the floorplan listing's fault case, and the rest of the difference was
+not looked into.
 Earlier figures, on earlier commits:
 867 s alone on `ae82af2`, and 1,693 s on `2553c02` beside the release run.
 
